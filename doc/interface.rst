@@ -1,0 +1,347 @@
+============================
+Nechako-VTC interface
+============================
+
+This document gives what is seen at the ports and registers of
+``nechako_vtc``, fully enough to verify the block from. The inside of the
+block, including the packed block format, is in the Nechako-VTC
+specification.
+
+Every data port is registered at the block's edge: inputs go straight into a
+flop and outputs come straight from one. An output register on a stream is
+held by the stream's own live ready input.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - port
+     - dir
+     - description
+   * - ``clk``
+     - in
+     - core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion, at least 40 ns
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous assertion, at least 40 ns
+
+Both clocks must run while either reset is asserted. While a domain is in
+reset, no port of that domain accepts a transfer: every ready and valid output
+of the domain is low. The domain's ports are idle again at most 6 cycles of
+its clock after the reset is asserted, and work normally from the first cycle
+after the synchronised reset ends, which is 4 cycles after the reset input
+rises. Until then a valid input is held by the sender as usual.
+
+Vertex streams
+==============
+
+One stream per lane, ``N`` = 0 to 3, in the ``clk`` domain. A corner moves
+when valid and ready are both high at a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - port
+     - dir
+     - description
+   * - ``vtxN_valid``
+     - in
+     - a corner is offered
+   * - ``vtxN_ready``
+     - out
+     - the lane accepts a corner; comes from a flop
+   * - ``vtxN_index[31:0]``
+     - in
+     - vertex index
+   * - ``vtxN_x[23:0]``, ``vtxN_y[23:0]``
+     - in
+     - screen position, signed 16.8 fixed point
+   * - ``vtxN_z[31:0]``, ``vtxN_w[31:0]``
+     - in
+     - depth and 1/W, FP32; treated as bit patterns
+   * - ``vtxN_last``
+     - in
+     - end of draw; read only with the third corner of a triangle
+
+Corners come in whole triangles. ``vtxN_ready`` may be low for any number of
+cycles; the reasons are listed under Admission in the specification. Once a
+lane has seen its enable at 1, it runs at one corner per cycle while its slot
+stream and the writer keep up.
+
+Slot streams
+============
+
+One stream per lane, to the attribute packer, in the ``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - port
+     - dir
+     - description
+   * - ``slotN_valid``
+     - out
+     - an assignment is offered
+   * - ``slotN_ready``
+     - in
+     - the attribute packer takes it
+   * - ``slotN_id[5:0]``
+     - out
+     - the corner's slot in its block
+   * - ``slotN_new``
+     - out
+     - the vertex was new to the block (a miss)
+   * - ``slotN_first``
+     - out
+     - the corner opens a new block
+
+There is exactly one assignment per accepted corner, in corner order. With
+``slotN_ready`` high throughout and no earlier assignment waiting, an
+assignment is transferred at most 7 cycles after its corner's handshake edge. Each cycle with ``slotN_ready`` low while
+assignments of the lane wait adds at most one cycle. The slot streams of
+different lanes are independent.
+
+Descriptor stream
+=================
+
+To the tiler, in the ``clk`` domain. One descriptor per block, sent once all
+of the block's writes have their responses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - port
+     - dir
+     - description
+   * - ``desc_valid``
+     - out
+     - a descriptor is offered
+   * - ``desc_ready``
+     - in
+     - the tiler takes it
+   * - ``desc_addr[39:0]``
+     - out
+     - byte address of the block's first word, a multiple of 16
+   * - ``desc_xmin[23:0]``, ``desc_xmax[23:0]``
+     - out
+     - X bounds of the block's vertices, signed 16.8
+   * - ``desc_ymin[23:0]``, ``desc_ymax[23:0]``
+     - out
+     - Y bounds
+   * - ``desc_vcount[6:0]``
+     - out
+     - vertices in the block, 1 to 64
+   * - ``desc_tcount[7:0]``
+     - out
+     - triangles in the block, 1 to 128
+   * - ``desc_lane[1:0]``
+     - out
+     - the lane that built the block
+   * - ``desc_error``
+     - out
+     - a write of the block had an SLVERR or DECERR response
+
+AXI4 write master
+=================
+
+128-bit data, 40-bit addresses, in the ``clk`` domain. The read channels and
+the write signals that are not listed are absent and take the AXI defaults:
+one ID of 0, ``AWSIZE`` of 16 bytes, ``AWBURST`` INCR, all byte strobes set,
+normal non-secure data access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - port
+     - dir
+     - description
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - write address handshake
+   * - ``axi_awaddr[39:0]``
+     - out
+     - burst address, a multiple of 16
+   * - ``axi_awlen[7:0]``
+     - out
+     - beats minus one, 0 to 15; bits 7:4 are always 0
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - write data handshake
+   * - ``axi_wdata[127:0]``
+     - out
+     - one 16-byte beat
+   * - ``axi_wlast``
+     - out
+     - last beat of a burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - write response handshake
+   * - ``axi_bresp[1:0]``
+     - in
+     - OKAY, EXOKAY, SLVERR or DECERR
+
+Bursts never cross a 4 KB boundary and never hold more than 16 beats. The
+master may send a burst's address before, with or after its data beats, and
+keeps at most 4 blocks in flight.
+
+APB
+===
+
+APB3 in the ``pclk`` domain, 32-bit data, byte addresses. There is no
+``PSLVERR`` and no ``PSTRB``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - port
+     - dir
+     - description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB control
+   * - ``apb_paddr[7:0]``
+     - in
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - ends the access phase
+   * - ``apb_irq``
+     - out
+     - ``STATUS.REGION_FULL`` or ``STATUS.AXI_ERROR``, level
+
+Writes complete in the first access cycle. Reads of ``CTRL``, ``BASE_LO``,
+``BASE_HI`` and ``SIZE`` also complete at once. A read of a register held in
+the core (marked core below) waits for the core's answer and completes within
+12 ``pclk`` cycles, or at once with the reset value and ``STATUS.CORE_RESET``
+set while the ``pclk`` side sees the core in reset.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 14 10 12 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``; bit 1 ``CLEAR_ERROR``, write 1 to clear
+       ``STATUS.AXI_ERROR``, reads 0
+   * - 0x04
+     - ``STATUS``
+     - RO, core
+     - 0
+     - bit 0 ``CORE_RESET``; bit 1 ``REGION_FULL``; bit 2 ``AXI_ERROR``
+       (sticky); bit 3 ``IDLE``, every lane, the FIFO and the writer empty
+   * - 0x08
+     - ``BASE_LO``
+     - RW
+     - 0
+     - bits 31:4 of the region base; bits 3:0 read 0
+   * - 0x0C
+     - ``BASE_HI``
+     - RW
+     - 0
+     - bits 7:0 are bits 39:32 of the region base
+   * - 0x10
+     - ``SIZE``
+     - RW
+     - 0
+     - region size in bytes, bits 31:4; bits 3:0 read 0
+   * - 0x14
+     - ``POINTER_LO``
+     - RO, core
+     - 0
+     - bits 31:0 of the write pointer
+   * - 0x18
+     - ``POINTER_HI``
+     - RO, core
+     - 0
+     - bits 7:0 are bits 39:32 of the write pointer
+   * - 0x1C
+     - ``BLOCKS``
+     - RO, core
+     - 0
+     - descriptors sent, modulo 2^32
+   * - 0x20
+     - ``CORNERS``
+     - RO, core
+     - 0
+     - corners accepted over all lanes, modulo 2^32
+   * - 0x24
+     - ``VERTICES``
+     - RO, core
+     - 0
+     - new vertices over all lanes, modulo 2^32
+
+Other offsets read 0 and ignore writes. While ``STATUS.CORE_RESET`` reads 1,
+every core register reads its reset value. ``STATUS.IDLE`` reads 0 in that
+case.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - blocks of different lanes closing together
+     - reservations are granted one a cycle in round-robin order; memory
+       addresses, AXI bursts and descriptors follow the grant order, which is
+       otherwise free. Blocks of one lane keep their order.
+   * - block addresses
+     - each block takes the pointer and the pointer moves by its length; two
+       blocks never overlap, and a block never passes ``BASE + SIZE``
+   * - descriptors and write responses
+     - a descriptor leaves only after the responses of all its bursts;
+       descriptors leave in grant order
+   * - slot streams
+     - each lane has its own; they never wait for each other
+   * - region running out
+     - the block waits, ``REGION_FULL`` and ``apb_irq`` rise; raising ``SIZE``
+       releases it; the pointer is not reloaded
+   * - AXI error response
+     - the block's descriptor has ``desc_error`` set and ``STATUS.AXI_ERROR``
+       is set until cleared by ``CTRL.CLEAR_ERROR``; the block is not
+       written again
+   * - enable falling
+     - every lane with an open block or triangle accepts corners until a
+       third corner with ``vtxN_last``, closes the block and stops; other lanes
+       stop at once; blocks in flight are written and described
+   * - ``BASE`` and ``SIZE`` written with the enable
+     - they reach the core in write order, in one bundle with the enable
+   * - APB read during ``rst_n``
+     - completes at once with reset values and ``STATUS.CORE_RESET``
+   * - APB access during ``presetn``
+     - not completed; ``apb_pready`` is low
+   * - ``rst_n`` alone
+     - the core restarts empty; the register file keeps its values and sends
+       them again; the pointer loads from ``BASE`` if ``ENABLE`` is 1
+   * - ``presetn`` alone
+     - the enable becomes 0 in the core; the core finishes its open blocks
+       and keeps its pointer

@@ -1,0 +1,514 @@
+==========================
+Nechako-VTC specification
+==========================
+
+Nechako-VTC is the parameter-buffer vertex compactor of a tile-based mobile
+GPU. It sits between the four geometry pipes in the south and the tiling
+engine in the north. Each geometry pipe feeds its own lane with one triangle
+corner per cycle. A lane drops repeated vertices, gathers up to 64 vertices
+and 128 triangles into a primitive block, and packs the closed block as deltas
+from the block minimum. The shared writer stores packed blocks in memory over
+AXI4, tells the tiler where each block is, and tells the attribute packer which
+slot each corner was given.
+
+The block is one flat level, ``nechako``, with top module ``nechako_vtc``, in
+ASAP7 at 1.1 GHz with the kit's two-port register-file macros. The ports and
+registers are listed in the Nechako-VTC interface document. This document
+describes how the block works inside and how it is laid out.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - ``vtc_lane`` (four)
+     - input stage and admission, remap, staging with bounds, triangle store,
+       close control, slot queue, packer, one stage of the output chain
+   * - ``vtc_slot_out`` (four)
+     - the slot port register and its skid buffer at the north-east corner,
+       credit return to the lane
+   * - ``vtc_writer``
+     - reservation arbiter, output FIFO, AXI4 write master, block queue and
+       descriptor port
+   * - ``vtc_regs``
+     - APB register file in the ``pclk`` domain and every crossing between
+       ``pclk`` and ``clk``
+   * - ``vtc_reset_sync`` (two)
+     - reset synchronisers for ``rst_n`` and ``presetn``
+
+Memories, clock gates and synchronisers sit behind the wrappers
+``vtc_sram_128x64``, ``vtc_sram_64x64``, ``vtc_clock_gate`` and ``vtc_sync``.
+
+Corners, triangles and draws
+============================
+
+A lane receives corners in order. Every three corners form a triangle: the
+lane counts corners 0, 1 and 2 within the current triangle, from reset on.
+``vtxN_last`` is read only with corner 2 and marks the end of a draw; on
+corners 0 and 1 it is ignored. The count is never reset by anything but
+``rst_n``, so the geometry pipe must send whole triangles.
+
+Remap
+=====
+
+Each lane keeps a two-way set-associative table from index to slot. The table
+lives in a 64x64 two-port macro (``u_remap``), one set per word.
+
+.. list-table:: Remap word (one set)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 25:0
+     - way 0 tag, ``index[31:6]``
+   * - 31:26
+     - way 0 slot
+   * - 57:32
+     - way 1 tag
+   * - 63:58
+     - way 1 slot
+
+The set is ``index[5:0]`` XOR the XOR-fold of ``index[31:6]`` into six bits::
+
+    set = index[5:0] ^ index[11:6] ^ index[17:12] ^ index[23:18]
+        ^ index[29:24] ^ {4'b0000, index[31:30]}
+
+The tag is all of ``index[31:6]``. Given the set, ``index[5:0]`` follows from
+the tag, so the pair (set, tag) identifies an index exactly.
+
+The 128 valid bits and the 64 older-way bits are flops. The older-way bit of a
+set names the way that was written first. A lookup works as follows:
+
+1. A way hits when its valid bit is set and its tag equals ``index[31:6]``.
+   If both ways hit, which can't happen, way 0 wins. A hit returns the way's
+   slot and changes nothing.
+2. On a miss, the corner gets the next slot number. Slots are numbered 0, 1,
+   2 and so on in allocation order within a block and are never reused within
+   it. The new entry goes into way 0 if it is invalid, else into way 1 if it
+   is invalid, else into the older way.
+3. The way just written becomes the newer one: the older-way bit is set to
+   the other way.
+
+Replacement loses an entry: if the evicted index comes again in the same
+block, it misses and takes a new slot. The vertex is then stored twice.
+
+Pipeline
+--------
+
+Each corner passes four stages, one cycle each. The pipeline after the input
+stage never stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - I
+     - input register (two entries); the corner count; admission
+   * - R0
+     - set from the index; the remap macro is read at the edge that ends R0
+   * - R1
+     - tag compare on both ways with bypass; hit, allocate or replace; slot
+       number; close decision; valid and older-way flops are written at the
+       edge that ends R1
+   * - R2
+     - remap write; staging write of a new vertex; bounds update; triangle
+       assembly and the triangle store write; slot assignment to the slot
+       queue
+
+A corner accepted at edge 0 is in R0 after edge 1, in R1 after edge 2 and in
+R2 after edge 3. Its slot assignment is in the lane's slot output register
+after edge 4 and in the port register after edge 5, so it can be transferred
+at edge 6.
+
+Bypass
+------
+
+The remap macro is read at the end of R0 and written at the end of R2. The
+two corners ahead of a lookup can therefore have written its set after the
+macro was read. The nearer one (in R2 while the lookup is in R1) has not yet
+written, and the farther one wrote at the very edge of the read, which returns
+the old word. R1 therefore keeps a copy of the write leaving R2 and of the
+write one cycle older, each as {set, way, tag, slot, block}. For each way it
+takes the newest of the two copies that matches its set, else the macro data.
+A copy from an earlier block is ignored. The valid and older-way flops need
+no bypass, since they are written at the end of R1.
+
+Block close
+-----------
+
+A block closes only at a triangle boundary. The decision is taken when the
+third corner of a triangle is in R1, from counts that are settled then. Let
+``used2`` be the number of slots used after the second corner of that
+triangle, ``tris`` the number of triangles in the block including it, and
+``last`` its ``vtxN_last``. The block closes after this triangle when any of
+these holds:
+
+* ``used2 > 60``, since the third corner and a whole next triangle could need
+  four new slots;
+* ``tris == 128``;
+* ``last`` is set.
+
+Every corner in this count is judged as the sequence gives it, never by its
+timing, so the reference model applies the same rule and block boundaries
+depend on the corner sequence alone. The rule gives away at most three slots.
+
+When a block closes, the valid bits of the whole table are cleared at the
+edge that ends R1 of the closing corner, and the next corner opens a new block
+with slot 0 and a clear table. The closing corner's own R2 work still goes to
+the old block.
+
+Admission
+---------
+
+A corner that is accepted never waits: the pipeline after I never stalls. Two
+things can stop a lane, and both are decided before the handshake through the
+``vtxN_ready`` flop.
+
+* Staging bank. A new block needs the other staging bank, which is free only
+  once the packer has sent its last word. When the next corner would open a
+  triangle, ``vtxN_ready`` is low if a close might come before it and the other
+  bank is still busy. "Might" is judged pessimistically from the corners
+  accepted so far, each one not yet through R1 counted as new, and from a
+  ``vtxN_last`` seen on an accepted third corner.
+* Slot queue. ``vtxN_ready`` is low when the slot queue, counting every corner
+  already accepted and not yet in it, could overflow.
+
+The parameter-buffer region running out stops a lane in the same way as a
+busy bank, because its packer then can't get a reservation and its bank stays
+busy.
+
+The enable (``CTRL.ENABLE``) also gates admission. While it is 0, a lane whose
+current block is empty and whose triangle count is 0 accepts nothing. A lane
+with an open block or an open triangle keeps accepting corners until it has
+accepted a third corner with ``vtxN_last``. That triangle closes the block as
+usual, and the lane then accepts nothing more while the enable stays 0. The
+block boundaries are thus the same whenever the enable falls.
+
+Staging
+=======
+
+Each lane has two staging banks. A new vertex (a miss) is written in R2 at
+address {bank, slot} of two 128x64 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - bits 23:0
+     - bits 47:24
+     - bits 63:48
+   * - ``u_stage_xy``
+     - X
+     - Y
+     - zero
+   * - ``u_stage_zw``
+     - Z (bits 31:0)
+     - W (bits 63:32)
+     -
+
+Hits write nothing. Each bank keeps the minimum and maximum of every
+component over the block's new vertices, in flops: X and Y as signed 24-bit
+values, Z and W as unsigned 32-bit patterns.
+
+Triangle store
+==============
+
+The third macro, ``u_tri``, holds two triangles a word at address
+{bank, triangle[6:1]}. An even triangle takes bits 17:0 and an odd one bits
+49:32, each as {corner 2 slot, corner 1 slot, corner 0 slot} with corner 0 in
+the low bits. The triangle is written once, in R2 of its third corner, through
+the bit mask.
+
+Packed block format
+===================
+
+A packed block is a whole number of 128-bit words. Within each section, fields
+are packed from bit 0 of the section's first word upwards, so bit ``k`` of a
+section is bit ``k % 128`` of its word ``k / 128``. Unused bits are zero.
+
+.. list-table:: Header, word 0
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - vertex count, 1 to 64
+   * - 14:7
+     - triangle count, 1 to 128
+   * - 21:15
+     - block length in words, 3 to 76
+   * - 26:22
+     - X width ``wx``, 0 to 24
+   * - 31:27
+     - Y width ``wy``, 0 to 24
+   * - 37:32
+     - Z width ``wz``, 0 to 32
+   * - 43:38
+     - W width ``ww``, 0 to 32
+   * - 45:44
+     - lane
+   * - 63:46
+     - zero
+   * - 87:64
+     - X minimum
+   * - 111:88
+     - Y minimum
+   * - 127:112
+     - zero
+
+.. list-table:: Header, word 1
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - Z minimum
+   * - 63:32
+     - W minimum
+   * - 127:64
+     - zero
+
+The width of a component is the number of bits of its range, maximum minus
+minimum, as an unsigned number: 0 for a range of 0, else
+``floor(log2(range)) + 1``. X and Y ranges are taken between signed values and
+are below 2^24. Z and W ranges are taken between the 32-bit patterns.
+
+The vertex section starts at word 2. Vertex ``v`` (slot ``v``, from 0 to the
+vertex count minus 1) takes ``vb = wx + wy + wz + ww`` bits at section bit
+``v * vb``: X minus the X minimum in its low ``wx`` bits, then the Y, Z and W
+deltas above it. The section has ``ceil(vcount * vb / 128)`` words, none when
+``vb`` is 0.
+
+The triangle section follows the vertex section, starting on a word. Triangle
+``t`` takes 18 bits at section bit ``18 * t``: corner 0 slot in bits 5:0,
+corner 1 in 11:6, corner 2 in 17:12. The section has ``ceil(tcount * 18 / 128)``
+words.
+
+The block length is 2 + vertex words + triangle words. The largest block, 64
+vertices at full widths and 128 triangles, is 2 + 56 + 18 = 76 words.
+
+Example: one triangle (10, 11, 12) with X = 0, 1, 2 and Y, Z and W equal for
+all three has ``wx`` = 2, ``vb`` = 2, a vertex section of one word holding
+``0b100100`` in its low bits, and a triangle section of one word holding
+``{6'd2, 6'd1, 6'd0}``: 4 words in all.
+
+Packer
+======
+
+At close the packer takes the bank with its counts and bounds. It computes the
+widths, the section offsets and the length of the block, and asks the writer
+for a reservation of that many FIFO entries. It then reads ``u_stage_xy``,
+``u_stage_zw`` and ``u_tri`` at once. One funnel packs the header and vertex
+section, one vertex per cycle; the other packs the triangle section, two
+triangles per cycle. Every word leaves with its FIFO entry, the reservation's
+base plus the word's offset modulo 128, so the order in which words leave is
+free. The bank is free again when the last word has entered the output chain.
+
+``PACK_WIDTH`` is the funnel width in bits per cycle: 128 as built, 64
+accepted. At 64 a vertex record of more than 64 bits takes two cycles. The
+packed format does not depend on it.
+
+Output chain and writer
+=======================
+
+Words go west on a chain of registers, one per lane slice, from lane 3 to lane
+0 and then to the output FIFO. Each register holds {valid, entry, word}. A
+lane puts a word on the chain in a cycle when the register arriving from the
+east is empty; a word arriving from the east always moves on. Lanes nearer
+the west can thus be held back while the eastern lanes send, but never for
+longer than those lanes have words.
+
+The output FIFO is two 128x64 macros side by side, 128 entries of 128 bits,
+with a valid flop per entry. The reservation arbiter grants one lane's request
+in a cycle, in round-robin order starting after the last lane granted, when:
+
+* the FIFO has as many free entries as the block's length;
+* the block queue has a free entry (four entries);
+* the block fits in the parameter-buffer region (see below).
+
+A grant fixes the block's place: its FIFO base, its memory address and its
+place in the block queue. Blocks are written to memory, and descriptors sent,
+in grant order. Blocks of one lane keep their order, since a lane asks for a
+reservation only after its previous block has left the packer.
+
+The AXI master takes FIFO entries in order as soon as their valid flops are
+set and writes them as INCR bursts of 16-byte beats, at most 16 beats each,
+never crossing a 4 KB boundary. All bursts use one ID. An address is issued
+before its data. An entry is free again once its beat is accepted on the W
+channel.
+
+A block's descriptor is sent when every burst of the block has its write
+response. An SLVERR or DECERR response on any burst sets the descriptor's
+error flag and the sticky ``STATUS.AXI_ERROR`` bit; the data is not written
+again.
+
+Parameter-buffer region
+-----------------------
+
+The region is ``BASE`` to ``BASE + SIZE`` in bytes, both multiples of 16. The
+write pointer is loaded with ``BASE`` when the core sees the enable rise, and
+only then. Each grant gives the block the pointer as its address and moves the
+pointer on by the block's length times 16. A block that would end past
+``BASE + SIZE`` is not granted: the writer then sets ``STATUS.REGION_FULL``,
+which raises ``apb_irq``, and the lanes stop as described under Admission.
+Software lets it go by raising ``SIZE``; a new ``SIZE`` moves only the end of
+the region. A new ``BASE`` takes effect at the next rise of the enable.
+
+Slot stream
+===========
+
+Each lane has its own slot stream, so lanes never contend. A corner's
+assignment carries its slot, whether the vertex is new, and whether the corner
+is the first of its block. Assignments leave in corner order.
+
+The lane's slot queue holds assignments from R2 onwards and sends them over
+the die to ``vtc_slot_out`` at the north-east corner, which holds the port
+register and a two-entry skid buffer. The port register is held by the live
+``slotN_ready``. For each transfer on the port, ``vtc_slot_out`` returns a
+registered credit to the lane, which starts with three credits and sends an
+assignment only with a credit in hand. Three credits cover the round trip, so
+an assignment stream with ``slotN_ready`` high runs at one per cycle.
+
+An assignment leaves at most 7 cycles after its corner is accepted, provided
+that ``slotN_ready`` is high throughout and no earlier assignment of the lane
+is waiting. Each cycle with ``slotN_ready`` low while the lane has assignments
+waiting delays the following ones by at most one cycle.
+
+Registers and crossings
+=======================
+
+The APB register file is in the ``pclk`` domain. The core receives the enable,
+``BASE`` and ``SIZE`` as one bundle over a request and acknowledge handshake,
+so the enable can't overtake a base or size written before it. The register
+file sends the bundle after every write to ``CTRL``, ``BASE_LO``, ``BASE_HI``
+or ``SIZE``; writes during a transfer are sent next. The core holds its copy
+of the bundle and ignores the enable until a bundle has arrived since its
+reset.
+
+Status and counter reads cross the other way by request and acknowledge while
+``apb_pready`` is low. ``apb_irq`` is ``STATUS.REGION_FULL`` or
+``STATUS.AXI_ERROR`` through a two-flop synchroniser.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and may be asserted at any time. Each goes through
+``vtc_reset_sync``: two flops that assert asynchronously and release on the
+clock, then two plain flops, so every core or APB flop enters and leaves reset
+on the same clock edge. All other flops take the synchronised reset
+synchronously, so the clock must run during reset.
+
+Each reset must be held for at least 40 ns, four ``pclk`` periods. That covers
+the four flops of the reset synchroniser in the ``pclk`` domain, and lets the
+other domain's synchroniser see the reset before it ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - its own domain
+     - the other domain
+   * - ``rst_n`` alone
+     - all lanes, the writer, the FIFO and the slot outputs return to their
+       reset state; the write pointer is lost; every ready and valid output
+       of the core is low until the reset ends
+     - registers keep their values; an APB read during the reset completes
+       at once with the core's reset values and ``STATUS.CORE_RESET`` set;
+       after the reset the bundle is sent again and the pointer loads from
+       ``BASE`` if the enable is 1
+   * - ``presetn`` alone
+     - registers return to their reset values, so the enable is 0; no APB
+       transfer completes during the reset
+     - the core takes an enable of 0, lets every lane finish its open block
+       and goes idle; the pointer and the blocks in flight are kept
+   * - both
+     - as above
+     - as above
+
+An ``rst_n`` reset is an integration event: the geometry pipes, the tiler,
+the attribute packer and the AXI interconnect on the core's side must be reset
+with it and held in reset until no old write response can arrive. The core
+can't tell a burst that was cut off from a new one, nor a triangle that was
+cut off from a new one.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 909 ps (1.1 GHz)
+     - 10 ns, asynchronous to ``clk``
+   * - ``shift``
+     - 1
+     - 10 ns
+     - 10 ns
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock in both modes.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets and 10% on the macros, whose only timing view is typical.
+
+Every flop except those of the two reset synchronisers is replaced by the
+kit's scan flop after the floorplan. Sixteen chains are stitched by location
+after the first global placement: fifteen in the ``clk`` domain and one in the
+``pclk`` domain, so no chain mixes clocks. The kit's scan flop has only an
+inverted output, so a chain inverts at every flop. No chain ends on the first
+flop of a synchroniser. The clock gates take ``scan_en`` as their test enable,
+so every gated flop is clocked while shifting.
+
+Clock gates
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated clock
+     - enable
+   * - each macro read port
+     - the port's read enable
+   * - each macro write port
+     - the port's write enable
+   * - each lane's packer
+     - packer busy
+   * - each lane's staging and bounds flops
+     - a new vertex in R2, or a close
+   * - the AXI data path
+     - a W beat moving
+
+Floorplan
+=========
+
+The outline is 5:1 with its long edges south and north. From west to east come
+the shared logic and then lanes 0 to 3 in equal slices. The FIFO macros stand
+at the north-west corner beside the AXI pins, and each lane's four macros stand
+in one row along the north edge of its slice, with their pin edge toward the
+lane's logic. The slot output registers stand at the north-east corner. The
+core area follows from the first synthesis and the starting utilisation of
+47%.
+
+Clocks
+======
+
+``clk`` enters at the middle of the south edge and feeds a trunk along the long
+axis with one tap for each lane slice and one for the shared logic. The tree
+builder works below the taps. The macros' clock pins hang on the register
+tree, behind their clock gates. ``pclk`` has its own small tree in the shared
+slice.

@@ -1,0 +1,20 @@
+// Simulation model of the kit's integrated clock gate: a latch open while the
+// clock is low, then an AND with the clock
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
