@@ -36,10 +36,12 @@ Clocks and resets
 
 Both clocks must run while either reset is asserted. While a domain is in
 reset, no port of that domain accepts a transfer: every ready and valid output
-of the domain is low. The domain's ports are idle again at most 6 cycles of
-its clock after the reset is asserted, and work normally from the first cycle
-after the synchronised reset ends, which is 4 cycles after the reset input
-rises. Until then a valid input is held by the sender as usual.
+of the domain is low. The domain's ports are idle at most 4 cycles of its
+clock after the reset input falls. The synchronised reset ends 4 or 5 cycles
+after the input rises, and the ports work from the cycle after that. A ready
+output may stay low longer: after ``rst_n`` the vertex streams wait for the
+configuration bundle, which arrives within 20 ``pclk`` cycles of the reset's
+end when ``CTRL.ENABLE`` is 1. A valid input is held by the sender as usual.
 
 Vertex streams
 ==============
@@ -229,11 +231,13 @@ APB3 in the ``pclk`` domain, 32-bit data, byte addresses. There is no
      - out
      - ``STATUS.REGION_FULL`` or ``STATUS.AXI_ERROR``, level
 
-Writes complete in the first access cycle. Reads of ``CTRL``, ``BASE_LO``,
-``BASE_HI`` and ``SIZE`` also complete at once. A read of a register held in
-the core (marked core below) waits for the core's answer and completes within
-12 ``pclk`` cycles, or at once with the reset value and ``STATUS.CORE_RESET``
-set while the ``pclk`` side sees the core in reset.
+Reads of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``SIZE`` complete in the
+first access cycle. A write to one of them completes in the first access
+cycle unless an earlier write is still crossing to the core; it then waits,
+at most 12 ``pclk`` cycles. A read of a register held in the core (marked
+core below) waits for any write still crossing and then for the core's answer,
+and completes within 24 ``pclk`` cycles, or at once with the reset value and
+``STATUS.CORE_RESET`` set while the ``pclk`` side sees the core in reset.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -255,7 +259,9 @@ set while the ``pclk`` side sees the core in reset.
      - RO, core
      - 0
      - bit 0 ``CORE_RESET``; bit 1 ``REGION_FULL``; bit 2 ``AXI_ERROR``
-       (sticky); bit 3 ``IDLE``, every lane, the FIFO and the writer empty
+       (sticky); bit 3 ``IDLE``, every lane's pipeline, slot queue and
+       packer, the FIFO and the writer empty. ``REGION_FULL`` is a level:
+       1 while a block waits for room in the region
    * - 0x08
      - ``BASE_LO``
      - RW
@@ -275,7 +281,8 @@ set while the ``pclk`` side sees the core in reset.
      - ``POINTER_LO``
      - RO, core
      - 0
-     - bits 31:0 of the write pointer
+     - bits 31:0 of the write pointer; the two halves are read separately,
+       so software reads ``POINTER_HI`` again if the low half may have wrapped
    * - 0x18
      - ``POINTER_HI``
      - RO, core
@@ -330,11 +337,18 @@ Where requests meet
        is set until cleared by ``CTRL.CLEAR_ERROR``; the block is not
        written again
    * - enable falling
-     - every lane with an open block or triangle accepts corners until a
-       third corner with ``vtxN_last``, closes the block and stops; other lanes
-       stop at once; blocks in flight are written and described
+     - every lane with a draw in progress accepts corners until a third
+       corner with ``vtxN_last``, closes the block and stops; other lanes stop
+       at once; blocks in flight are written and described
+   * - enable cleared and set again
+     - every write is its own bundle, so the core sees the enable fall and
+       rise, and reloads the pointer from ``BASE``
+   * - ``CLEAR_ERROR`` and an error response in the same cycle
+     - the error wins: ``STATUS.AXI_ERROR`` stays 1
+   * - enable rising in the cycle of a grant
+     - the grant takes the old pointer, and the reload follows it
    * - ``BASE`` and ``SIZE`` written with the enable
-     - they reach the core in write order, in one bundle with the enable
+     - each write is a bundle, and bundles reach the core in write order
    * - APB read during ``rst_n``
      - completes at once with reset values and ``STATUS.CORE_RESET``
    * - APB access during ``presetn``
@@ -343,5 +357,6 @@ Where requests meet
      - the core restarts empty; the register file keeps its values and sends
        them again; the pointer loads from ``BASE`` if ``ENABLE`` is 1
    * - ``presetn`` alone
-     - the enable becomes 0 in the core; the core finishes its open blocks
-       and keeps its pointer
+     - the enable becomes 0 in the core; the core finishes its draws in
+       progress and keeps its pointer and region; ``BASE`` and ``SIZE`` read 0
+       until software writes them again

@@ -183,16 +183,23 @@ things can stop a lane, and both are decided before the handshake through the
 * Slot queue. ``vtxN_ready`` is low when the slot queue, counting every corner
   already accepted and not yet in it, could overflow.
 
+The ready flop for the next edge is loaded in the same cycle as a handshake
+may happen, so both rules count a corner that is being accepted at that edge
+as already accepted, and its ``vtxN_last`` as seen.
+
 The parameter-buffer region running out stops a lane in the same way as a
 busy bank, because its packer then can't get a reservation and its bank stays
 busy.
 
-The enable (``CTRL.ENABLE``) also gates admission. While it is 0, a lane whose
-current block is empty and whose triangle count is 0 accepts nothing. A lane
-with an open block or an open triangle keeps accepting corners until it has
-accepted a third corner with ``vtxN_last``. That triangle closes the block as
-usual, and the lane then accepts nothing more while the enable stays 0. The
-block boundaries are thus the same whenever the enable falls.
+The enable (``CTRL.ENABLE``) also gates admission. When a lane sees the
+enable fall, it notes whether it has accepted any corner since its last third
+corner with ``vtxN_last`` (a draw in progress). If not, it accepts nothing
+while the enable stays 0. If so, it keeps accepting corners until it has
+accepted a third corner with ``vtxN_last``, and then accepts nothing more while
+the enable stays 0. Blocks inside the draw close by the usual rule, and the
+draw's last triangle closes the last one. Block boundaries therefore depend on
+the corner sequence alone, whenever the enable falls. A lane that has never
+seen the enable at 1 accepts nothing.
 
 Staging
 =======
@@ -218,7 +225,8 @@ address {bank, slot} of two 128x64 macros:
 
 Hits write nothing. Each bank keeps the minimum and maximum of every
 component over the block's new vertices, in flops: X and Y as signed 24-bit
-values, Z and W as unsigned 32-bit patterns.
+values, Z and W as unsigned 32-bit patterns. The block's first vertex loads
+them.
 
 Triangle store
 ==============
@@ -329,22 +337,34 @@ the west can thus be held back while the eastern lanes send, but never for
 longer than those lanes have words.
 
 The output FIFO is two 128x64 macros side by side, 128 entries of 128 bits,
-with a valid flop per entry. The reservation arbiter grants one lane's request
-in a cycle, in round-robin order starting after the last lane granted, when:
+with a valid flop per entry. The reservation arbiter serves requests in
+round-robin order starting after the last lane granted. It stops at the first
+lane that is requesting and grants it, at most one grant a cycle, once:
 
 * the FIFO has as many free entries as the block's length;
 * the block queue has a free entry (four entries);
 * the block fits in the parameter-buffer region (see below).
 
+A request that does not fit yet is waited for, never skipped, so a lane with
+long blocks can't be starved by lanes with short ones.
+
+The AXI master drains the FIFO in entry order, so the oldest block's words are
+needed first. While the master waits for an entry that is not yet valid, the
+writer holds every lane east of the lane that owns that entry off the chain
+(``chain_hold``, one registered bit per lane), so that lane's words are not
+queued behind younger blocks.
 A grant fixes the block's place: its FIFO base, its memory address and its
-place in the block queue. Blocks are written to memory, and descriptors sent,
+place in the block queue. The block queue takes the block's address, length,
+counts, X and Y bounds and lane at the grant, because the lane's bank holds
+a new block by the time the descriptor leaves. Blocks are written to memory, and descriptors sent,
 in grant order. Blocks of one lane keep their order, since a lane asks for a
 reservation only after its previous block has left the packer.
 
 The AXI master takes FIFO entries in order as soon as their valid flops are
 set and writes them as INCR bursts of 16-byte beats, at most 16 beats each,
-never crossing a 4 KB boundary. All bursts use one ID. An address is issued
-before its data. An entry is free again once its beat is accepted on the W
+never crossing a 4 KB boundary and never spanning two blocks. All bursts use
+one ID. The W channel never waits for the AW handshake of its burst, and AW
+never waits for W. An entry is free again once its beat is accepted on the W
 channel.
 
 A block's descriptor is sent when every burst of the block has its write
@@ -355,14 +375,18 @@ again.
 Parameter-buffer region
 -----------------------
 
-The region is ``BASE`` to ``BASE + SIZE`` in bytes, both multiples of 16. The
-write pointer is loaded with ``BASE`` when the core sees the enable rise, and
-only then. Each grant gives the block the pointer as its address and moves the
-pointer on by the block's length times 16. A block that would end past
-``BASE + SIZE`` is not granted: the writer then sets ``STATUS.REGION_FULL``,
-which raises ``apb_irq``, and the lanes stop as described under Admission.
-Software lets it go by raising ``SIZE``; a new ``SIZE`` moves only the end of
-the region. A new ``BASE`` takes effect at the next rise of the enable.
+The region is given by ``BASE`` and ``SIZE`` in bytes, both multiples of 16.
+When the core sees the enable rise, it loads the write pointer and its region
+base from ``BASE`` and its region size from ``SIZE``. While the enable is 1, a
+new ``SIZE`` moves the end of the region at once. A new ``BASE``, and a new
+``SIZE`` that arrives while the enable is 0, wait for the next rise. The end is
+the region base plus the size, computed to 41 bits, so it never wraps.
+
+Each grant gives the block the pointer as its address and moves the pointer
+on by the block's length times 16. A block that would end past the region's
+end is not granted. ``STATUS.REGION_FULL`` is then 1, and ``apb_irq`` rises,
+for as long as the request waits, and the lanes stop as described under
+Admission. Software lets the block go by raising ``SIZE``.
 
 Slot stream
 ===========
@@ -379,6 +403,13 @@ registered credit to the lane, which starts with three credits and sends an
 assignment only with a credit in hand. Three credits cover the round trip, so
 an assignment stream with ``slotN_ready`` high runs at one per cycle.
 
+The credit loop is three cycles long. An assignment sent from the lane's
+output register at edge t is in the port register after edge t+1, leaves at
+edge t+2 at the earliest, and its credit is in ``vtc_slot_out``'s credit flop
+after that edge. The lane adds that credit to its count and may spend it in
+the same cycle, so the credit flop drives the lane's send decision across the
+die within one cycle.
+
 An assignment leaves at most 7 cycles after its corner is accepted, provided
 that ``slotN_ready`` is high throughout and no earlier assignment of the lane
 is waiting. Each cycle with ``slotN_ready`` low while the lane has assignments
@@ -388,12 +419,15 @@ Registers and crossings
 =======================
 
 The APB register file is in the ``pclk`` domain. The core receives the enable,
-``BASE`` and ``SIZE`` as one bundle over a request and acknowledge handshake,
-so the enable can't overtake a base or size written before it. The register
-file sends the bundle after every write to ``CTRL``, ``BASE_LO``, ``BASE_HI``
-or ``SIZE``; writes during a transfer are sent next. The core holds its copy
-of the bundle and ignores the enable until a bundle has arrived since its
-reset.
+``BASE``, ``SIZE`` and the error clear as one bundle over a four-phase request
+and acknowledge handshake. The register file sends a bundle for every write to
+``CTRL``, ``BASE_LO``, ``BASE_HI`` or ``SIZE``. Such a write, and a read of a
+core register, waits with ``apb_pready`` low while an earlier bundle is still
+crossing, so bundles are never merged and every register write reaches the
+core in order, before any later read. The core holds its copy of the bundle
+and ignores the enable until a bundle has arrived since its reset. When the
+core sees the ``pclk`` domain in reset, it drops its enable at once and keeps
+its region.
 
 Status and counter reads cross the other way by request and acknowledge while
 ``apb_pready`` is low. ``apb_irq`` is ``STATUS.REGION_FULL`` or
@@ -408,6 +442,9 @@ active low and may be asserted at any time. Each goes through
 clock, then two plain flops, so every core or APB flop enters and leaves reset
 on the same clock edge. All other flops take the synchronised reset
 synchronously, so the clock must run during reset.
+
+Every clock gate's enable includes the synchronised reset, so gated flops
+see clock edges during reset.
 
 Each reset must be held for at least 40 ns, four ``pclk`` periods. That covers
 the four flops of the reset synchroniser in the ``pclk`` domain, and lets the
@@ -431,8 +468,9 @@ other domain's synchroniser see the reset before it ends.
    * - ``presetn`` alone
      - registers return to their reset values, so the enable is 0; no APB
        transfer completes during the reset
-     - the core takes an enable of 0, lets every lane finish its open block
-       and goes idle; the pointer and the blocks in flight are kept
+     - the core takes an enable of 0, lets every lane finish its draw in
+       progress and goes idle; the pointer, the region and the blocks in
+       flight are kept
    * - both
      - as above
      - as above

@@ -1,0 +1,253 @@
+===================
+Design review
+===================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below came with a failing case, was
+checked against the plan, and changed it. Later reviews of the specification
+are added in the same form. The last column names the bench run (``+test=``)
+or flow run that covers the case.
+
+First review of the plan
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A registered ready on an output stream loses or repeats a transfer:
+       with ``slot0_ready`` low for one cycle, the port register moves on the
+       ready of the cycle before, so one assignment is dropped and the next
+       sent twice. ``desc_ready``, ``axi_awready`` and ``axi_wready`` alike.
+     - high
+     - Every output register is held by its own live ready, with a two-entry
+       skid buffer. Only the copy sent back to a lane is registered, as
+       credits.
+     - ``random``: random ready on every output, each transfer counted once
+   * - 2
+     - Serial packer reads and whole-block grants cap throughput near 2.98
+       indices per cycle: a full block read as one vertex and then two
+       triangles a cycle takes 129 cycles for 76 words.
+     - high
+     - The packer reads vertices and triangles at once through two funnels,
+       and each word carries its FIFO entry, so a block drains in about as
+       many cycles as it has words.
+     - ``workload``: ``FIGURE indices_per_cycle`` and ``FIGURE drain_cycles``
+   * - 3
+     - An accepted corner waits for a staging bank past the 7-cycle slot
+       limit: a corner accepted into the input register waits over 60 cycles
+       for the other bank while ``slot0_ready`` is high.
+     - high
+     - Admission is decided before the handshake. At a triangle boundary
+       ``vtxN_ready`` is already low when a close is possible and the other
+       bank is busy.
+     - slot-latency assertion in every run; ``close`` with short draws on
+       all lanes at once
+   * - 4
+     - Stale valid and older-way bits for the corner one behind: in the strip
+       (0,1,2),(2,1,3) the second 2 reads a bypassed word with a valid bit
+       still 0 and misses.
+     - medium
+     - Valid and older-way flops are written at the edge that ends R1.
+     - ``remap``: back-to-back repeats, same-set pairs one and two apart
+   * - 5
+     - Block boundaries depend on input timing: with 59 slots used, the same
+       index stream closes early when sent back to back and late after idle
+       cycles.
+     - medium
+     - The close rule uses only counts settled at the third corner, with the
+       next triangle counted as new.
+     - ``close``: the same stream with and without gaps gives the same blocks
+   * - 6
+     - A core reset alone leaves reset values of base and size in the core,
+       so blocks after it go to address 0.
+     - high
+     - The core gets the configuration bundle again after each reset and
+       ignores the enable until it arrives.
+     - ``core_reset``: block addresses after the reset start at ``BASE``
+   * - 7
+     - A status read during a held core reset never completes, and software
+       can't release the reset.
+     - medium
+     - While the ``pclk`` side sees the core in reset, reads complete at once
+       with reset values and ``STATUS.CORE_RESET``.
+     - ``core_reset``: APB reads throughout the held reset
+   * - 8
+     - The drop budget leaves out the macros' own Liberty power, up to
+       7.9 mW in an 8.36 um wide macro.
+     - medium
+     - At least two M5 straps of each net over every macro, and every macro
+       port clock gated by its enable.
+     - sign-off ``ir`` on the routed layout
+   * - 9
+     - The macro area was understated (4,789 um2 against 4,869 um2 from the
+       LEF sizes).
+     - low
+     - The outline is computed from the synthesised netlist and the LEF
+       sizes.
+     - floorplan check in CI
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - ``rst_n`` alone pulsed in the middle of a burst: the memory side takes
+       the new beats as the rest of the old burst, and late responses release
+       a new block's descriptor early. A geometry pipe stopped after one
+       corner misframes every later triangle.
+     - high
+     - ``rst_n`` is an integration event. The geometry pipes, the tiler, the
+       attribute packer and the AXI path are reset with the core and held
+       until no old response can arrive.
+     - ``core_reset``, with the bench's neighbours reset together
+   * - 11
+     - When the pointer returns to the base was open: loading it when base
+       and size arrive rewrites blocks that the tiler holds, and loading it
+       only after a reset keeps an old pointer for a new frame. The enable
+       could also overtake a base written before it.
+     - medium
+     - The pointer loads from ``BASE`` only when the core sees the enable
+       rise. Enable, base and size cross as one bundle. A new size moves only
+       the end of the region.
+     - ``region``: size raised during a stall, new base at the next enable
+   * - 12
+     - Dropping the enable inside an open block had no defined end: the
+       triangle never completes, or a slot has left for a corner in no block.
+     - medium
+     - A lane with an open block or triangle accepts corners through
+       ``vtxN_last``, closes the block and stops. Other lanes stop at once.
+     - ``enable_drop``
+   * - 13
+     - The reset synchroniser's output falls asynchronously to ``clk`` across
+       a 369 um die, so flops that sample it as a synchronous reset enter
+       reset in different cycles, and an AXI address can be half cleared
+       while its valid still stands.
+     - medium
+     - Two plain flops follow the asynchronous stages of each reset
+       synchroniser, so assertion also reaches every flop on one edge.
+     - ``reset_min``, and the crossing check of sign-off
+   * - 14
+     - Whole-block grants of the output chain miss the throughput goal at a
+       ``PACK_WIDTH`` of 64: four lanes of 128-cycle blocks give at most 3.0
+       indices per cycle.
+     - high
+     - Words carry their FIFO entry, and lanes share the chain word by word
+       under per-block reservations, so a narrow packer halves only its own
+       lane's drain rate.
+     - ``workload`` at the built width of 128; 64 is not simulated
+
+Review of the specification
+===========================
+
+The specification changed the plan in six places: words from several lanes
+share the output chain under per-block reservations, slot streams run on
+credits, the close is decided at the third corner, the enable rule, the reset
+synchroniser and bundle handshake, and the packed format. A reader with only
+the requirements and the specification worked cases through those parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - Writes merged into one bundle hide an enable cleared and set again,
+       so the pointer is not reloaded and a new ``BASE`` is ignored.
+     - high
+     - Every configuration write is its own bundle. A write waits with
+       ``apb_pready`` low while the previous bundle crosses.
+     - ``region``: ``BASE``, ``CTRL`` = 0 and ``CTRL`` = 1 back to back
+   * - 16
+     - Flops behind a clock gate whose enable lacks the reset see no edge
+       during a synchronous reset and keep the old block's bounds.
+     - high
+     - Every clock gate's enable includes the synchronised reset.
+     - ``core_reset``: the first block after a reset in mid-traffic; the
+       four-state check after reset
+   * - 17
+     - A round-robin arbiter that skips a request that doesn't fit starves a
+       lane with 76-word blocks behind lanes with 40-word ones.
+     - medium
+     - The arbiter stops at the first requesting lane and waits until its
+       block fits.
+     - ``random``, with a small region and long blocks on one lane
+   * - 18
+     - East-first chain priority starves the oldest block while the AXI
+       master waits for it in entry order: 3.82 indices per cycle for
+       40-word blocks.
+     - medium
+     - While the master waits for an entry, lanes east of its owner are held
+       off the chain.
+     - ``workload``: ``FIGURE indices_per_cycle``
+   * - 19
+     - The ready flop is loaded before the handshake that it governs, so a
+       corner being accepted at that edge can be missed by admission.
+     - medium
+     - Admission counts a corner being accepted at the loading edge as
+       accepted.
+     - ``close``: short draws with the other bank busy
+   * - 20
+     - "An address is issued before its data" deadlocks against a slave that
+       waits for ``WVALID`` before ``AWREADY``.
+     - medium
+     - W never waits for AW and AW never waits for W.
+     - ``random``, with a slave that holds ``AWREADY`` until ``WVALID``
+   * - 21
+     - A read of ``STATUS`` overtakes a ``CLEAR_ERROR`` write still crossing
+       and returns the cleared bit as set.
+     - medium
+     - A core register read waits until no bundle is crossing.
+     - ``axi_error``: clear, then read at once
+   * - 22
+     - The region's end followed the live ``BASE``, and an APB reset alone
+       sent a size of 0, stalling the lanes that were finishing.
+     - low
+     - Base and size are taken at the enable's rise; a new size moves the
+       end only while enabled; the end is computed to 41 bits.
+     - ``region``; ``apb_reset``
+   * - 23
+     - Three credits cover the slot loop only if a returned credit is spent
+       in the cycle it arrives.
+     - low
+     - The credit loop and its one-cycle path across the die are stated.
+     - ``workload``: one assignment per cycle per lane
+   * - 24
+     - The block queue's contents and bursts across blocks were not stated.
+     - low
+     - The queue takes address, length, counts, bounds and lane at the
+       grant; a burst never spans two blocks.
+     - ``random``: bursts checked against block ends
+   * - 25
+     - Port behaviour around resets was given as one number.
+     - low
+     - Both windows are given, and the wait for the bundle after ``rst_n``.
+     - ``reset_min``
+   * - 26
+     - ``REGION_FULL``, ``IDLE`` and the pointer halves were undefined.
+     - low
+     - Defined in the register table.
+     - ``region``
+   * - 27
+     - The sustained workload behind the 3.96 goal was undefined.
+     - low
+     - Defined in the verification plan.
+     - ``workload``
