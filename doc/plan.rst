@@ -113,7 +113,7 @@ stage never stalls.
    * - stage
      - work
    * - I
-     - input register (two entries); the corner count; admission
+     - input register; the corner count; admission
    * - R0
      - set from the index; the remap macro is read at the edge that ends R0
    * - R1

@@ -152,6 +152,7 @@ module nechako_vtc #(
     wire [4:0]   chain_valid;
     wire [34:0]  chain_entry;
     wire [639:0] chain_data;
+    wire [3:0]   chain_hold;
 
     assign chain_valid[4] = 1'b0;
     assign chain_entry[34:28] = 7'd0;
@@ -242,6 +243,7 @@ module nechako_vtc #(
                 .chain_out_valid (chain_valid[lane]),
                 .chain_out_entry (chain_entry[lane*7 +: 7]),
                 .chain_out_data  (chain_data[lane*128 +: 128]),
+                .chain_hold      (chain_hold[lane]),
                 .idle            (lane_idle[lane]),
                 .count_corner    (count_corner[lane]),
                 .count_vertex    (count_vertex[lane])
@@ -310,7 +312,8 @@ module nechako_vtc #(
         .desc_vcount     (desc_vcount),
         .desc_tcount     (desc_tcount),
         .desc_lane       (desc_lane),
-        .desc_error      (desc_error)
+        .desc_error      (desc_error),
+        .chain_hold      (chain_hold)
     );
 
     // APB registers and the crossings between pclk and clk
