@@ -1,0 +1,144 @@
+# Scan chains stitched by location: fifteen on clk, one on pclk
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage $build_dir/5_place.odb
+load_constraints
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Follows a clock pin back through gates and buffers to its port
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            error "clock of [$inst getName] passes a [[$inst getMaster] getName]"
+        }
+    }
+    error "clock trace too deep"
+}
+
+# Scan flops by clock
+set domain_flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $domain_flops $port]} {
+        error "scan flop [$inst getName] is clocked from '$port'"
+    }
+    set location [$inst getLocation]
+    dict lappend domain_flops $port [list [lindex $location 0] [lindex $location 1] $inst]
+}
+puts "scan flops on clk: [llength [dict get $domain_flops clk]], on pclk: [llength [dict get $domain_flops pclk]]"
+
+# Chain order
+# Each chain takes a horizontal band of flops, east along its lower half and back west along
+# its upper half, so both ends lie near the scan ports on the west edge.
+proc band_order {flops} {
+    set flops [lsort -integer -index 1 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set outward [lsort -integer -index 0 [lrange $flops 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 0 [lrange $flops $half end]]
+    return [lmap flop [concat $outward $inward] {lindex $flop 2}]
+}
+
+set core_flops [lsort -integer -index 1 [dict get $domain_flops clk]]
+set core_chains [expr {$scan_chains - 1}]
+set chains [dict create]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $core_flops] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
+    dict set chains $chain [band_order [lrange $core_flops $first $last]]
+}
+dict set chains $scan_apb_chain [band_order [dict get $domain_flops pclk]]
+
+# A chain must not end on the first stage of a synchroniser, so the last other flop moves to the end.
+dict for {chain flops} $chains {
+    set index [expr {[llength $flops] - 1}]
+    while {$index >= 0 && [string match $sync_first_stage [[lindex $flops $index] getName]]} {
+        incr index -1
+    }
+    if {$index < 0} {
+        error "chain $chain holds only synchroniser flops"
+    }
+    dict set chains $chain [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Stitching
+dict for {chain flops} $chains {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_[$flop getId]_qn"]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+
+    # The scan output is driven by a buffer from a constant until now; it takes the last flop instead.
+    set out_net [port_net "scan_out\[$chain\]"]
+    set driver [driver_of $out_net]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        $input connect $previous
+    } else {
+        if {$driver ne "NULL"} {
+            odb::dbInst_destroy [$driver getInst]
+        }
+        set bterm [$block findBTerm "scan_out\[$chain\]"]
+        $bterm disconnect
+        odb::dbNet_destroy $out_net
+        $bterm connect $previous
+    }
+    set domain [expr {$chain == $scan_apb_chain ? "pclk" : "clk"}]
+    puts [format "chain %2d (%s): %5d flops, ends at %s" $chain $domain [llength $flops] [[lindex $flops end] getName]]
+}
+
+# Scan inputs left open would be a fault in the shift test.
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+        error "scan flop [$inst getName] has no scan input"
+    }
+}
+
+write_stage 6_stitch
