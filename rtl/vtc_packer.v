@@ -198,6 +198,11 @@ module vtc_packer #(
     wire taken = out_valid & out_ready;
     wire block_done = taken & (words_left == 7'd1);
 
+    // A block whose vertex records are empty, or whose last words leave while
+    // reads are still running, ends before its read and token stages have
+    // emptied. They are cleared as its last word leaves.
+    wire clear = rst | block_done;
+
     always @(posedge gated_clk) begin
         if (rst) begin
             busy <= 1'b0;
@@ -328,7 +333,7 @@ module vtc_packer #(
     assign zw_rd_addr = {read_bank, vertex_slot};
 
     always @(posedge gated_clk) begin
-        if (rst) begin
+        if (clear) begin
             vertex_active <= 1'b0;
             vertex_flush <= 1'b0;
             vertex_slot <= 6'd0;
@@ -352,7 +357,7 @@ module vtc_packer #(
     reg vertex_record_flush;
 
     always @(posedge gated_clk) begin
-        if (rst) begin
+        if (clear) begin
             vertex_read_valid <= 1'b0;
             vertex_delta_valid <= 1'b0;
             vertex_record_valid <= 1'b0;
@@ -407,7 +412,7 @@ module vtc_packer #(
     assign vertex_hold = vertex_record_valid & ~vertex_record_flush & split & ~vertex_second;
 
     always @(posedge gated_clk) begin
-        if (rst) begin
+        if (clear) begin
             vertex_second <= 1'b0;
         end else if (advance_vertex && vertex_record_valid) begin
             vertex_second <= vertex_hold;
@@ -423,7 +428,7 @@ module vtc_packer #(
         .DEPTH (2)
     ) u_vertex_funnel (
         .clk        (gated_clk),
-        .rst        (rst),
+        .rst        (clear),
         .advance    (advance_vertex),
         .in_valid   (vertex_record_valid),
         .in_flush   (vertex_record_flush),
@@ -452,7 +457,7 @@ module vtc_packer #(
     assign tri_rd_addr = {read_bank, triangle_pair};
 
     always @(posedge gated_clk) begin
-        if (rst) begin
+        if (clear) begin
             triangle_active <= 1'b0;
             triangle_flush <= 1'b0;
             triangle_pair <= 6'd0;
@@ -477,7 +482,7 @@ module vtc_packer #(
     reg [35:0] triangle_record;
 
     always @(posedge gated_clk) begin
-        if (rst) begin
+        if (clear) begin
             triangle_read_valid <= 1'b0;
             triangle_record_valid <= 1'b0;
         end else if (advance_triangle) begin
@@ -504,7 +509,7 @@ module vtc_packer #(
         .DEPTH (1)
     ) u_triangle_funnel (
         .clk        (gated_clk),
-        .rst        (rst),
+        .rst        (clear),
         .advance    (advance_triangle),
         .in_valid   (triangle_record_valid),
         .in_flush   (triangle_record_flush),

@@ -102,7 +102,10 @@ module vtc_regs_apb (
 
     // APB decode
     wire [5:0] word = apb_paddr[7:2];
-    wire       setup = apb_psel && !apb_penable;
+    // An access is taken up in any cycle in which it waits, not only in its
+    // setup cycle, so one held across the end of presetn still completes.
+    reg        read_wait;
+    wire       setup = apb_psel && !apb_pready && !read_wait;
     wire       write_done = apb_psel && apb_penable && apb_pwrite && apb_pready;
     wire       core_word = (word == WORD_STATUS)
                         || (word >= WORD_POINTER_LO && word <= WORD_VERTICES);
@@ -202,7 +205,6 @@ module vtc_regs_apb (
     end
 
     // APB access and core reads
-    reg  read_wait;
 
     wire read_idle = !read_req && !read_ack_sync && !apb_hold && !cfg_busy;
     wire read_start = setup && !apb_pwrite && core_word && !core_hold_sync;
