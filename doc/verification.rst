@@ -1,0 +1,223 @@
+=========================
+Nechako-VTC verification
+=========================
+
+The block is verified at its ports by one self-checking testbench,
+``nechako_tb``, written from the specification and the interface document
+without reference to the unit RTL. It drives the four vertex streams, the APB
+port and the resets, plays the attribute packer, the tiler and an AXI slave
+with memory, and checks every transfer against a reference model. The DUT is
+instantiated once as ``dut`` with its default parameters, and the bench uses
+no DPI, no file output and no hierarchical reference into the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``tb/vtc_model_pkg.sv``
+     - reference model of one lane
+   * - ``tb/vtc_bench_pkg.sv``
+     - scoreboard, stimulus and the software view of the registers
+   * - ``tb/nechako_tb.sv``
+     - clocks, resets, port drivers and monitors, APB master, runs
+
+Each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
+streams) and takes the core clock period from ``+period_ns``, 0.909 ns in
+every run here. ``pclk`` is 10 ns and starts 3.7 ns late, so its edges walk
+across those of ``clk``. ``make bench`` builds the bench and runs every run;
+``tools/`` holds the simulator commands and the four-state runs. A run ends
+with ``BENCH PASS``, or with ``BENCH FAIL`` and an ``$error``. A watchdog of
+100 us of simulated time ends a run that hangs.
+
+Reference model
+===============
+
+The model follows the specification's Remap, Block close, Staging, Triangle
+store and Packed block format sections corner by corner. For each accepted
+corner it gives the slot assignment {slot, new, first}, and for each closed
+block the packed words and the descriptor fields (vertex and triangle counts,
+X and Y bounds, lane). It has no notion of time: block boundaries depend on
+the corner sequence alone, which is what the specification requires of the
+RTL.
+
+The remap table is modelled as 64 sets of two ways with valid and older-way
+bits. A hit returns the stored slot, a miss takes the next slot and fills way
+0, then way 1, then the older way, and the way written becomes the newer one.
+The valid bits clear when a block closes. The close rule is checked at every
+third corner from ``used2`` (slots used after the second corner), the
+triangle count and ``vtxN_last``.
+
+Every run starts with a self-check of the model: the specification's example
+(one triangle, X = 0, 1, 2, four words with ``0b100100`` and ``{2, 1, 0}``)
+and a remap sequence with a back-to-back repeat and three tags in one set.
+
+Checks in every run
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - rule
+   * - slot assignments
+     - exactly one per accepted corner, in corner order, equal to the model
+   * - slot latency
+     - per lane, an assignment is transferred by the later of its corner's
+       handshake edge plus 7 and the previous assignment's transfer plus 1,
+       moved on by one for every cycle with ``slotN_ready`` low while it waits
+   * - blocks
+     - each descriptor takes the next block of its lane from the model; the
+       block's words in memory, its counts and its bounds must match
+   * - descriptors
+     - one per block, the address equal to the write pointer (``BASE`` at the
+       enable rise or after a core reset, then moved on by each block's
+       length), so blocks are contiguous, 16-byte aligned and in address
+       order; every word written and answered before the descriptor;
+       ``desc_error`` set exactly when a response of the block was SLVERR or
+       DECERR; the block ends within the region (``SIZE`` counts at once
+       while enabled, otherwise from the next enable rise)
+   * - AXI
+     - ``AWLEN`` below 16, no burst across 4 KB, ``WLAST`` on beat
+       ``AWLEN + 1``, no address written twice between pointer reloads
+   * - handshakes
+     - valid and payload held while the ready is low on the slot, descriptor,
+       AW and W channels
+   * - resets
+     - from the fourth edge after a reset input falls until the fourth edge
+       after it rises, every valid and ready output of that domain is 0
+       (``apb_pready`` for ``presetn``); outside reset none is unknown
+   * - APB
+     - reads of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``SIZE`` complete in
+       the first access cycle and match the software view, writes complete
+       within 12 cycles and reads of core registers within 24
+   * - quiet state
+     - after each phase, ``STATUS`` reads ``IDLE``, ``BLOCKS``, ``CORNERS``,
+       ``VERTICES`` and the pointer match what the bench counted since the
+       last core reset, and ``apb_irq`` matches ``STATUS.AXI_ERROR``
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12
+
+   * - run
+     - what it does and checks
+     - review case
+   * - ``workload``
+     - Lane 0 alone builds one full block (64 vertices, 128 triangles) for
+       the drain figure. Then all four lanes send long mesh draws with every
+       ready high. The lanes start with short draws of different lengths and
+       then run meshes of different widths, since geometry pipes are not in
+       step. Prints both figures below and fails under 3.96 indices per cycle.
+     - 2
+   * - ``random``
+     - Random draws (lengths 1 to 150 triangles, five data patterns including
+       full-range values and values that wrap at the sign), random valid
+       gaps, and random ready on every slot stream, the descriptor, AW and W,
+       with random response delays, changed every 400 cycles.
+     - 1
+   * - ``remap``
+     - Strips (0,1,2),(2,1,3) and degenerate triangles, same-set pairs one and
+       two corners apart, three tags in one set with the evicted tag coming
+       back, and random draws from six tags in each of two sets. Sent back to
+       back, then again with gaps.
+     - 4
+   * - ``close``
+     - Every close cause: 61 to 64 slots, 128 triangles, ``vtxN_last``, and
+       59 slots followed by a triangle of hits. Then one- and two-triangle
+       draws on all lanes at once. Then the same stream twice, first back to
+       back and then with gaps and back-pressure, and the recorded blocks must
+       be identical.
+     - 3, 5
+   * - ``region``
+     - A region of 1.5 KB starting 256 bytes below a 4 KB boundary runs out:
+       ``STATUS.REGION_FULL`` and ``apb_irq`` rise and the lanes stop. Raising
+       ``SIZE`` releases them with the pointer carried on. A new ``BASE``
+       written while enabled takes effect only at the next enable rise.
+       Finally ``BASE``, ``SIZE`` and ``CTRL`` are written back to back and
+       the first block must land at the new ``BASE``.
+     - enable with ``BASE``/``SIZE``, ``SIZE`` raised in a stall
+   * - ``axi_error``
+     - Every third burst is answered with SLVERR or DECERR in turn. Checks
+       ``desc_error`` per block, ``STATUS.AXI_ERROR`` sticky across a clean
+       phase, cleared by ``CTRL.CLEAR_ERROR`` without touching the enable.
+     -
+   * - ``core_reset``
+     - ``rst_n`` alone for 1.5 us in mid-traffic with the enable at 1, the
+       bench's drivers, consumers and slave reset with it. APB reads run all
+       through the reset and must complete at once with ``STATUS`` 0x1 and
+       core registers at 0 once the reset has had 150 ns to cross. New corners
+       are offered from the first cycle after the reset, an APB read starts in
+       the first ``pclk`` cycle after it, and every block after it must start
+       at ``BASE``. A second, shorter reset hits with descriptors held back.
+     - 6, 7, core reset with the enable at 1
+   * - ``apb_reset``
+     - ``presetn`` alone for 100 ns in mid-traffic. An APB read offered
+       during the reset must not complete in it and must complete after it.
+       The core sees the enable at 0, so the rule of ``enable_drop`` applies
+       from 20 ``pclk`` cycles after the reset. The lanes finish their draws,
+       the core goes idle with its pointer kept, and a new configuration
+       restarts the streams.
+     -
+   * - ``reset_min``
+     - Both resets at 40 ns from the simulator's start state, then 40 ns
+       pulses of ``rst_n`` alone swept over a ``SIZE`` write and over a
+       ``STATUS`` read in steps of one and two ``clk`` periods, ``presetn``
+       alone swept over a read and a write, and both together. After a
+       pulse of ``rst_n`` one triangle a lane is offered from the first cycle
+       after it and must come out at ``BASE``. After a pulse of ``presetn``
+       the configuration is written again from the first ``pclk`` cycle after
+       it.
+     -
+   * - ``enable_drop``
+     - ``CTRL.ENABLE`` cleared while three lanes are in long draws and one is
+       between draws. Checks that no lane takes a corner unless it had a draw
+       in progress when the enable fell and has not yet taken the third
+       corner with ``vtxN_last``, that every such lane finishes its draw, and
+       that the idle lane takes nothing. The blocks are the model's as in every run.
+       The enable is then set again and the streams finish.
+     - enable dropped in an open block
+   * - ``random_seed2``
+     - ``random`` with ``+seed=2``
+     - 1
+
+Figures
+=======
+
+``FIGURE indices_per_cycle`` is the number of corners accepted over the four
+lanes per ``clk`` cycle. The window opens at the first cycle by which every
+lane has taken 300 corners of the sustained traffic and closes at the first
+cycle at which a lane has no corner left to send.
+
+``FIGURE drain_cycles`` is the number of ``clk`` cycles from the rising edge
+at which the corner that closes a full block (64 vertices, 128 triangles) is
+accepted to the rising edge at which the block's last W beat is accepted. Lane
+0 is alone and AXI, descriptor and slot readies are all high. The mesh deltas
+of this block give widths of 15, 12, 15 and 14 bits, 48 words in all.
+
+Reading of the specification
+============================
+
+Some points needed a reading, which the bench follows:
+
+* The 7-cycle limit is applied per lane as in the table above. A stall cycle
+  delays only the assignments that wait during it, and an assignment behind
+  another one may leave one cycle after it.
+* The enable rule is applied from 40 ``clk`` cycles after the ``CTRL`` write
+  (20 ``pclk`` cycles after ``presetn`` ends), leaving time for the crossing.
+  Before that any lane may still take corners.
+* A read during a held core reset must complete in its first access cycle
+  once the reset input has been low for 150 ns. Reads in the first 150 ns
+  and reads that span the end of the reset only have to complete within 12
+  cycles.
+* An APB access whose setup phase falls in the last cycles of ``presetn`` is
+  held as usual and must complete once the reset ends.
+* A burst that spans two blocks would count for both; ``desc_error`` is the
+  OR of the responses of every burst that wrote a word of the block.
+* After ``presetn`` the core keeps the ``SIZE`` it had, so open blocks can
+  still be granted.
