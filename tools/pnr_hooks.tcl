@@ -1,0 +1,24 @@
+# laypnr's own options and checks for the layout stages from the clock tree on
+
+# Without a bound the tree builder spends skew on timing, and the port registers must stay
+# within 30 ps of the mean arrival.
+set cts_args [list -max_skew $clock_max_skew]
+
+# On global routes, setup repair otherwise resizes cells on paths that already meet, and the
+# faster flops then cost hold buffers on the scan paths.
+set route_setup_args {-few_cells}
+
+# Markers of a fresh run of the router's checker, and wiring faults (opens, dead ends, loops)
+proc route_check {report} {
+    file delete -force $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} {
+        error "the router's checker wrote no report"
+    }
+    set file [open $report]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    set faults [check_wiring]
+    puts "router check: $markers markers, $faults wiring faults"
+    return [expr {$markers + $faults}]
+}
