@@ -322,9 +322,12 @@ triangles per cycle. Every word leaves with its FIFO entry, the reservation's
 base plus the word's offset modulo 128, so the order in which words leave is
 free. The bank is free again when the last word has entered the output chain.
 
-``PACK_WIDTH`` is the funnel width in bits per cycle: 128 as built, 64
-accepted. At 64 a vertex record of more than 64 bits takes two cycles. The
-packed format does not depend on it.
+``PACK_WIDTH`` is the funnel width in bits per cycle, accepted from 64 to 128.
+At 64 a vertex record of more than 64 bits takes two cycles. The packed format
+does not depend on it. The block is built at 64, the value that brings the
+cell count nearest the planned 50,000: synthesis gave 54,952 cells at 64
+against 56,184 at 128, and the sustained workload keeps 3.977 indices per
+cycle at both widths, since its vertex records are under 64 bits.
 
 Output chain and writer
 =======================

@@ -1,7 +1,7 @@
 // Nechako-VTC: parameter-buffer vertex compactor, four lanes and the shared
 // writer, register file and slot outputs
 module nechako_vtc #(
-    parameter PACK_WIDTH = 128
+    parameter PACK_WIDTH = 64
 ) (
     input  wire         clk,
     input  wire         rst_n,
