@@ -25,11 +25,13 @@ no DPI, no file output and no hierarchical reference into the design.
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
 streams) and takes the core clock period from ``+period_ns``, 0.909 ns in
-every run here. ``pclk`` is 10 ns and starts 3.7 ns late, so its edges walk
-across those of ``clk``. ``make bench`` builds the bench and runs every run;
-``tools/`` holds the simulator commands and the four-state runs. A run ends
-with ``BENCH PASS``, or with ``BENCH FAIL`` and an ``$error``. A watchdog of
-100 us of simulated time ends a run that hangs.
+every run here. ``pclk`` starts 3.7 ns late and runs at 10.02 ns. At exactly
+10 ns it would be within 0.1% of eleven ``clk`` periods, and a crossing would
+see almost the same phase all through a run. At 10.02 ns its edges sweep the
+whole ``clk`` period every 45 ``pclk`` cycles. ``make bench`` builds the
+bench and runs every run; ``tools/`` holds the simulator commands and the
+four-state runs. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and
+an ``$error``. A watchdog of 100 us of simulated time ends a run that hangs.
 
 Reference model
 ===============
@@ -81,7 +83,9 @@ Checks in every run
        while enabled, otherwise from the next enable rise)
    * - AXI
      - ``AWLEN`` below 16, no burst across 4 KB, ``WLAST`` on beat
-       ``AWLEN + 1``, no address written twice between pointer reloads
+       ``AWLEN + 1``, no address written twice between pointer reloads,
+       and every burst inside one block (checked for each word of a block
+       when its descriptor arrives)
    * - handshakes
      - valid and payload held while the ready is low on the slot, descriptor,
        AW and W channels
@@ -92,7 +96,13 @@ Checks in every run
    * - APB
      - reads of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``SIZE`` complete in
        the first access cycle and match the software view, writes complete
-       within 12 cycles and reads of core registers within 24
+       within 12 cycles and reads of core registers within 24. A write to
+       one of the four configuration registers that starts within two
+       ``pclk`` cycles of the end of the previous one must wait at least one
+       cycle, since that bundle is still crossing
+   * - ``STATUS.IDLE``
+     - a ``STATUS`` read reads ``IDLE`` = 0 whenever a closed block was still
+       waiting for its descriptor all through the read
    * - quiet state
      - after each phase, ``STATUS`` reads ``IDLE``, ``BLOCKS``, ``CORNERS``,
        ``VERTICES`` and the pointer match what the bench counted since the
@@ -107,20 +117,26 @@ Runs
 
    * - run
      - what it does and checks
-     - review case
+     - review rows
    * - ``workload``
      - Lane 0 alone builds one full block (64 vertices, 128 triangles) for
        the drain figure. Then all four lanes send long mesh draws with every
        ready high. The lanes start with short draws of different lengths and
        then run meshes of different widths, since geometry pipes are not in
        step. Prints both figures below and fails under 3.96 indices per cycle.
-     - 2
+     - 2, 14, 18, 23, 27
    * - ``random``
      - Random draws (lengths 1 to 150 triangles, five data patterns including
        full-range values and values that wrap at the sign), random valid
        gaps, and random ready on every slot stream, the descriptor, AW and W,
-       with random response delays, changed every 400 cycles.
-     - 1
+       with random response delays, changed every 400 cycles. In one phase
+       of four the slave holds ``AWREADY`` low until ``WVALID`` has been seen
+       for the burst, in another it holds ``WREADY`` low until the burst's
+       address is in. Then lane 0 sends three 76-word blocks and the others
+       one-triangle draws into a region 1 KB from full, which is raised by
+       512 bytes whenever the lanes stop. Lane 0 must finish within 20
+       raises and before the short draws run out.
+     - 1, 17, 20, 24
    * - ``remap``
      - Strips (0,1,2),(2,1,3) and degenerate triangles, same-set pairs one and
        two corners apart, three tags in one set with the evicted tag coming
@@ -132,21 +148,32 @@ Runs
        59 slots followed by a triangle of hits. Then one- and two-triangle
        draws on all lanes at once. Then the same stream twice, first back to
        back and then with gaps and back-pressure, and the recorded blocks must
-       be identical.
-     - 3, 5
+       be identical. Also blocks whose vertices are all equal (widths of 0)
+       and whose last word leaves while vertex reads still run, each followed
+       at once by a block of full-range values, and triangle counts of both
+       parities back to back with one-triangle blocks after 128-triangle
+       ones.
+     - 3, 5, 19
    * - ``region``
      - A region of 1.5 KB starting 256 bytes below a 4 KB boundary runs out:
        ``STATUS.REGION_FULL`` and ``apb_irq`` rise and the lanes stop. Raising
        ``SIZE`` releases them with the pointer carried on. A new ``BASE``
        written while enabled takes effect only at the next enable rise.
-       Finally ``BASE``, ``SIZE`` and ``CTRL`` are written back to back and
-       the first block must land at the new ``BASE``.
-     - enable with ``BASE``/``SIZE``, ``SIZE`` raised in a stall
+       ``BASE``, ``SIZE`` and ``CTRL`` are then written back to back and the
+       first block must land at the new ``BASE``. Finally, with no idle
+       cycle between the accesses, ``BASE_LO``, ``CTRL`` = 0 and ``CTRL`` = 1,
+       and then ``BASE_LO``, ``CTRL`` = 0, ``BASE_LO`` again and ``CTRL`` = 1.
+       Each time the next block must land at the last ``BASE``.
+     - 11, 15, 22, 26
    * - ``axi_error``
      - Every third burst is answered with SLVERR or DECERR in turn. Checks
        ``desc_error`` per block, ``STATUS.AXI_ERROR`` sticky across a clean
        phase, cleared by ``CTRL.CLEAR_ERROR`` without touching the enable.
-     -
+       A ``STATUS`` read queued right behind the clear must read
+       ``AXI_ERROR`` = 0. Then four one-triangle blocks are written and
+       answered with ``desc_ready`` low, and ``STATUS`` must not read
+       ``IDLE``.
+     - 21
    * - ``core_reset``
      - ``rst_n`` alone for 1.5 us in mid-traffic with the enable at 1, the
        bench's drivers, consumers and slave reset with it. APB reads run all
@@ -155,15 +182,16 @@ Runs
        are offered from the first cycle after the reset, an APB read starts in
        the first ``pclk`` cycle after it, and every block after it must start
        at ``BASE``. A second, shorter reset hits with descriptors held back.
-     - 6, 7, core reset with the enable at 1
+     - 6, 7, 10, 16
    * - ``apb_reset``
      - ``presetn`` alone for 100 ns in mid-traffic. An APB read offered
        during the reset must not complete in it and must complete after it.
        The core sees the enable at 0, so the rule of ``enable_drop`` applies
-       from 20 ``pclk`` cycles after the reset. The lanes finish their draws,
-       the core goes idle with its pointer kept, and a new configuration
-       restarts the streams.
-     -
+       from 20 ``pclk`` cycles after the reset. The lanes finish their draws
+       with ``apb_irq`` low and ``STATUS.REGION_FULL`` reading 0, the core
+       goes idle with its pointer kept, and a new configuration restarts the
+       streams.
+     - 22
    * - ``reset_min``
      - Both resets at 40 ns from the simulator's start state, then 40 ns
        pulses of ``rst_n`` alone swept over a ``SIZE`` write and over a
@@ -173,7 +201,7 @@ Runs
        after it and must come out at ``BASE``. After a pulse of ``presetn``
        the configuration is written again from the first ``pclk`` cycle after
        it.
-     -
+     - 13, 25
    * - ``enable_drop``
      - ``CTRL.ENABLE`` cleared while three lanes are in long draws and one is
        between draws. Checks that no lane takes a corner unless it had a draw
@@ -181,7 +209,7 @@ Runs
        corner with ``vtxN_last``, that every such lane finishes its draw, and
        that the idle lane takes nothing. The blocks are the model's as in every run.
        The enable is then set again and the streams finish.
-     - enable dropped in an open block
+     - 12
    * - ``random_seed2``
      - ``random`` with ``+seed=2``
      - 1
@@ -200,6 +228,43 @@ accepted to the rising edge at which the block's last W beat is accepted. Lane
 0 is alone and AXI, descriptor and slot readies are all high. The mesh deltas
 of this block give widths of 15, 12, 15 and 14 bits, 48 words in all.
 
+Mutants that no port can see
+============================
+
+Three kinds of mutant in the packer survive every run, and we found no port
+where they can show. Each was run against the directed cases in ``close``
+that come nearest to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - place
+     - change
+     - why the ports can't see it
+   * - ``vtc_packer.v``, ``if (clear)`` of the vertex token stages
+     - the delta stage is left valid when a block ends
+     - The stale token enters the funnel in the cycle after the next start,
+       with the previous block's record length. It is a flush token unless
+       that block ended while its vertex reads still ran, which happens only
+       when every width is 0. Then its length is 0 and its data are deltas
+       of equal vertices, which are 0, so it adds no bit.
+   * - ``vtc_packer.v``, ``triangle_flush`` under ``start``
+     - the flush flag set in the start branch
+     - That branch is taken only when the triangle funnel is full at a
+       start. A start comes only while the packer is idle, and the packer
+       goes idle only as its last word leaves, which also empties both
+       funnels.
+   * - ``vtc_packer.v``, ``width_y`` under ``start``
+     - the width reloaded on every packer clock
+     - The lane loads the bounds only while the packer is idle, and its
+       clock is gated off then, so every reload gives the value of the start
+       edge.
+
+Branch coverage agrees with the second case. The ``start`` branches of the
+vertex and triangle read counters, which need a full funnel at a start, are
+the only two branches that no run takes.
+
 Reading of the specification
 ============================
 
@@ -217,7 +282,14 @@ Some points needed a reading, which the bench follows:
   cycles.
 * An APB access whose setup phase falls in the last cycles of ``presetn`` is
   held as usual and must complete once the reset ends.
-* A burst that spans two blocks would count for both; ``desc_error`` is the
-  OR of the responses of every burst that wrote a word of the block.
+* A burst never spans two blocks, and the bench fails one that does.
+  ``desc_error`` is the OR of the responses of every burst of the block.
+* The configuration handshake is four-phase through two-flop synchronisers
+  each way, so it takes more than two ``pclk`` cycles. A configuration write
+  that starts within two cycles of the previous one therefore meets it
+  still crossing and must wait. Writes while the core is in reset, or
+  across a reset, are left out of this rule.
+* A closed block that has no descriptor yet is held somewhere in a lane,
+  the FIFO or the writer, so ``IDLE`` must read 0.
 * After ``presetn`` the core keeps the ``SIZE`` it had, so open blocks can
   still be granted.

@@ -25,10 +25,12 @@ module nechako_tb;
         end
     end
 
-    // The odd start keeps pclk edges walking across the clk edges
+    // At exactly 10 ns, pclk is within 0.1% of eleven clk periods, so a
+    // crossing would see nearly the same phase all through a run. We run it
+    // 0.2% slow to sweep every phase once in about 45 pclk cycles.
     initial begin : apb_clock
         #3.7;
-        forever #5.0 pclk = ~pclk;
+        forever #5.01 pclk = ~pclk;
     end
 
     // ports
@@ -207,15 +209,20 @@ module nechako_tb;
     int apb_high_edges = 0;
     bit core_reset_event = 1'b0;
 
+    int core_resets = 0;
+    int apb_resets = 0;
+
     always @(negedge rst_n) begin
         core_low_edges = 0;
         core_reset_event = 1'b1;
+        core_resets++;
     end
 
     always @(posedge rst_n) core_high_edges = 0;
 
     always @(negedge presetn) begin
         apb_low_edges = 0;
+        apb_resets++;
         sb.apb_reset();
     end
 
@@ -373,8 +380,12 @@ module nechako_tb;
             slot_ready[lane] = rst_n && sb.chance(sb.slot_ready_pct[lane]);
         end
         desc_ready = rst_n && sb.chance(sb.desc_ready_pct);
-        axi_awready = rst_n && sb.chance(sb.aw_ready_pct);
-        axi_wready = rst_n && sb.chance(sb.w_ready_pct);
+        // Some slaves take an address only once its data has started, or
+        // data only once its address is in; never both at once.
+        axi_awready = rst_n && sb.chance(sb.aw_ready_pct)
+                   && (!sb.aw_after_w || axi_wvalid || sb.w_open_beats != 0 || sb.w_burst_beats_q.size() != 0);
+        axi_wready = rst_n && sb.chance(sb.w_ready_pct)
+                  && (!sb.w_after_aw || axi_awvalid || sb.aw_addr_q.size() != 0);
         if (!rst_n) begin
             axi_bvalid = 1'b0;
         end else if (!axi_bvalid || b_taken) begin
@@ -392,6 +403,10 @@ module nechako_tb;
             if (apb_pready !== 1'b0) sb.fail($sformatf("apb_pready %b during presetn", apb_pready));
         end else if (presetn && $isunknown({apb_pready, apb_irq})) begin
             sb.fail($sformatf("unknown APB output: pready %b irq %b", apb_pready, apb_irq));
+        end
+        if (sb.irq_must_stay_low && apb_irq !== 1'b0) begin
+            sb.fail("apb_irq rose while the lanes finished their draws after presetn");
+            sb.irq_must_stay_low = 0;
         end
     end
 
@@ -411,12 +426,29 @@ module nechako_tb;
     bit [31:0]    apb_result_data [int];
     int           apb_result_waits [int];
 
+    function automatic bit config_register(bit [7:0] address);
+        return address == CTRL || address == BASE_LO || address == BASE_HI || address == SIZE;
+    endfunction
+
+    function automatic int blocks_owed();
+        return sb.block_expect[0].size() + sb.block_expect[1].size() + sb.block_expect[2].size() + sb.block_expect[3].size();
+    endfunction
+
+    // A configuration write that starts within two pclk cycles of the last
+    // one finds its bundle still in the handshake, so it must wait.
+    realtime      config_done_time = -1000.0;
+    int           config_done_resets = -1;
+
     initial begin : apb_master
         apb_request_t request;
         bit [31:0]    read_data;
         int           waits;
         bit           done;
         bit           in_window;
+        bit           must_wait;
+        int           owed_at_start;
+        longint       blocks_at_start;
+        int           resets_at_start;
 
         @(negedge pclk);
         forever begin
@@ -431,6 +463,11 @@ module nechako_tb;
                 apb_pwrite = request.write;
                 apb_paddr = request.address;
                 apb_pwdata = request.data;
+                resets_at_start = core_resets + apb_resets;
+                must_wait = request.write && config_register(request.address) && core_live
+                         && config_done_resets == resets_at_start && $realtime - config_done_time < 15.0;
+                owed_at_start = blocks_owed();
+                blocks_at_start = sb.blocks_total;
                 @(negedge pclk);
                 apb_penable = 1'b1;
                 in_window = apb_quiet || !presetn;
@@ -456,8 +493,22 @@ module nechako_tb;
                 apb_psel = 1'b0;
                 apb_penable = 1'b0;
                 void'(apb_requests.pop_front());
-                if (done) sb.apb_completed(request.write, request.address, request.data, read_data, waits, in_window);
-                else waits = -1;
+                if (done) begin
+                    sb.apb_completed(request.write, request.address, request.data, read_data, waits, in_window);
+                    if (must_wait && waits == 0 && core_resets + apb_resets == resets_at_start)
+                        sb.fail($sformatf("write of %h to %h completed at once while the previous configuration write was crossing",
+                                          request.data, request.address));
+                    // fewer descriptors than owed blocks means one was in flight all through the read
+                    if (!request.write && request.address == STATUS && read_data[STATUS_IDLE] && core_live
+                        && core_resets + apb_resets == resets_at_start && sb.blocks_total - blocks_at_start < owed_at_start)
+                        sb.fail($sformatf("STATUS %h reads IDLE with %0d closed blocks not yet described", read_data, owed_at_start));
+                    if (request.write && config_register(request.address) && core_live) begin
+                        config_done_time = $realtime;
+                        config_done_resets = core_resets + apb_resets;
+                    end
+                end else begin
+                    waits = -1;
+                end
                 apb_result_data[apb_done + 1] = read_data;
                 apb_result_waits[apb_done + 1] = waits;
                 apb_done++;
@@ -475,6 +526,17 @@ module nechako_tb;
         wait (apb_done >= ticket);
         read_data = apb_result_data[ticket];
         waits = apb_result_waits[ticket];
+    endtask
+
+    // Several accesses queued at once, so each setup phase follows the
+    // previous access without an idle cycle
+    task automatic apb_back_to_back(apb_request_t requests [$], output bit [31:0] last_read);
+        int waits;
+        for (int i = 0; i < requests.size() - 1; i++) begin
+            apb_requests.push_back(requests[i]);
+            apb_issued++;
+        end
+        apb_access(requests[$].write, requests[$].address, requests[$].data, last_read, waits);
     endtask
 
     task automatic apb_write(bit [7:0] address, bit [31:0] data);
@@ -625,9 +687,51 @@ module nechako_tb;
             sb.aw_ready_pct = sb.rand_range(0, 3) == 0 ? 100 : sb.rand_range(10, 90);
             sb.w_ready_pct = sb.rand_range(0, 3) == 0 ? 100 : sb.rand_range(20, 95);
             sb.b_delay_max = sb.rand_range(0, 30);
+            sb.aw_after_w = phase % 4 == 1;
+            sb.w_after_aw = phase % 4 == 3;
             wait_cycles(400);
         end
+        sb.aw_after_w = 0;
+        sb.w_after_aw = 0;
         sb.set_readies(100, 100, 100, 100, 3, 0);
+        wait_drained(30000);
+        check_quiescent();
+        long_blocks_in_small_region();
+    endtask
+
+    // Lane 0 sends 76-word blocks and the others one-triangle draws into a
+    // region that is raised by 512 bytes whenever the lanes stop. An arbiter
+    // that passed over the waiting long block would give every raise to the
+    // short ones.
+    task automatic long_blocks_in_small_region();
+        bit [31:0] size;
+        int        raises = 0;
+
+        size = 32'(sb.expect_pointer - sb.region_base) + 32'h400;
+        apb_write(SIZE, size);
+        for (int k = 0; k < 3; k++) sb.push_longest_block(0, 32'h0f00_0000 + 32'h100 * k);
+        for (int lane = 1; lane < 4; lane++) begin
+            for (int draw = 0; draw < 40; draw++) begin
+                bit [31:0] v = 32'h0f00_0000 + 32'h0010_0000 * lane + 32'h10 * draw;
+                sb.push_triangle(lane, v, v + 1, v + 2, 1, 1);
+            end
+        end
+
+        while (sb.stream[0].size() != 0 || sb.block_expect[0].size() != 0) begin
+            wait_stopped(150, 20000);
+            if (raises == 20) begin
+                sb.fail($sformatf("lane 0 starved: %0d corners and %0d blocks left after %0d raises of SIZE",
+                                  sb.stream[0].size(), sb.block_expect[0].size(), raises));
+                break;
+            end
+            size += 32'h200;
+            apb_write(SIZE, size);
+            raises++;
+        end
+        if (sb.stream[1].size() == 0 || sb.stream[2].size() == 0 || sb.stream[3].size() == 0)
+            sb.fail("the short draws ran out before lane 0 finished");
+
+        apb_write(SIZE, size + 32'h0010_0000);
         wait_drained(30000);
         check_quiescent();
     endtask
@@ -653,6 +757,31 @@ module nechako_tb;
         return 1;
     endfunction
 
+    // Blocks whose vertex records are empty (every vertex equal), so their
+    // last word leaves while vertex reads still run, each followed at once
+    // by a block of full-width records; and triangle counts of both
+    // parities back to back, with short blocks after 128-triangle ones.
+    function automatic void push_packer_edges();
+        for (int k = 0; k < 3; k++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                bit [31:0] v = 32'h0300_0000 + 32'h0100_0000 * lane + 32'h1000 * k;
+                int        flat = k == 1 ? 1 + lane : 21;
+                for (int t = 0; t < flat; t++) sb.push_triangle(lane, v + 3 * t, v + 3 * t + 1, v + 3 * t + 2, t == flat - 1, 3);
+                v += 32'h800;
+                for (int t = 0; t < 3 + k; t++) sb.push_triangle(lane, v + 3 * t, v + 3 * t + 1, v + 3 * t + 2, t == 2 + k, 1);
+            end
+        end
+        for (int lane = 1; lane < 3; lane++) begin
+            int        counts [10] = '{128, 1, 2, 3, 4, 1, 1, 2, 5, 127};
+            bit [31:0] v = 32'h0600_0000 + 32'h0100_0000 * lane;
+            foreach (counts[i]) begin
+                for (int t = 0; t < counts[i]; t++) sb.push_triangle(lane, v + t % 7, v + (t + 2) % 7, v + (t + 5) % 7, t == counts[i] - 1, 2);
+                v += 32'h100;
+            end
+            sb.push_triangle(lane, v, v + 1, v + 2, 1, 1);
+        end
+    endfunction
+
     task automatic run_close();
         corner_t    saved [4][$];
         bit [127:0] first_pass [4][$];
@@ -671,6 +800,8 @@ module nechako_tb;
                 if (draw % 3 == 0) sb.push_triangle(lane, v + 2, v + 1, v + 3, 1, draw % 4);
             end
         end
+        wait_drained(20000);
+        push_packer_edges();
         wait_drained(20000);
 
         // the same stream back to back and then with gaps and back-pressure
@@ -760,6 +891,18 @@ module nechako_tb;
         configure(40'h07_7fff_ff00, 32'h0002_0000);
         wait_drained(20000);
         check_quiescent();
+
+        // BASE_LO, CTRL = 0 and CTRL = 1 back to back reload the pointer
+        apb_back_to_back('{'{1, BASE_LO, 32'h0123_4560, 0}, '{1, CTRL, 32'd0, 0}, '{1, CTRL, 32'd1, 0}}, value);
+        for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 8, 32'h0800_0000 * lane);
+        wait_drained(20000);
+
+        // a second BASE_LO written while the fall of the enable crosses
+        apb_back_to_back('{'{1, BASE_LO, 32'h0234_5670, 0}, '{1, CTRL, 32'd0, 0}, '{1, BASE_LO, 32'h0345_6780, 0},
+                           '{1, CTRL, 32'd1, 0}}, value);
+        for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 8, 32'h0900_0000 * lane);
+        wait_drained(20000);
+        check_quiescent();
     endtask
 
     // SLVERR and DECERR responses
@@ -779,9 +922,31 @@ module nechako_tb;
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 20, 32'h0800_0000 + 32'h0100_0000 * lane);
         wait_drained(20000);
         check_quiescent(1);
-        apb_write(CTRL, 32'd3);
+        apb_back_to_back('{'{1, CTRL, 32'd3, 0}, '{0, STATUS, 32'd0, 0}}, value);
+        if (value[STATUS_AXI_ERROR]) sb.fail($sformatf("STATUS %h straight after CLEAR_ERROR", value));
         apb_read(CTRL, value);
         wait_cycles(40);
+        check_quiescent(0);
+
+        // four blocks written and answered, their descriptors held back
+        sb.set_readies(100, 0, 100, 100, 2, 0);
+        for (int lane = 0; lane < 4; lane++) begin
+            bit [31:0] v = 32'h0a00_0000 + 32'h0100_0000 * lane;
+            sb.push_triangle(lane, v, v + 1, v + 2, 1, lane);
+        end
+        wait_cycles(60);
+        for (int waited = 0; sb.streams_left() != 0 || sb.aw_addr_q.size() != 0 || sb.w_data_q.size() != 0 || sb.b_queue.size() != 0; waited++) begin
+            if (waited == 3000) begin
+                sb.fail($sformatf("held blocks not written after 3000 cycles:%s", sb.state_report()));
+                break;
+            end
+            wait_cycles(1);
+        end
+        wait_cycles(40);
+        apb_read(STATUS, value);
+        if (value[STATUS_IDLE]) sb.fail($sformatf("STATUS %h reads IDLE with four descriptors held back", value));
+        sb.set_readies(100, 80, 80, 90, 8, 10);
+        wait_drained(3000);
         check_quiescent(0);
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 30, 32'h0900_0000 + 32'h0100_0000 * lane);
         wait_drained(20000);
@@ -897,11 +1062,16 @@ module nechako_tb;
             end
         join
 
-        // APB access in the first cycle after the reset
+        // APB access in the first cycle after the reset. The core keeps its
+        // region, so the lanes finish without REGION_FULL.
+        sb.irq_must_stay_low = 1;
         apb_read(BASE_LO, value);
+        apb_read(STATUS, value);
+        if (value[STATUS_REGION_FULL]) sb.fail($sformatf("STATUS %h while the lanes finish after presetn", value));
         repeat (20) @(negedge pclk);
         sb.start_enable_rule();
         wait_drained(20000, 0);
+        sb.irq_must_stay_low = 0;
         wait_cycles(300);
         for (int lane = 0; lane < 4; lane++) left[lane] = sb.stream[lane].size();
         if (left[0] + left[1] + left[2] + left[3] == 0) sb.fail("presetn came too late to stop any lane");

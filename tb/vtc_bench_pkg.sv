@@ -75,6 +75,9 @@ package vtc_bench_pkg;
         int          w_ready_pct = 100;
         int          b_delay_max = 0;
         int          error_every = 0;
+        bit          aw_after_w = 0;
+        bit          w_after_aw = 0;
+        bit          irq_must_stay_low = 0;
 
         longint      corners_total = 0;
         longint      vertices_total = 0;
@@ -97,6 +100,8 @@ package vtc_bench_pkg;
         bit [127:0]  memory [bit [39:0]];
         byte         memory_state [bit [39:0]];    // 1 written, 2 OKAY response, 3 error response
         longint      beat_cycle [bit [39:0]];
+        bit [39:0]   beat_burst_addr [bit [39:0]];
+        int          beat_burst_beats [bit [39:0]];
 
         function new();
             for (int lane = 0; lane < 4; lane++) begin
@@ -154,6 +159,8 @@ package vtc_bench_pkg;
             memory.delete();
             memory_state.delete();
             beat_cycle.delete();
+            beat_burst_addr.delete();
+            beat_burst_beats.delete();
         endfunction
 
         // The geometry pipes, consumers and AXI slave are reset with the core
@@ -341,6 +348,8 @@ package vtc_bench_pkg;
                 if (memory_state.exists(beat_addr)) fail($sformatf("address %h written twice", beat_addr));
                 memory[beat_addr] = w_data_q.pop_front();
                 beat_cycle[beat_addr] = w_cycle_q.pop_front();
+                beat_burst_addr[beat_addr] = addr;
+                beat_burst_beats[beat_addr] = beats;
                 memory_state[beat_addr] = 1;
             end
 
@@ -395,6 +404,10 @@ package vtc_bench_pkg;
                     fail($sformatf("lane %0d block at %h: descriptor before word %0d was written", lane, addr, i));
                 end else begin
                     if (memory_state[word_addr] == 1) fail($sformatf("lane %0d block at %h: descriptor before the response of word %0d", lane, addr, i));
+                    if (beat_burst_addr[word_addr] < addr
+                        || 41'(beat_burst_addr[word_addr]) + 41'(16 * beat_burst_beats[word_addr]) > 41'(addr) + 41'(16 * length))
+                        fail($sformatf("lane %0d block at %h of %0d words: word %0d went in a burst at %h of %0d beats, which spans a block end",
+                                       lane, addr, length, i, beat_burst_addr[word_addr], beat_burst_beats[word_addr]));
                     if (memory_state[word_addr] == 3) any_error = 1;
                     if (memory[word_addr] != wanted.words[i]) begin
                         if (!word_mismatch)
@@ -528,8 +541,8 @@ package vtc_bench_pkg;
 
         // One block of 64 vertices and 128 triangles: 61 vertices over 127
         // triangles, then a triangle of three new ones
-        function void push_full_block(int lane, bit [31:0] first_index);
-            bit [31:0] corners [$];
+        function void full_block_indices(bit [31:0] first_index, ref bit [31:0] corners [$]);
+            corners.delete();
             for (int r = 0; r < 2; r++) begin
                 for (int col = 0; col < 19; col++) begin
                     bit [31:0] v0 = first_index + r * 20 + col;
@@ -552,7 +565,34 @@ package vtc_bench_pkg;
             corners.push_back(first_index + 61);
             corners.push_back(first_index + 62);
             corners.push_back(first_index + 63);
+        endfunction
+
+        function void push_full_block(int lane, bit [31:0] first_index);
+            bit [31:0] corners [$];
+            full_block_indices(first_index, corners);
             foreach (corners[i]) push_mesh_corner(lane, first_index, 19, corners[i], i == corners.size() - 1);
+        endfunction
+
+        // The same block at full widths, so 76 words long: the first two
+        // vertices take the extremes of every component
+        function void push_longest_block(int lane, bit [31:0] first_index);
+            bit [31:0] corners [$];
+            full_block_indices(first_index, corners);
+            foreach (corners[i]) begin
+                corner_t c = make_corner(lane, corners[i], 1, i == corners.size() - 1);
+                if (corners[i] == first_index) begin
+                    c.x = 24'h800000;
+                    c.y = 24'h800000;
+                    c.z = 32'h0000_0000;
+                    c.w = 32'h0000_0000;
+                end else if (corners[i] == first_index + 1) begin
+                    c.x = 24'h7fffff;
+                    c.y = 24'h7fffff;
+                    c.z = 32'hffff_ffff;
+                    c.w = 32'hffff_ffff;
+                end
+                stream[lane].push_back(c);
+            end
         endfunction
 
         // An index in a given remap set with a given tag
