@@ -9,7 +9,7 @@ BENCH_PERIOD = +period_ns=0.909
 
 BENCH_RUNS = workload random remap close region axi_error core_reset apb_reset reset_min enable_drop random_seed2
 BENCH_ARGS_workload = +test=workload
-BENCH_ARGS_random = +test=random
+BENCH_ARGS_random = +test=random +seed=1
 BENCH_ARGS_remap = +test=remap
 BENCH_ARGS_close = +test=close
 BENCH_ARGS_region = +test=region
