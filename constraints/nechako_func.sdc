@@ -5,8 +5,10 @@ set apb_period 10000
 set scan_enable 0
 
 # Shares of the clock period taken outside the block, by interface
-set budget_vertex 0.40
-set budget_slot 0.45
+# The vertex and slot streams are closed at rev B's shares (50% and 55%, against
+# 40% and 45% for rev A), because the rev B ECO may add no pipeline stage.
+set budget_vertex 0.50
+set budget_slot 0.55
 set budget_descriptor 0.45
 set budget_axi 0.50
 set budget_apb 0.40

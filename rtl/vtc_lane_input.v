@@ -51,8 +51,6 @@ module vtc_lane_input (
 
     wire accept = vtx_valid & vtx_ready;
     wire third = (corner == 2'd2);
-    wire third_accept = accept & third;
-    wire next_opens = third_accept | (!accept & (corner == 2'd0));
 
     assign open_triangle = (corner != 2'd0);
 
@@ -105,7 +103,6 @@ module vtc_lane_input (
     // past it on the way to the port, so a debt of at most eight after the
     // next acceptance leaves at most five for the queue.
     wire [3:0] debt_next = debt + {3'd0, accept} - {3'd0, slot_credit};
-    wire slot_room = (debt_next <= 4'd7);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -141,18 +138,45 @@ module vtc_lane_input (
 
     // A close of the triangle before it, decided in R1 but not yet in the
     // counts, leaves only the draw end to close the newest triangle.
-    wire maybe_port = vtx_last | (!r1_close & (slots_short_port | tris_full_port));
+    wire maybe_limit = !r1_close & (slots_short_port | tris_full_port);
     wire maybe_held = (young_early & (slots_short_held | tris_full_held | young_last)) | (young_r2 & r2_close);
-    wire maybe_close = third_accept ? maybe_port : maybe_held;
-
-    // an earlier close that has not switched banks yet
-    wire older_close = third_accept ? (r1_close | r2_close) : (r2_close & !young_r2);
+    wire held_older_close = r2_close & !young_r2;
+    wire port_older_close = r1_close | r2_close;
 
     // block empty, all corners through R1 and the last triangle closed
-    wire block_empty = !third_accept & !young_early & !young_r2 & (tris == 7'd0);
+    wire held_block_empty = !young_early & !young_r2 & (tris == 7'd0);
 
-    wire bank_ok = maybe_close ? (other_free & !older_close) : (!block_empty | current_free);
-    wire ready_next = slot_room & (enable | draw_next) & (!next_opens | bank_ok);
+    // Ready for the next edge, for each outcome of this cycle's handshake.
+    // The valid and last inputs then only pick one of three values at the
+    // flop, which keeps the vertex ports' budget for wire.
+    function ready_for;
+        input accepted;
+        input last;
+        reg [3:0] debt_after;
+        reg       third_accepted;
+        reg       opens;
+        reg       draw;
+        reg       maybe_close;
+        reg       older_close;
+        reg       block_empty;
+        reg       bank_ok;
+        begin
+            debt_after = debt + {3'd0, accepted} - {3'd0, slot_credit};
+            third_accepted = accepted & third;
+            opens = third_accepted | (!accepted & (corner == 2'd0));
+            draw = accepted ? !(third & last) : in_draw;
+            maybe_close = third_accepted ? (last | maybe_limit) : maybe_held;
+            older_close = third_accepted ? port_older_close : held_older_close;
+            block_empty = !third_accepted & held_block_empty;
+            bank_ok = maybe_close ? (other_free & !older_close) : (!block_empty | current_free);
+            ready_for = (debt_after <= 4'd7) & (enable | draw) & (!opens | bank_ok);
+        end
+    endfunction
+
+    wire ready_idle = ready_for(1'b0, 1'b0);
+    wire ready_corner = ready_for(1'b1, 1'b0);
+    wire ready_draw_end = ready_for(1'b1, 1'b1);
+    wire ready_next = accept ? (vtx_last ? ready_draw_end : ready_corner) : ready_idle;
 
     always @(posedge clk) begin
         if (rst) begin

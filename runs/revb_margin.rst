@@ -1,0 +1,78 @@
+Rev B margin at placement
+=========================
+
+Rev B moves the slot pins to the east third of the north edge and tightens
+the vertex streams to 50% and the slot streams to 55% of the period, with no
+added pipeline stage. We timed the rev A placement against those budgets with
+``flow/revb_margin.tcl``: the slot pins are moved on the placed database, the
+rev B constraints are read, and a repair like the ECO's is run.
+
+First run
+---------
+
+On the placement of commit e05d74c (rev A constraints in the layout, rev B
+budgets only in this script), three groups failed before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slack, rev B pins and budgets
+   * - ``vtx*`` inputs
+     - -3.0 ps
+   * - ``slot*`` inputs
+     - -58.7 ps
+   * - ``slot*`` outputs
+     - -46.8 ps
+
+The input paths were logic, not wire. ``vtx1_valid`` went through nine gates
+into the ready flop, because the ready's next value was built around the
+handshake, and ``slot3_ready`` through six gates of the skid control into
+``skid0``. The output path is a single x1 inverter driving the long wire to
+the moved pin, which the ECO's repair can buffer.
+
+Fix
+---
+
+Both units now work out their next state for each outcome of the handshake
+from flops, and the live inputs only select one at the flops (the lane's
+ready flop for the handshake and ``vtxN_last``, the slot port for
+``slotN_ready``). Synthesis still merges logic across such a select unless a
+constraint asks for the depth, so the functional constraints now close the
+vertex and slot streams at rev B's shares. The limits of rev A are minimum
+budgets, so that only tightens rev A.
+
+Second run
+----------
+
+Netlist 0f936a77ba82, layout run in ``build/try`` (not the main build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - rev A pins
+     - rev B pins
+     - rev B pins after repair
+   * - ``vtx*`` inputs
+     - +117.0 ps
+     - +117.0 ps
+     - +107.8 ps
+   * - ``vtx*`` outputs
+     - +239.9 ps
+     - +239.9 ps
+     - +237.1 ps
+   * - ``slot*`` inputs
+     - +92.4 ps
+     - -24.7 ps
+     - +68.5 ps
+   * - ``slot*`` outputs
+     - +187.6 ps
+     - -76.1 ps
+     - +119.4 ps
+
+The repair added 145 instances, 0.23% of 63,495, against the ECO's limit of
+2%, and left the design's worst setup slack at +33.2 ps. All figures are at
+the slow corner with ideal clocks and placement parasitics. The clock tree,
+routing and hold at the fast corner were not part of this run, and the rev B
+ECO itself is not written yet.
