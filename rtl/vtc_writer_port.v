@@ -42,8 +42,11 @@ module vtc_writer_port #(
     end
 
     // port word
+    // Reset, since it carries WLAST and the address, which must not be unknown after reset.
     always @(posedge data_clk) begin
-        if (from_skid) begin
+        if (rst) begin
+            out_data <= {WIDTH{1'b0}};
+        end else if (from_skid) begin
             out_data <= skid0;
         end else if (to_port) begin
             out_data <= in_data;
