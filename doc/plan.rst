@@ -507,6 +507,15 @@ Uncertainty is 27 ps for setup and 8 ps for hold on every clock in both modes.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 on cells and nets and 10% on the macros, whose only timing view is typical.
 
+Every port is registered at the edge of the block, and the time left inside
+is the period minus the share that the specification gives outside it. The
+vertex and slot streams are closed at rev B's shares (50% and 55%) rather
+than rev A's (40% and 45%), because rev B may add no pipeline stage. In the
+lane the handshake and ``vtxN_last`` only select one of three precomputed
+values of the ready flop, and in ``vtc_slot_out`` the live ``slotN_ready``
+only selects between two precomputed next states, so both inputs reach their
+flops through a single multiplexer level.
+
 Every flop except those of the two reset synchronisers is replaced by the
 kit's scan flop after the floorplan. Sixteen chains are stitched by location
 after the first global placement: fifteen in the ``clk`` domain and one in the
