@@ -1,7 +1,7 @@
 # laypnr's own options and checks for the layout stages from the clock tree on
 
-# Without a bound the tree builder spends skew on timing, and the port registers must stay
-# within 30 ps of the mean arrival.
+# Without a bound the tree builder spends skew on timing, and sign-off holds the port
+# registers to a narrow window around the mean arrival.
 set cts_args [list -max_skew $clock_max_skew]
 
 # On global routes, setup repair otherwise resizes cells on paths that already meet, and the

@@ -1,6 +1,7 @@
 # Testbench runs in Verilator and in Poppy
 
 SIM_BUILD ?= build/tb
+SIM_TOOLS = verilator poppy
 SIM_JOBS ?= 4
 BENCH_TOP = nechako_tb
 BENCH_FILES = tb/vtc_model_pkg.sv tb/vtc_bench_pkg.sv tb/nechako_tb.sv
@@ -60,3 +61,8 @@ bench-poppy: $(addprefix $(SIM_BUILD)/poppy/run_,$(addsuffix .log,$(BENCH_RUNS))
 
 .PHONY: bench bench-poppy FORCE
 FORCE:
+# Netlist runs of the post-layout checks, four-state from an unknown start
+# $(call gate_sim,TOP,CACHE,FILES AND ARGUMENTS)
+GATE_SIM_THREADS ?= 4
+gate_sim = poppy sim --top $(1) --timescale 1ns/1ps --threads $(GATE_SIM_THREADS) \
+	--build-threads $(GATE_SIM_THREADS) --cache $(2) $(3)
