@@ -10,6 +10,7 @@ PLACED_NETLIST = $(NECHAKO_BUILD)/placed.v
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 export NECHAKO_BUILD NETLIST SDC_FUNC THREADS FLOW_HOME
 
@@ -105,12 +106,104 @@ layout-image: $(B)/7_repair.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(B)/placed.def IMAGE=runs/placed.png \
 		$(CHECK_RUN) scripts/layout_image.tcl
 
+include checks.mk
+
 tool-check:
-	@for tool in $(PNR_TOOLS) openroad sha256sum; do \
+	@for tool in $(PNR_TOOLS) $(SYNTH_TOOLS) $(SIM_TOOLS) signoff openroad yosys python3 sha256sum; do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: place check-floorplan check-floorplan-fails
+# The landing check: sign-off of the function, the flow through placement with its own checks,
+# equivalence of the placed netlist, and the early sign-off of the placed layout
+ci: ci-function place check-placed check-placed-fails check-floorplan check-floorplan-fails \
+	eqcheck-placed ci-early
 
 clean-layout:
 	rm -f $(B)/[2-7]_*.odb $(B)/[2-7]_*.def $(B)/[1-7]_*.key $(B)/placed.*
+
+# Clock tree, routing, fill and GDS
+# These stages always run on eight threads, as the runs recorded in runs/ did.
+LAYOUT_THREADS = 8
+ROUTE_STAGES = 8_cts 9_grt 10_drt 11_fill
+ROUTE_COMMON = flow/corners.tcl $(PNR_HOOKS) $(FLOW_COMMON)
+$(foreach stage,$(ROUTE_STAGES),$(B)/$(stage).odb): override THREADS = $(LAYOUT_THREADS)
+
+.PHONY: layout cts grt route clock-image signoff clean-route
+
+layout: $(B)/final.gds
+
+cts: $(B)/8_cts.odb
+
+grt: $(B)/9_grt.odb
+
+route: $(B)/11_fill.odb
+
+$(B)/8_cts.key: $(B)/7_repair.key flow/8_cts.tcl $(ROUTE_COMMON) FORCE
+	$(write_key)
+
+$(B)/9_grt.key: $(B)/8_cts.key flow/9_grt.tcl $(ROUTE_COMMON) FORCE
+	$(write_key)
+
+$(B)/10_drt.key: $(B)/9_grt.key flow/10_drt.tcl $(ROUTE_COMMON) FORCE
+	$(write_key)
+
+$(B)/11_fill.key: $(B)/10_drt.key flow/11_fill.tcl $(ROUTE_COMMON) FORCE
+	$(write_key)
+
+$(B)/8_cts.odb: $(B)/8_cts.key | $(B)/7_repair.odb
+	$(call run_stage,8_cts)
+
+$(B)/9_grt.odb: $(B)/9_grt.key | $(B)/8_cts.odb
+	$(call run_stage,9_grt)
+
+$(B)/10_drt.odb: $(B)/10_drt.key | $(B)/9_grt.odb
+	$(call run_stage,10_drt)
+
+$(B)/11_fill.odb: $(B)/11_fill.key | $(B)/10_drt.odb
+	$(call run_stage,11_fill)
+
+$(B)/final.odb $(B)/final.def $(B)/final.v: $(B)/11_fill.odb
+
+# GDS: the routed DEF with the kit's cell layouts merged in by KLayout
+# The register files have no layout in the kit and stay empty cells, which sign-off reads as
+# black boxes.
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = ^fakeregfile_
+
+$(B)/12_gds.key: $(B)/11_fill.key scripts/gds_merge.py FORCE
+	$(write_key)
+
+$(B)/final.gds: $(B)/12_gds.key | $(B)/11_fill.odb
+	@echo "stage 12_gds"
+	@start=$$(date +%s); \
+	klayout -b -r scripts/gds_merge.py -rd def=$(B)/final.def -rd gds=$@ -rd top=nechako_vtc \
+		-rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(B)/12_gds.log 2>&1 || { tail -20 $(B)/12_gds.log; rm -f $@; exit 1; }; \
+	echo "12_gds $$(( $$(date +%s) - start )) s" >> $(B)/stage_times.txt
+
+# Picture of the routed clock nets
+clock-image: $(B)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final.def IMAGE=$(B)/final_clock.png \
+		$(CHECK_RUN) scripts/clock_image.tcl
+
+# Sign-off from a clean checkout: synthesis through GDS, the sign-off command, and the project's
+# own checks of the routed layout, which other makefiles add to POST_LAYOUT_CHECKS as targets.
+# Every part runs, and the target fails if any part failed.
+SIGNOFF_OUT ?= build/signoff-full
+POST_LAYOUT_CHECKS ?=
+
+# The checks are called as plain make, since a recipe that names $(MAKE) runs even under make -n.
+signoff: layout
+	@status=0; \
+	signoff run signoff/nechako.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(POST_LAYOUT_CHECKS); do make --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+clean-layout: clean-route
+
+clean-route:
+	rm -f $(foreach stage,$(ROUTE_STAGES) 12_gds,$(B)/$(stage).*) $(B)/final.* $(B)/*_check.rpt

@@ -103,6 +103,9 @@ proc port_net {name} {
 }
 
 # Stitching
+set db [ord::get_db]
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_enable_net [port_net scan_en]
 dict for {chain flops} $chains {
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $flops {
@@ -114,9 +117,20 @@ dict for {chain flops} $chains {
         }
     }
 
-    # The scan output is driven by a buffer from a constant until now; it takes the last flop instead.
+    # The scan output is driven by a buffer from a constant until now; it takes the last flop instead,
+    # through an AND with scan_en. The last flop may hold data without a reset, so the port reads 0
+    # outside shift rather than an unknown value.
     set out_net [port_net "scan_out\[$chain\]"]
     set driver [driver_of $out_net]
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable_net
+    [$gate findITerm Y] connect $gated
+    set last_origin [[lindex $flops end] getOrigin]
+    $gate setLocation [lindex $last_origin 0] [lindex $last_origin 1]
+    $gate setPlacementStatus PLACED
+    set previous $gated
     if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
         set input [[$driver getInst] findITerm A]
         $input disconnect
@@ -141,4 +155,5 @@ foreach inst [$block getInsts] {
     }
 }
 
+global_connect
 write_stage 6_stitch

@@ -54,6 +54,8 @@ set clock_pin_span 6.0
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set macro_pin_layer M5
+set macro_pin_strip 0.12
 
 # Power grid
 set rail_width 0.018
@@ -79,3 +81,50 @@ set place_density 0.62
 # Repair
 set setup_margin 0.0
 set wns_goal -45
+
+# Corners after the clock tree
+# The register files have only a typical view, which stands in at both corners. The kit has a
+# second, newer FF file of the RVT simple cells, and the older one is taken, as it matches the
+# SS and TT views.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend fast_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
+    }
+}
+lappend fast_libs $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
+
+# Clock tree
+# Clock wires are estimated as M5. The platform's figure for them is nearly three times as
+# resistive.
+set clock_estimate_layer M5
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx16f_ASAP7_75t_L
+set macro_branch_cell BUFx16f_ASAP7_75t_L
+# A macro clock pin loads 25 fF, which gave 385 ps of slew behind the synthesised ICGx1.
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set macro_gate_pattern {\.u_(rd|wr)_gate\.u_icg$}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# Repair after the tree
+# Setup repair aims past zero, since the routes and the router's extraction still move the
+# worst paths by some 20 ps either way.
+set clock_setup_margin 20
+# Slew and load margins cover the step to sign-off's extraction, which read 14 pins up to
+# 1.1% over the 320 ps limit with a slew margin of 10%.
+set slew_margin 20
+set cap_margin 10
+# Most hold repair is on the vertex inputs, whose earliest data arrive with the mean clock. The
+# kit's delay cells, barred with the other weak cells, do it with a third fewer cells.
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Fill, with a filler of each flavour so that every gap takes its neighbours' implant
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,3 +1,9 @@
 run,netlist sha256,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,core um,utilisation at floorplan %,utilisation placed %,cells,record
 place-1,6d14e5a1a93c,7_repair,45.5,0.0,not timed,not run,not run,375.30 x 75.06,47.0,52,63328,placed_first.rst
 place-2,71bda82c50ac,7_repair,55.0,0.0,not timed,not run,not run,376.65 x 75.33,46.8,52,63254,placed_first.rst
+route-1,3935d43efd36,10_drt failed,33.2,0.0,8.9,0,1308,373.95 x 74.79,46.7,54,not counted,routed_first.rst
+route-2,991c82ad3ad5,final GDS,33.2,0.0,8.9,0,0,373.95 x 74.79,46.7,53.3,65449,routed_first.rst
+route-3,991c82ad3ad5,final GDS,28.6,0.0,10.0,0,0,373.95 x 74.79,46.7,53.0,65120,routed_first.rst
+route-4,4bc9788f812b,final GDS,40.7,0.0,7.4,0,0,373.95 x 74.79,46.9,53.0,65102,routed_first.rst
+route-5,1d979c8f6de1,final GDS,37.2,0.0,8.5,0,0,372.60 x 74.52,46.7,52.8,63706,routed_first.rst
+route-6,1ebb996ac4d3,final GDS,20.5,0.0,9.5,0,0,372.60 x 74.52,46.7,52.9,64112,routed_first.rst

@@ -1,0 +1,47 @@
+# Two corners from the clock tree on: SS for setup and hold, FF for hold
+source [file join [file dirname [info script]] load.tcl]
+
+# Options and checks of the router in use, from the file that the tool's make include names
+set cts_args {}
+set route_setup_args {}
+proc route_check {report} {
+    error "no route check is set up for this router"
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+proc load_corners {database} {
+    global tech_lef cell_lefs macro_lefs slow_libs fast_libs signal_layers clock_layers
+    define_corners slow fast
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $database
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc report_corners {} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check min_max} {setup max hold min} {
+            set wns [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
+            set tns [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12}]
+            puts [format "%s %s: WNS %.1f ps, TNS %.1f ps" $corner $check $wns $tns]
+        }
+    }
+}
+
+proc extract_routes {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
