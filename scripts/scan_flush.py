@@ -102,6 +102,9 @@ def trace_chain(chain, drivers, cells):
         elif re.match(r"(INV|CKINV)", cell) and pin == "Y":
             inversions += 1
             net = cells[instance][1].get("A")
+        elif cell.startswith("AND2") and pin == "Y" and instance.startswith("scan_out_gate_"):
+            # the gate that holds the scan output at 0 outside shift
+            net = cells[instance][1].get("A")
         elif cell.startswith("SDFH") and pin == "QN":
             flops.append(instance)
             inversions += 1
