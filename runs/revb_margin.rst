@@ -76,3 +76,40 @@ The repair added 145 instances, 0.23% of 63,495, against the ECO's limit of
 the slow corner with ideal clocks and placement parasitics. The clock tree,
 routing and hold at the fast corner were not part of this run, and the rev B
 ECO itself is not written yet.
+
+Routed rev A
+------------
+
+The same script on the routed and filled database of the signed-off layout
+(``MARGIN_STAGE=11_fill``, netlist 1ebb996ac4d3), with wires estimated from
+placement and ideal clocks, gives this gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - rev A pins
+     - rev B pins
+     - rev B pins after repair
+   * - ``vtx*`` inputs
+     - +36.5 ps
+     - +36.5 ps
+     - +74.5 ps
+   * - ``vtx*`` outputs
+     - +201.8 ps
+     - +201.8 ps
+     - +211.6 ps
+   * - ``slot*`` inputs
+     - +36.6 ps
+     - -90.0 ps
+     - -32.3 ps
+   * - ``slot*`` outputs
+     - +91.6 ps
+     - -51.3 ps
+     - +42.8 ps
+
+A plain repair on the routed database leaves the slot inputs 32 ps short, so
+the rev B ECO needs more than buffering of the moved pin nets: the ready
+wires from the north edge to the slot port registers at the north-east corner
+are the open item. The instance count in this run includes fill, so it says
+nothing about the ECO's 2% limit.

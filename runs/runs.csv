@@ -7,3 +7,4 @@ route-3,991c82ad3ad5,final GDS,28.6,0.0,10.0,0,0,373.95 x 74.79,46.7,53.0,65120,
 route-4,4bc9788f812b,final GDS,40.7,0.0,7.4,0,0,373.95 x 74.79,46.9,53.0,65102,routed_first.rst
 route-5,1d979c8f6de1,final GDS,37.2,0.0,8.5,0,0,372.60 x 74.52,46.7,52.8,63706,routed_first.rst
 route-6,1ebb996ac4d3,final GDS,20.5,0.0,9.5,0,0,372.60 x 74.52,46.7,52.9,64112,routed_first.rst
+signoff-1,1ebb996ac4d3,SIGNOFF PASS,19.7,0.0,9.5,0,0,372.60 x 74.52,46.7,53.3,64112,signoff_first.rst
