@@ -44,3 +44,10 @@ only a typical timing view and no layout in the kit, so their timing is an
 estimate with a 10% derate and the GDS and LVS treat them as black boxes.
 Setup at SS is thin (+19.7 ps), because the vertex and slot streams are
 closed at rev B's budgets.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 088265f, the source of this run. Later RTL
+changes need a reason from a report, a review or a failing test, and are
+recorded here.
