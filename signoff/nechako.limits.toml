@@ -97,3 +97,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_indices_per_cycle"
 min = 3.96
+
+# Outline at the 47% starting utilisation, fixed at RTL freeze (die 376.92 x 78.84 um)
+[[goal]]
+figure = "die_area_um2"
+max = 29800
