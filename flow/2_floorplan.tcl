@@ -144,9 +144,124 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     puts [format "lane %d: pin channels %.2f um" $lane $channel]
 }
 
+set macro_bottom [expr {$core_margin + $core_height - $macro_height - $macro_halo}]
+
+# Slot port fence
+# The group holds the slot port registers, the gates of their input cones that feed nothing
+# else, and the gates between the registers and the slot outputs.
+proc is_register {inst} {
+    return [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getIoType] eq "INPUT" && [$net getSigType] eq "SIGNAL"
+            && [llength [$net getITerms]] <= $::slot_cone_fanout + 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set slot_group [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp $slot_port_pattern [$inst getName]]} {
+        dict set slot_group [$inst getName] $inst
+    }
+}
+set slot_registers [dict size $slot_group]
+if {$slot_registers == 0} {
+    error "no instance matches $slot_port_pattern"
+}
+
+set frontier [dict values $slot_group]
+set cone [dict create]
+for {set depth 0} {$depth < $slot_cone_depth && $frontier ne {}} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+        foreach net [input_nets $inst] {
+            set driver [net_driver $net]
+            if {$driver ne "" && ![is_register $driver] && ![dict exists $slot_group [$driver getName]]
+                && ![dict exists $cone [$driver getName]]} {
+                dict set cone [$driver getName] $driver
+                lappend next $driver
+            }
+        }
+    }
+    set frontier $next
+}
+
+# A gate stays in the cone only while each of its loads is in the group or the cone.
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach {name inst} $cone {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set load_name [[$load getInst] getName]
+                if {$load ne $iterm && ![dict exists $slot_group $load_name] && ![dict exists $cone $load_name]} {
+                    dict unset cone $name
+                    set changed 1
+                    break
+                }
+            }
+            if {![dict exists $cone $name]} {
+                break
+            }
+        }
+    }
+}
+set slot_group [dict merge $slot_group $cone]
+
+foreach bterm [$block getBTerms] {
+    if {![regexp {^slot[0-9]_} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set driver [net_driver [$bterm getNet]]
+    while {$driver ne "" && ![is_register $driver] && ![dict exists $slot_group [$driver getName]]} {
+        dict set slot_group [$driver getName] $driver
+        set nets [input_nets $driver]
+        set driver [expr {[llength $nets] == 1 ? [net_driver [lindex $nets 0]] : ""}]
+    }
+}
+
+set group_area 0.0
+foreach inst [dict values $slot_group] {
+    set master [$inst getMaster]
+    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set fence_height [expr {ceil($group_area / $slot_fence_density / $slot_fence_width / $row_height) * $row_height}]
+set fence_right [expr {$core_margin + $core_width}]
+set fence_left [expr {$fence_right - $slot_fence_width}]
+set fence_top [expr {floor(($macro_bottom - $core_margin) / $row_height) * $row_height + $core_margin}]
+set fence_bottom [expr {$fence_top - $fence_height}]
+set region [odb::dbRegion_create $block slot_port]
+odb::dbBox_create $region [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+    [expr {round($fence_right * $dbu)}] [expr {round($fence_top * $dbu)}]
+set group [odb::dbGroup_create $region slot_port]
+foreach inst [dict values $slot_group] {
+    $group addInst $inst
+}
+puts [format "slot port fence: %d registers and %d gates, %.1f um2, at x %.2f to %.2f, y %.2f to %.2f" \
+    $slot_registers [expr {[dict size $slot_group] - $slot_registers}] $group_area \
+    $fence_left $fence_right $fence_bottom $fence_top]
+
 # Pins by interface
 # West and east pins stay below the macro row, whose M4 obstruction would cut them off.
-set macro_bottom [expr {$core_margin + $core_height - $macro_height - $macro_halo}]
 proc port_names {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -173,7 +288,7 @@ set_io_pin_constraint -pin_names [port_names {^desc_}] \
 set_io_pin_constraint -pin_names [port_names {^(axi_|apb_|scan_|pclk$|presetn$)}] \
     -region [format "left:%.2f-%.2f" $core_margin $macro_bottom]
 set_io_pin_constraint -pin_names [port_names {^slot[0-9]_}] \
-    -region [format "right:%.2f-%.2f" $core_margin $macro_bottom]
+    -region [format "right:%.2f-%.2f" [expr {$macro_bottom - $slot_pin_span}] $macro_bottom]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin
 
 # Taps, with the rows cut around the macros

@@ -46,10 +46,28 @@ set lane_orients {MY R0 MY R0}
 set fifo_macros {{^u_writer\.u_fifo_lo\.u_macro$} {^u_writer\.u_fifo_hi\.u_macro$}}
 set fifo_orients {MY R0}
 
+# Slot port fence
+# The slot port registers and the gates next to them are fenced under the macro row at the east
+# end. Rev A's slot pins are on the east edge beside the fence and rev B's on the north edge
+# above it, over lane 3's east macro, so both reach the same registers over short wires.
+set slot_port_pattern {^g_lane\\?\[[0-9]\\?\]\.u_slot_out\.}
+set slot_fence_width 24.0
+# The scan flops that replace the registers after the floorplan are a third larger, so the fence
+# is sized for 40% of its rows and ends about 55% full.
+set slot_fence_density 0.4
+set slot_cone_depth 8
+# Nets with more loads than this (the core reset) end the search for gates
+set slot_cone_fanout 32
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_pin_span 6.0
+# Rev A slot pins: east edge, from the macro row down
+set slot_pin_span 12.0
+# Rev B slot pins: north edge, from the core's east end westward, on M5 tracks
+set revb_slot_pin_span 16.0
+set revb_slot_pin_pitch 0.384
 
 # Routing
 set signal_layers M2-M7

@@ -155,6 +155,21 @@ proc port_edge {bterm} {
     return inside
 }
 
+# Slot pins: rev A's on the east edge just under the macro row, rev B's (SLOT_PINS=north) in
+# the east third of the north edge
+set slot_side [expr {[info exists ::env(SLOT_PINS)] ? $::env(SLOT_PINS) : "east"}]
+if {$slot_side ni {east north}} {
+    error "SLOT_PINS is $slot_side, not east or north"
+}
+set macro_bottom [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set slot_pins_high $macro_bottom
+set slot_pins_low [expr {$macro_bottom - round(($slot_pin_span + 2 * $macro_halo) * $dbu)}]
+
 set misplaced 0
 set lane0_left [expr {[dict exists $slice_left 0] ? [dict get $slice_left 0] : [$die xMin]}]
 foreach bterm [$block getBTerms] {
@@ -183,8 +198,13 @@ foreach bterm [$block getBTerms] {
         set inside [expr {$x <= $lane0_left}]
     } elseif {[regexp {^(axi_|apb_|scan_|pclk$|presetn$)} $name]} {
         set expected left
+    } elseif {[regexp {^slot[0-9]_} $name] && $slot_side eq "north"} {
+        set expected top
+        set inside [expr {$x >= [$die xMin] + 2 * [$die dx] / 3}]
     } elseif {[regexp {^slot[0-9]_} $name]} {
         set expected right
+        set y [[[lindex [$bterm getBPins] 0] getBBox] yMin]
+        set inside [expr {$y >= $slot_pins_low && $y <= $slot_pins_high}]
     } elseif {[regexp {^(VDD|VSS)$} $name]} {
         continue
     }
@@ -198,6 +218,36 @@ if {$misplaced == 0} {
     pass "every port on its edge"
 } elseif {$misplaced > 10} {
     fail "... and [expr {$misplaced - 10}] more misplaced ports"
+}
+
+# Slot port fence
+set region [$block findRegion slot_port]
+set outside 0
+set fenced 0
+if {$region eq "NULL" || [$region getBoundaries] eq {}} {
+    fail "no slot_port region"
+} else {
+    set fence [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+        if {![regexp $slot_port_pattern [$inst getName]]} {
+            continue
+        }
+        incr fenced
+        set box [$inst getBBox]
+        if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax]
+            || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+            incr outside
+        }
+    }
+    if {$fenced == 0 || $outside > 0} {
+        fail "$outside of $fenced slot port registers lie outside the slot_port fence"
+    } elseif {[$fence xMax] < [$die xMax] - round(2 * $core_margin * $dbu) || [$fence yMax] < $macro_bottom - round(2 * $macro_halo * $dbu)} {
+        fail [format "slot_port fence at x %.2f to %.2f, y %.2f to %.2f is not at the north-east corner" \
+            [um [$fence xMin]] [um [$fence xMax]] [um [$fence yMin]] [um [$fence yMax]]]
+    } else {
+        pass [format "slot port fence at x %.2f to %.2f, y %.2f to %.2f holds all %d slot port registers" \
+            [um [$fence xMin]] [um [$fence xMax]] [um [$fence yMin]] [um [$fence yMax]] $fenced]
+    }
 }
 
 # Routing layers
