@@ -15,7 +15,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: synth eqcheck-synth eqcheck-placed
+.PHONY: synth eqcheck-synth eqcheck-placed eqcheck-revb
 
 synth: $(SYNTH_NETLIST)
 
@@ -68,3 +68,6 @@ eqcheck-synth: $(SYNTH_NETLIST)
 
 eqcheck-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(PLACED_NETLIST),$(NECHAKO_BUILD)/eqcheck_placed)
+
+eqcheck-revb: $(REVB_BUILD)/final.v | $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(REVB_BUILD)/final.v,$(REVB_BUILD)/eqcheck)
