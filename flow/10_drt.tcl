@@ -27,7 +27,7 @@ report_corners
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 10 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_limits
 report_clock_skew
 report_wire_length -summary -detailed_route
 

@@ -47,6 +47,6 @@ extract_routes $build_dir/final.spef
 report_corners
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_limits
 report_clock_latency
 report_clock_skew

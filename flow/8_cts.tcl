@@ -238,7 +238,7 @@ foreach cell [concat $trunk_cells $branch_cells] {
 report_corners
 
 # Setup, then hold at both corners
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin $clock_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -44,12 +44,12 @@ global_route -congestion_report_file $congestion_report -allow_congestion -verbo
 # Timing on the routes
 estimate_parasitics -global_routing
 report_corners
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 repair_timing -setup -setup_margin $clock_setup_margin {*}$route_setup_args
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_limits
 detailed_placement
 check_placement -verbose
 
@@ -64,7 +64,7 @@ report_corners
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 10 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_limits
 report_clock_skew
 report_wire_length -summary -global_route
 report_design_area

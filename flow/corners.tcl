@@ -28,6 +28,25 @@ proc load_corners {database} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Slew and load repair with margins
+# The timer gives a port under case analysis no slew, so scan_en is set free while the limits
+# are repaired. Otherwise the scan enable's nets to the SE pins go unrepaired, and sign-off,
+# which reads their slew, found 26 pins over the 320 ps limit.
+proc repair_limits {} {
+    global slew_margin cap_margin
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 $scan_enable
+}
+
+proc report_limits {} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set_case_analysis 0 $scan_enable
+}
+
 proc report_corners {} {
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
