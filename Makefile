@@ -1,6 +1,7 @@
 # Nechako-VTC build
 
 NECHAKO_BUILD ?= build/nechako
+REVB_BUILD ?= build/nechako_revb
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(NECHAKO_BUILD)/1_synth.v
@@ -177,29 +178,39 @@ GDS_ALLOW_EMPTY = ^fakeregfile_
 $(B)/12_gds.key: $(B)/11_fill.key scripts/gds_merge.py FORCE
 	$(write_key)
 
-$(B)/final.gds: $(B)/12_gds.key | $(B)/11_fill.odb
-	@echo "stage 12_gds"
+# $(call gds_merge,BUILD) streams BUILD/final.def to BUILD/final.gds.
+define gds_merge
+	@echo "stage 12_gds of $(1)"
 	@start=$$(date +%s); \
-	klayout -b -r scripts/gds_merge.py -rd def=$(B)/final.def -rd gds=$@ -rd top=nechako_vtc \
+	klayout -b -r scripts/gds_merge.py -rd def=$(1)/final.def -rd gds=$(1)/final.gds -rd top=nechako_vtc \
 		-rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" \
-		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(B)/12_gds.log 2>&1 || { tail -20 $(B)/12_gds.log; rm -f $@; exit 1; }; \
-	echo "12_gds $$(( $$(date +%s) - start )) s" >> $(B)/stage_times.txt
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(1)/12_gds.log 2>&1 || { tail -20 $(1)/12_gds.log; rm -f $(1)/final.gds; exit 1; }; \
+	echo "12_gds $$(( $$(date +%s) - start )) s" >> $(1)/stage_times.txt
+endef
+
+$(B)/final.gds: $(B)/12_gds.key | $(B)/11_fill.odb
+	$(call gds_merge,$(B))
 
 # Picture of the routed clock nets
 clock-image: $(B)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final.def IMAGE=$(B)/final_clock.png \
 		$(CHECK_RUN) scripts/clock_image.tcl
 
-# Sign-off from a clean checkout: synthesis through GDS, the sign-off command, and the project's
-# own checks of the routed layout, which other makefiles add to POST_LAYOUT_CHECKS as targets.
-# Every part runs, and the target fails if any part failed.
+include eco/revb.mk
+
+# Sign-off from a clean checkout: synthesis through rev A's GDS, rev B's ECO on it, the sign-off
+# command for each revision, and the project's own checks of both layouts, which other makefiles
+# add to POST_LAYOUT_CHECKS as targets. Every part runs, and the target fails if any part failed.
 SIGNOFF_OUT ?= build/signoff-full
+REVB_SIGNOFF_OUT ?= build/signoff-revb
+SIGNOFF_FLAGS ?=
 POST_LAYOUT_CHECKS ?=
 
 # The checks are called as plain make, since a recipe that names $(MAKE) runs even under make -n.
-signoff: layout
+signoff: layout revb
 	@status=0; \
-	signoff run signoff/nechako.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/nechako.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/nechako_revb.toml --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(POST_LAYOUT_CHECKS); do make --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -1,5 +1,5 @@
-# Rev A placement timed under rev B's constraints, with the slot pins moved to
-# the east third of the north edge, before and after a repair like the ECO's
+# Rev A timed under rev B's constraints, with the slot pins moved to the north
+# edge, before and after a plain repair
 source [file join [file dirname [info script]] load.tcl]
 
 load_stage $build_dir/[expr {[info exists ::env(MARGIN_STAGE)] ? $::env(MARGIN_STAGE) : "7_repair"}].odb
@@ -26,32 +26,17 @@ source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 port_slack east_pins
 
-# Slot pins to the north edge, east third, on M5 tracks
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set pitch [expr {8 * 48}]
-set x [expr {((2 * [$die xMax] / 3) / 48) * 48 + 12}]
-set y_top [$die yMax]
-foreach bterm [$block getBTerms] {
-    if {![regexp {^slot[0-9]_} [$bterm getName]]} {
-        continue
-    }
-    place_pin -pin_name [$bterm getName] -layer M5 \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y_top) / $dbu}]] \
-        -pin_size {0.024 0.084} -force_to_die_boundary
-    incr x $pitch
-}
-if {$x > [$die xMax]} {
-    error "slot pins run past the east end of the north edge"
-}
+# Slot pins to rev B's place on the north edge
+source [file join [file dirname [info script]] .. eco slot_pins.tcl]
+place_revb_slot_pins
 
 # Rev B pins and constraints
 read_sdc $::env(SDC_REVB)
 estimate_parasitics -placement
 port_slack north_pins
 
-# What the ECO's repair would add for the moved pins
+# What a plain repair would add for the moved pins, with fill taken out of the rows
+remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 repair_design
 repair_timing -setup
