@@ -22,3 +22,13 @@ proc route_check {report} {
     puts "router check: $markers markers, $faults wiring faults"
     return [expr {$markers + $faults}]
 }
+
+# Repair of a routed layout in an ECO: failing paths only, on extracted wires, with each round
+# routed and extracted again. Cells stay where they are, registers are not copied, and the
+# finishing steps that may change the clock tree are left out.
+proc repair_routed {setup_margin hold_margin} {
+    repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+        -repair_args {-skip_cell_moves -skip_last_gasp -copy_registers off} \
+        -hold_args {-skip_cell_moves}
+}
