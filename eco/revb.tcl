@@ -118,13 +118,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair of the failing paths on extracted wires
-# Cells are sized or buffered where paths fail; no cell of rev A moves for it, and registers are
-# not copied.
-repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -repair_args {-skip_cell_moves -skip_last_gasp -copy_registers off} \
-    -hold_args {-skip_cell_moves}
+# Sizing and buffering of the failing paths only, on extracted wires
+repair_routed $eco_setup_margin $eco_hold_margin
 
 foreach inst $locked {
     $inst setPlacementStatus PLACED

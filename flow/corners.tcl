@@ -7,6 +7,9 @@ set route_setup_args {}
 proc route_check {report} {
     error "no route check is set up for this router"
 }
+proc repair_routed {setup_margin hold_margin} {
+    error "no repair on routed wires is set up for this router"
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
