@@ -550,9 +550,20 @@ The outline is 5:1 with its long edges south and north. From west to east come
 the shared logic and then lanes 0 to 3 in equal slices. The FIFO macros stand
 at the north-west corner beside the AXI pins, and each lane's four macros stand
 in one row along the north edge of its slice, with their pin edge toward the
-lane's logic. The slot output registers stand at the north-east corner. The
-core area follows from the first synthesis and the starting utilisation of
-47%.
+lane's logic. The core area follows from the first synthesis and the starting
+utilisation of 47%, which gives a die of 376.92 x 78.84 um (29,716 um2).
+
+The slot port serves two pin positions, because rev B moves the slot stream to
+the north edge after rev A is routed. The four ``vtc_slot_out`` units stand in
+a fence at the north-east corner, just under the macro row: 24 um wide and
+sized for 40% of its rows before scan (about 55% after). Its group holds the
+112 port registers, the gates of their input cones that feed nothing else, and
+the gates between the registers and the slot outputs, 472 cells found by a
+search of the netlist. Rev A's slot pins are on the east edge in the 12 um
+just under the macro row, next to the fence. Rev B's are on the north edge in
+the 16 um at its east end, above the fence, and their wires run down over
+lane 3's triangle-store macro on M5 and above, whose obstructions end at M4.
+Either way the wire from a pin to its register is under 45 um.
 
 Clocks
 ======
@@ -562,3 +573,26 @@ axis with one tap for each lane slice and one for the shared logic. The tree
 builder works below the taps. The macros' clock pins hang on the register
 tree, behind their clock gates. ``pclk`` has its own small tree in the shared
 slice.
+
+Rev B
+=====
+
+Rev B moves the slot stream to the north edge and tightens the vertex and slot
+budgets to 50% and 55%. It is an ECO on rev A's routed database, with the RTL,
+the netlist's logic and the clock tree unchanged and no added pipeline stage.
+Since rev A is already closed at rev B's budgets, only the pin move is new.
+The ECO script works on a copy of rev A's routed database in these steps:
+
+1. Every cell and net of the clock tree is set dont_touch, and fill is taken
+   out of the rows.
+2. The slot pins are placed on the north edge on M5 tracks 0.384 um apart, in
+   the west-to-east order of the cells that they connect to.
+3. The 40 slot nets lose their wires and are routed again, incrementally.
+4. The design is timed on extracted wires under rev B's constraints, and
+   failing paths alone are repaired, by sizing and buffering, with every rev
+   A cell locked in place.
+5. Fill is laid again, and the GDS is streamed.
+
+At most 2% of the instances may be added, moved or removed, and the
+equivalence checker proves rev B's netlist equal to the RTL.
+

@@ -113,3 +113,64 @@ the rev B ECO needs more than buffering of the moved pin nets: the ready
 wires from the north edge to the slot port registers at the north-east corner
 are the open item. The instance count in this run includes fill, so it says
 nothing about the ECO's 2% limit.
+
+Fenced slot port
+----------------
+
+The routed study above put rev B's pins from x = 251 um eastward, about
+120 um of wire from the slot port registers, and lane 3's east macro covered
+the north edge between them. Most of the 127 ps that the move cost was that
+wire. The floorplan now fences the four slot port units at the north-east
+corner under the macro row (``slot_port``, 24 x 7 um), puts rev A's slot pins
+on the east edge just under the macro row, and plans rev B's on the north
+edge in the 16 um at its east end, directly above the fence. The wires from
+rev B's pins run down over lane 3's triangle-store macro on M5 and above.
+
+The same script on the routed and filled rev A database of the fenced
+floorplan (``MARGIN_STAGE=11_fill``, netlist 1ebb996ac4d3, the layout of run
+signoff-3), with the pins placed by the ECO's own procedure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - rev A pins
+     - rev B pins
+     - rev B pins after repair
+   * - ``vtx*`` inputs
+     - +98.9 ps
+     - +98.9 ps
+     - +96.9 ps
+   * - ``vtx*`` outputs
+     - +199.5 ps
+     - +199.5 ps
+     - +196.9 ps
+   * - ``slot*`` inputs
+     - +67.4 ps
+     - +35.4 ps
+     - +71.7 ps
+   * - ``slot*`` outputs
+     - +182.9 ps
+     - +142.7 ps
+     - +132.1 ps
+
+Before and after, on routed rev A with rev B's pins and no repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins at x = 251 um, no fence
+     - fenced, pins above the fence
+   * - ``slot*`` inputs
+     - -90.0 ps
+     - +35.4 ps
+   * - ``slot*`` outputs
+     - -51.3 ps
+     - +142.7 ps
+
+The move now costs 32 ps on the inputs and 40 ps on the outputs in this
+estimate, and nothing fails before any repair. The plain repair of the last
+column is not the ECO: it also took out 1,259 buffers across the design
+(1.86% of the instances), which the ECO does not allow itself. The ECO's own
+timing on extracted wires is in the run record of rev B's ECO.

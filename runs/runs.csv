@@ -8,3 +8,10 @@ route-4,4bc9788f812b,final GDS,40.7,0.0,7.4,0,0,373.95 x 74.79,46.9,53.0,65102,r
 route-5,1d979c8f6de1,final GDS,37.2,0.0,8.5,0,0,372.60 x 74.52,46.7,52.8,63706,routed_first.rst
 route-6,1ebb996ac4d3,final GDS,20.5,0.0,9.5,0,0,372.60 x 74.52,46.7,52.9,64112,routed_first.rst
 signoff-1,1ebb996ac4d3,SIGNOFF PASS,19.7,0.0,9.5,0,0,372.60 x 74.52,46.7,53.3,64112,signoff_first.rst
+route-7,1ebb996ac4d3,final GDS,40.4,0.0,10.3,0,0,372.60 x 74.52,46.7,52.9,63831,slot_fence.rst
+route-8,1ebb996ac4d3,final GDS,36.9,0.0,8.9,0,0,372.60 x 74.52,46.7,52.8,63818,slot_fence.rst
+signoff-2,1ebb996ac4d3,SIGNOFF FAIL (electrical),50.2,0.0,5.8,0,0,372.60 x 74.52,46.7,53.3,63818,slot_fence.rst
+route-9,1ebb996ac4d3,final GDS,36.2,0.0,9.0,0,0,372.60 x 74.52,46.7,52.8,63824,slot_fence.rst
+eco-1,1ebb996ac4d3,rev B final GDS,21.5,0.0,9.0,0,0,372.60 x 74.52,46.7,52.8,63824,eco_revb.rst
+signoff-3,1ebb996ac4d3,SIGNOFF PASS,48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,slot_fence.rst
+signoff-revb-1,1ebb996ac4d3,SIGNOFF PASS (rev B),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,eco_revb.rst

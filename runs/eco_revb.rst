@@ -1,0 +1,119 @@
+Rev B ECO
+=========
+
+Rev B is built by ``make revb``: the ECO script runs on a copy of rev A's
+routed and filled database (run route-9, netlist 1ebb996ac4d3) and writes
+``build/nechako_revb``. It sets every cell and net of the clock tree
+dont_touch (651 cells and 653 nets from ``clk`` and ``pclk`` to the register
+clock pins), takes the fill out, moves the 40 slot pins to the north edge
+above the slot port fence, destroys the slot nets' wires and routes them
+again, extracts, and then repairs failing paths only, with every rev A cell
+locked. Fill goes back in, and the GDS is streamed. The ECO stage takes about
+20 s on eight threads.
+
+Run eco-1
+---------
+
+The pins landed at x = 359.388 to 374.364 um on M5, 0.384 um apart. The
+router's incremental pass left one marker after its first iteration and none
+after the fourth. Timing on the router's extraction, both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rev A (route-9)
+     - rev B pins, before repair
+     - rev B
+   * - worst setup, SS
+     - +36.2 ps
+     - +21.5 ps
+     - +21.5 ps
+   * - slot inputs
+     - +36.2 ps
+     - +21.5 ps
+     - +21.5 ps
+   * - slot outputs
+     - +141.2 ps
+     - +103.7 ps
+     - +103.7 ps
+   * - worst hold, FF
+     - +9.0 ps
+     - +9.0 ps
+     - +9.0 ps
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+The slot inputs stay the worst setup paths of the design, and the move costs
+the ``slot3_ready`` path 14.7 ps. That path still passes rev A's hold buffer
+on its input, which the ECO leaves in place because the path does not fail.
+No path failed after the move, so the repair changed nothing:
+
+.. code-block:: text
+
+    ECO cells: 0 added, 0 moved, of 67803 in rev A (0.00%)
+    added, moved and removed: 0, 0.00% of 67803 (at most 2.0%)
+    ECO COUNT PASS
+
+The own checks of rev B passed in the same build: the floorplan check with
+the slot pins on the north edge (all 40 in the east third), the scan flush
+through all 16 chains, the four-state check after reset, the SLVT share, and
+the equivalence check of rev B's netlist with the RTL. The floorplan check
+with rev B's rule rejects rev A's layout, and the count rejects a hand-made
+pair of layouts with a tenth of the cells moved.
+
+Sign-off of rev B
+-----------------
+
+``signoff run signoff/nechako_revb.toml --record`` on eco-1 (signoff-revb-1,
+about 16 min) read rev B's port budgets ahead of the locked limits and
+compared the layout with rev A's routed DEF::
+
+    PASS  frozen       4 of 4 items passed, 306 s
+    SIGNOFF PASS nechako_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rev A (signoff-3)
+     - rev B (signoff-revb-1)
+   * - setup, func, SS
+     - +48.8 ps
+     - +34.1 ps
+   * - worst setup path
+     - ``slot3_ready`` to ``skid0[4]``
+     - the same
+   * - hold, FF
+     - +5.2 ps
+     - +5.2 ps
+   * - setup, shift, SS
+     - +313.3 ps
+     - +313.3 ps
+   * - port skew at SS
+     - 8.9 ps
+     - 8.7 ps
+   * - IR drop, power
+     - 1.74%, 93.9 mW
+     - 1.74%, 93.9 mW
+   * - wire length
+     - 456,688 um
+     - 458,175 um
+   * - frozen: ports, clock tree, logic, outline
+     -
+     - 0 changes each
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - nets routed again
+     -
+     - 40
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+
+Sign-off reads the move as costing the slot inputs 14.7 ps, as the router's
+extraction did. Rev B keeps every figure of rev A that the pins do not
+touch, since no cell changed.
