@@ -2,7 +2,9 @@
 R := $(REVB_BUILD)
 REVB_SDC = constraints/nechako_revb_func.sdc
 REVB_OWN = build/own_revb
-REVB_INPUTS = eco/revb.tcl eco/slot_pins.tcl $(REVB_SDC) constraints/nechako_common.sdc $(ROUTE_COMMON)
+REVB_SHIFT_SDC = constraints/nechako_shift.sdc
+REVB_INPUTS = eco/revb.tcl eco/revb_shift.tcl eco/slot_pins.tcl $(REVB_SDC) $(REVB_SHIFT_SDC) \
+	constraints/nechako_common.sdc $(ROUTE_COMMON)
 
 .PHONY: revb layout-images eco-count eco-count-fails check-floorplan-revb check-floorplan-revb-fails \
 	revb-scan-flush revb-reset-xcheck revb-slvt-share
@@ -22,6 +24,9 @@ $(R)/11_fill.odb: $(R)/eco.key | $(B)/11_fill.odb
 		|| { tail -20 $(R)/eco.log; exit 1; }; \
 	echo "revb_eco $$(( $$(date +%s) - start )) s" >> $(R)/stage_times.txt
 	@grep -E "^(ECO cells|rev B slot pins)" $(R)/eco.log
+	@NECHAKO_BUILD=$(R) SDC_SHIFT=$(REVB_SHIFT_SDC) $(PNR_RUN) eco/revb_shift.tcl > $(R)/eco_shift.log 2>&1 \
+		|| { tail -20 $(R)/eco_shift.log; rm -f $@; exit 1; }
+	@grep -E "^shift:" $(R)/eco_shift.log
 
 $(R)/final.odb $(R)/final.def $(R)/final.v: $(R)/11_fill.odb
 
