@@ -252,8 +252,8 @@ the requirements and the specification worked cases through those parts.
      - Defined in the verification plan.
      - ``workload``
 
-Review of the rev A layout for rev B
-====================================
+Findings on the rev A layout for rev B
+======================================
 
 .. list-table::
    :header-rows: 1
@@ -268,14 +268,14 @@ Review of the rev A layout for rev B
      - Rev B's slot pins, placed from the west end of the north edge's east
        third (x = 251 um), stood about 120 um of wire from the slot port
        registers at the north-east corner, with lane 3's east macro between
-       them. On routed rev A the slot inputs read -90 ps with those pins,
-       and -32 ps after a plain repair.
+       them. On routed rev A (route-6) the slot inputs read -90 ps with
+       those pins, and -32 ps after a plain repair.
      - high
      - The slot port cells are fenced at the north-east corner under the
        macro row. Rev A's slot pins are on the east edge beside the fence,
        and rev B's on the north edge in the 16 um at its east end, above the
        fence, reached over lane 3's triangle-store macro on M5 and above.
        The margin study and the ECO place them with one procedure.
-     - margin study on routed rev A (slot inputs +35.4 ps with rev B's pins,
-       before repair); rev B's ECO and sign-off; floorplan checks of both
-       revisions
+     - margin study on routed rev A (route-9, slot inputs +35.4 ps with
+       rev B's pins before repair), eco-1 and signoff-revb-1, and the
+       floorplan checks of both revisions

@@ -397,5 +397,7 @@ pins stand and in the port budgets that the top must meet outside the block.
 
 Shares count from the mean clock arrival at the block's port registers. Each
 revision is handed off with its database, GDS, netlist, SPEF, a flat SDC, a
-LEF abstract and Liberty models at the slow and fast corners, made without the
-block's own input driver so that hold at the top is not read too kindly.
+LEF abstract and Liberty models at the slow and fast corners. The Liberty
+models are made without the driving cell that the block's constraints put on
+every input, to avoid counting that cell's delay into the input arcs and so
+showing hold at the top as better than it is.

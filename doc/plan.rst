@@ -551,19 +551,21 @@ the shared logic and then lanes 0 to 3 in equal slices. The FIFO macros stand
 at the north-west corner beside the AXI pins, and each lane's four macros stand
 in one row along the north edge of its slice, with their pin edge toward the
 lane's logic. The core area follows from the first synthesis and the starting
-utilisation of 47%, which gives a die of 376.92 x 78.84 um (29,716 um2).
+utilisation of 47%, which gives a core of 372.60 x 74.52 um and a die of
+376.92 x 78.84 um (29,716 um2).
 
 The slot port serves two pin positions, because rev B moves the slot stream to
 the north edge after rev A is routed. The four ``vtc_slot_out`` units stand in
-a fence at the north-east corner, just under the macro row: 24 um wide and
-sized for 40% of its rows before scan (about 55% after). Its group holds the
-112 port registers, the gates of their input cones that feed nothing else, and
-the gates between the registers and the slot outputs, 472 cells found by a
-search of the netlist. Rev A's slot pins are on the east edge in the 12 um
-just under the macro row, next to the fence. Rev B's are on the north edge in
-the 16 um at its east end, above the fence, and their wires run down over
-lane 3's triangle-store macro on M5 and above, whose obstructions end at M4.
-Either way the wire from a pin to its register is under 45 um.
+a fence at the north-east corner, just under the macro row. The fence is 24 um
+wide and sized for 40% of its rows before scan, which left it 53% full once
+the scan flops were in (run route-8). Its group holds 472 cells found by a
+search of the netlist: the 112 port registers, the gates of their input cones
+that feed nothing else, and the gates between the registers and the slot
+outputs. Rev A's slot pins are on the east edge in the 12 um just under the
+macro row, next to the fence. Rev B's are on the north edge in the 16 um at
+its east end, above the fence, and their wires run down over lane 3's
+triangle-store macro on M5 and above, whose obstructions end at M4. The fence
+lies 37 to 44 um below rev B's pins and right beside rev A's.
 
 Clocks
 ======
@@ -591,8 +593,8 @@ The ECO script works on a copy of rev A's routed database in these steps:
 4. The design is timed on extracted wires under rev B's constraints, and
    failing paths alone are repaired, by sizing and buffering, with every rev
    A cell locked in place.
-5. Fill is laid again, and the GDS is streamed.
+5. Fill is laid again, the layout is timed in scan shift as well, and the
+   GDS is streamed.
 
 At most 2% of the instances may be added, moved or removed, and the
 equivalence checker proves rev B's netlist equal to the RTL.
-

@@ -1,22 +1,23 @@
 Rev B ECO
 =========
 
-Rev B is built by ``make revb``: the ECO script runs on a copy of rev A's
+Rev B is built by ``make revb``. The ECO script runs on a copy of rev A's
 routed and filled database (run route-9, netlist 1ebb996ac4d3) and writes
 ``build/nechako_revb``. It sets every cell and net of the clock tree
 dont_touch (651 cells and 653 nets from ``clk`` and ``pclk`` to the register
 clock pins), takes the fill out, moves the 40 slot pins to the north edge
 above the slot port fence, destroys the slot nets' wires and routes them
 again, extracts, and then repairs failing paths only, with every rev A cell
-locked. Fill goes back in, and the GDS is streamed. The ECO stage takes about
-20 s on eight threads.
+locked. Fill goes back in, the layout is timed under the shift constraints,
+and the GDS is streamed. The ECO stage takes about 20 s on eight threads.
 
 Run eco-1
 ---------
 
 The pins landed at x = 359.388 to 374.364 um on M5, 0.384 um apart. The
-router's incremental pass left one marker after its first iteration and none
-after the fourth. Timing on the router's extraction, both corners loaded:
+router's incremental pass left one M7 spacing marker through its first three
+iterations and none after the fourth. The table gives timing on the router's
+extraction, with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,8 @@ after the fourth. Timing on the router's extraction, both corners loaded:
 The slot inputs stay the worst setup paths of the design, and the move costs
 the ``slot3_ready`` path 14.7 ps. That path still passes rev A's hold buffer
 on its input, which the ECO leaves in place because the path does not fail.
-No path failed after the move, so the repair changed nothing:
+No path failed after the move, so the repair changed nothing. The ECO's log
+and the project's own count of the two layouts agree:
 
 .. code-block:: text
 
@@ -57,12 +59,13 @@ No path failed after the move, so the repair changed nothing:
     added, moved and removed: 0, 0.00% of 67803 (at most 2.0%)
     ECO COUNT PASS
 
-The own checks of rev B passed in the same build: the floorplan check with
-the slot pins on the north edge (all 40 in the east third), the scan flush
-through all 16 chains, the four-state check after reset, the SLVT share, and
-the equivalence check of rev B's netlist with the RTL. The floorplan check
-with rev B's rule rejects rev A's layout, and the count rejects a hand-made
-pair of layouts with a tenth of the cells moved.
+The project's own checks of rev B passed in the same build. They are the
+floorplan check with the slot pins on the north edge (all 40 in the east
+third), the scan flush through all 16 chains, the four-state check after
+reset, the SLVT share (1.4%), and the equivalence check of rev B's netlist
+with the RTL (with ``scan_en`` at 0). The floorplan check with rev B's rule
+rejects rev A's layout, and the count rejects a hand-made pair of layouts
+with a tenth of the cells moved.
 
 Sign-off of rev B
 -----------------
@@ -93,9 +96,9 @@ compared the layout with rev A's routed DEF::
      - +313.3 ps
      - +313.3 ps
    * - port skew at SS
-     - 8.9 ps
      - 8.7 ps
-   * - IR drop, power
+     - 8.7 ps
+   * - IR drop, power (estimates)
      - 1.74%, 93.9 mW
      - 1.74%, 93.9 mW
    * - wire length
@@ -117,3 +120,18 @@ compared the layout with rev A's routed DEF::
 Sign-off reads the move as costing the slot inputs 14.7 ps, as the router's
 extraction did. Rev B keeps every figure of rev A that the pins do not
 touch, since no cell changed.
+
+As in signoff-3, some checks were partial. The DRC deck ran on 61 of the
+die's 304 windows, LVS traced the metal to the cells' pins without extracting
+devices, and 20 of the 43,613 compare points against the RTL rest on random
+simulation rather than a proof.
+
+Shift timing in the ECO
+-----------------------
+
+After eco-1 was signed off, the ECO stage gained a timing run of the finished
+layout under the shift constraints, which fails the stage on any miss. On the
+same layout (the rebuilt DEF is identical to the one of signoff-revb-1) it
+reads setup +295.6 ps and hold +9.0 ps on the router's extraction, against
++313.3 ps and +5.2 ps in sign-off.
+

@@ -126,9 +126,10 @@ on the east edge just under the macro row, and plans rev B's on the north
 edge in the 16 um at its east end, directly above the fence. The wires from
 rev B's pins run down over lane 3's triangle-store macro on M5 and above.
 
-The same script on the routed and filled rev A database of the fenced
+We ran the same script on the routed and filled rev A database of the fenced
 floorplan (``MARGIN_STAGE=11_fill``, netlist 1ebb996ac4d3, the layout of run
-signoff-3), with the pins placed by the ECO's own procedure:
+route-9 that signoff-3 signed off), with the pins placed by the ECO's own
+procedure. Wires are estimated from placement and clocks are ideal.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +161,8 @@ Before and after, on routed rev A with rev B's pins and no repair:
    :header-rows: 1
 
    * - group
-     - pins at x = 251 um, no fence
-     - fenced, pins above the fence
+     - pins at x = 251 um, no fence (route-6)
+     - fenced, pins above the fence (route-9)
    * - ``slot*`` inputs
      - -90.0 ps
      - +35.4 ps
@@ -171,6 +172,7 @@ Before and after, on routed rev A with rev B's pins and no repair:
 
 The move now costs 32 ps on the inputs and 40 ps on the outputs in this
 estimate, and nothing fails before any repair. The plain repair of the last
-column is not the ECO: it also took out 1,259 buffers across the design
-(1.86% of the instances), which the ECO does not allow itself. The ECO's own
-timing on extracted wires is in the run record of rev B's ECO.
+column is not the ECO. It worked across the whole design, resizing 27,914
+cells, removing 2,393 buffers and inserting 1,135 (1,259 instances fewer, or
+1.86%), which the ECO does not allow itself. The ECO's own timing on extracted
+wires is in Rev B ECO, section Run eco-1.

@@ -4,10 +4,11 @@ Slot port fence and the second sign-off of rev A
 Rev B moves the slot pins to the north edge. On the signed-off rev A layout
 (signoff-1) the slot port registers had drifted to the north-east corner, but
 the planned rev B pins stood 120 um west of them, beyond lane 3's east macro,
-and a plain repair left the slot inputs 32 ps short (the rev B margin record).
-The floorplan now fences the slot port cells at the north-east corner, under
-the macro row, with rev A's pins beside the fence on the east edge and rev B's
-above it on the north edge. All runs below use netlist 1ebb996ac4d3.
+and a plain repair left the slot inputs 32 ps short (Rev B margin at
+placement, section Routed rev A). The floorplan now fences the slot port cells
+at the north-east corner, under the macro row, with rev A's pins beside the
+fence on the east edge and rev B's above it on the north edge. All runs below
+use netlist 1ebb996ac4d3.
 
 First fence
 -----------
@@ -22,9 +23,9 @@ the channel between lane 3's remap and triangle-store macros::
 The scan swap replaces each flop by destroying it and creating the scan flop
 under the same name, and the new instance belonged to no group. The swap now
 adds the scan flop to the old flop's group. With the flops in the group the
-region was 65% full (``GPL-0302``, the scan flops are a third larger than the
-plain ones), so the fence is now sized for 40% of its rows: 24 x 7.0 um, 53%
-full after scan (run route-8).
+placer found the region 65% full, because the scan flops are a third larger
+than the plain ones. The fence is now sized for 40% of its rows. In run route-8
+it measured 24 x 7.0 um and was 53% full after scan.
 
 Second sign-off of rev A
 ------------------------
@@ -50,10 +51,10 @@ that the earlier runs had not seen.
 Third sign-off of rev A
 -----------------------
 
-The same command on route-9 (signoff-3, 15 min) ended::
+The same command on route-9 (signoff-3, 15 min) reported::
 
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed, 200 s
+    PASS  slack        42 of 42 items passed, 205 s
     SIGNOFF PASS nechako: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
@@ -83,7 +84,7 @@ The same command on route-9 (signoff-3, 15 min) ended::
      - 266, 45, 21 ps
      - 261, 26, 9 ps
      - 260, 27, 9 ps
-   * - IR drop, power
+   * - IR drop, power (estimates)
      - 1.74%, 94.0 mW
      - 1.74%, 93.9 mW
      - 1.74%, 93.9 mW
@@ -94,8 +95,13 @@ The same command on route-9 (signoff-3, 15 min) ended::
 
 In signoff-1 the worst setup path ran from ``slot3_ready`` through two hold
 buffers. With the slot pins beside the fence it is still the worst path, but
-with 29 ps more slack. Hold at FF is now the thinnest figure: +5.2 ps on the
-path from ``scan_in[1]`` to the first flop of its chain, whose port has a
+with 29 ps more slack. Hold at FF is now the thinnest figure, at +5.2 ps on
+the path from ``scan_in[1]`` to the first flop of its chain, whose port has a
 minimum input delay of 0. The project's own post-layout checks of this layout
 passed (scan flush of all 16 chains, the four-state check after reset, SLVT
 share 1.4%, the floorplan check).
+
+Some checks in signoff-3 were partial. The DRC deck ran on 61 of the die's
+304 windows, LVS traced the metal to the cells' pins without extracting
+devices, and 20 of the 43,613 compare points against the RTL rest on random
+simulation rather than a proof.
