@@ -228,6 +228,47 @@ accepted to the rising edge at which the block's last W beat is accepted. Lane
 0 is alone and AXI, descriptor and slot readies are all high. The mesh deltas
 of this block give widths of 15, 12, 15 and 14 bits, 48 words in all.
 
+Checks of the layouts
+=====================
+
+The sign-off command runs the testbench on the RTL and the netlists and judges
+each layout. Our own checks cover what it leaves to the project, and all of
+them run in ``make signoff``. Each script of ours is also run there on a bad
+input, which it must reject, so that a check that passes everything is
+caught. The equivalence check of rev B's netlist is the installed checker's,
+so it has no bad input of ours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (make target)
+     - what it holds
+     - bad input that it must reject
+   * - ``scan-flush``, ``revb-scan-flush``
+     - a pattern shifted through all 16 chains of the routed netlist comes
+       out intact
+     - the netlist with two chains' scan inputs swapped
+   * - ``reset-xcheck``, ``revb-reset-xcheck``
+     - no control output of the routed netlist is unknown after reset, in
+       four-state simulation
+     - the netlist with the ``apb_irq`` flop's reset taken away
+   * - ``slvt-share``, ``revb-slvt-share``
+     - SLVT cells are at most 32% of the cells
+     - a small netlist over the limit
+   * - ``check-floorplan``, ``check-floorplan-revb``
+     - utilisation, outline, macro rows, pin edges (rev B's slot pins in the
+       east third of the north edge), the slot port fence, routing layers
+       and scan chains
+     - a small layout that breaks the rules, and rev A's layout under rev
+       B's pin rule
+   * - ``eco-count``
+     - rev B adds, moves or removes at most 2% of rev A's instances, fill
+       left out
+     - a pair of small layouts with a tenth of the cells moved
+   * - ``eqcheck-revb``
+     - rev B's routed netlist is equal to the RTL, with ``scan_en`` at 0
+     -
+
 Mutants that no port can see
 ============================
 
