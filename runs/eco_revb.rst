@@ -135,3 +135,16 @@ same layout (the rebuilt DEF is identical to the one of signoff-revb-1) it
 reads setup +295.6 ps and hold +9.0 ps on the router's extraction, against
 +313.3 ps and +5.2 ps in sign-off.
 
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit 2f0e475, with an empty home
+folder, rebuilt synthesis, rev A's layout and rev B's ECO and ran both
+sign-offs and all of the project's own post-layout checks in 38 min 44 s. Both
+routed DEFs came out byte for byte equal to those of signoff-3 and
+signoff-revb-1. Runs signoff-4 and signoff-revb-2 ended with
+``SIGNOFF PASS nechako: 28 passed`` and ``SIGNOFF PASS nechako_revb: 29
+passed``, and their record checks found every main figure equal to
+``runs/signoff.csv``. The lock check had nothing to compare in the clone's
+folder and was not applicable there. Every own check passed, and each bad
+input was rejected.

@@ -15,3 +15,5 @@ route-9,1ebb996ac4d3,final GDS,36.2,0.0,9.0,0,0,372.60 x 74.52,46.7,52.8,63824,s
 eco-1,1ebb996ac4d3,rev B final GDS,21.5,0.0,9.0,0,0,372.60 x 74.52,46.7,52.8,63824,eco_revb.rst
 signoff-3,1ebb996ac4d3,SIGNOFF PASS,48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,slot_fence.rst
 signoff-revb-1,1ebb996ac4d3,SIGNOFF PASS (rev B),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,eco_revb.rst
+signoff-4,1ebb996ac4d3,SIGNOFF PASS (clean clone),48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,eco_revb.rst
+signoff-revb-2,1ebb996ac4d3,SIGNOFF PASS (rev B; clean clone),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,eco_revb.rst
