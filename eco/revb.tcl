@@ -1,5 +1,4 @@
-# Rev B on rev A's routed database: slot pins to the north edge, rev B's constraints, and
-# timing repair of what the move breaks, with the clock tree and every other cell left in place
+# Rev B: the slot pins move north on rev A's routed database, and what the move breaks is repaired
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] slot_pins.tcl]
 
@@ -12,7 +11,8 @@ set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
 # Repair aims
-# The router's extraction and sign-off's read the slot paths within about 10 ps of each other.
+# Sign-off read the slot paths 12.6 ps better than the router's extraction in both revisions
+# (signoff-3, signoff-revb-1), so these aims leave room.
 set eco_setup_margin 10
 set eco_hold_margin 5
 
