@@ -219,33 +219,5 @@ clean-layout: clean-route
 clean-route:
 	rm -f $(foreach stage,$(ROUTE_STAGES) 12_gds,$(B)/$(stage).*) $(B)/final.* $(B)/*_check.rpt
 
-# Hand-off of both revisions: database, DEF, GDS, netlist, SPEF, flat SDC, LEF abstract, Liberty
-# at the slow and fast corners, and the sign-off command's timing, power and IR reports, which
-# come from the last make signoff. A missing report stops the target.
-HANDOFF = build/handoff
-HANDOFF_REPORTS = report.json power/power.log ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
-	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach report,setup hold max_slew max_capacitance,\
-	timing/$(mode)/$(corner)/$(report).rpt)))
-
-# $(call handoff_views,BUILD,OUT,SDC,SIGNOFF_FOLDER)
-define handoff_views
-	rm -rf $(2) && mkdir -p $(2)
-	cp $(1)/final.odb $(1)/final.def $(1)/final.gds $(1)/final.v $(1)/final.spef $(2)/
-	HANDOFF_STEP=views HANDOFF_CORNER=slow HANDOFF_DIR=$(2) NECHAKO_BUILD=$(1) SDC_FUNC=$(3) \
-		$(PNR_RUN) flow/handoff.tcl > $(2)/views.log 2>&1 || { tail -20 $(2)/views.log; exit 1; }
-	for corner in slow fast; do \
-		HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_DIR=$(2) NECHAKO_BUILD=$(1) \
-			$(PNR_RUN) flow/handoff.tcl > $(2)/model_$$corner.log 2>&1 || { tail -20 $(2)/model_$$corner.log; exit 1; }; \
-	done
-	rm $(2)/model.sdc
-	for report in $(HANDOFF_REPORTS); do \
-		mkdir -p $(2)/reports/$$(dirname $$report) && cp $(4)/$$report $(2)/reports/$$report || exit 1; \
-	done
-endef
-
-.PHONY: handoff
-
-handoff: layout revb
-	$(call handoff_views,$(B),$(HANDOFF)/rev_a,$(SDC_FUNC),$(SIGNOFF_OUT))
-	$(call handoff_views,$(R),$(HANDOFF)/rev_b,$(REVB_SDC),$(REVB_SIGNOFF_OUT))
+include views.mk
 
