@@ -134,3 +134,53 @@ views-check-fails:
 	fi; \
 	test $$status = 0 && echo "every view read-back rejected its bad view, as it must"
 
+# Excerpts of both revisions' last sign-off for runs/, quoted from the command's reports
+# Name the runs as in runs/runs.csv, for example
+#   make excerpts SIGNOFF_RUN=signoff-5 REVB_SIGNOFF_RUN=signoff-revb-3
+# The ECO count is taken again here, so both DEFs must first be the ones whose sha256 rev B's
+# sign-off report lists. A count over the limit is quoted, and one that could not run stops the
+# rule.
+SIGNOFF_RUN ?=
+REVB_SIGNOFF_RUN ?=
+SIGNOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: excerpts excerpts-fails release
+
+excerpts:
+	@test -n "$(SIGNOFF_RUN)" && test -n "$(REVB_SIGNOFF_RUN)" \
+		|| { echo "name the runs: make excerpts SIGNOFF_RUN=... REVB_SIGNOFF_RUN=..."; exit 1; }
+	@mkdir -p $(REVB_OWN)
+	@for def in $(B)/final.def $(R)/final.def; do \
+		grep -q "\"$$def\": \"$$(sha256sum < $$def | cut -d' ' -f1)\"" $(REVB_SIGNOFF_OUT)/report.json \
+			|| { echo "$$def is not the layout that $(REVB_SIGNOFF_OUT) signed off"; exit 1; }; \
+	done
+	python3 scripts/eco_count.py $(B)/final.def $(R)/final.def > $(REVB_OWN)/eco_count.log \
+		|| grep -qx "ECO COUNT FAIL" $(REVB_OWN)/eco_count.log
+	python3 scripts/signoff_excerpts.py --revision "rev A" --run $(SIGNOFF_RUN) --commit $(SIGNOFF_COMMIT) \
+		--report-dir $(SIGNOFF_OUT) --out runs/signoff_rev_a.rst
+	python3 scripts/signoff_excerpts.py --revision "rev B" --run $(REVB_SIGNOFF_RUN) --commit $(SIGNOFF_COMMIT) \
+		--report-dir $(REVB_SIGNOFF_OUT) --eco-count $(REVB_OWN)/eco_count.log --out runs/signoff_rev_b.rst
+
+# The generator on a cut-down report without one figure; it must fail on that figure.
+excerpts-fails:
+	@mkdir -p $(OWN_BUILD)
+	@if python3 scripts/signoff_excerpts.py --revision "rev A" --run bad --commit 0000000 \
+		--report-dir tests/cases/signoff_excerpts_bad --out $(OWN_BUILD)/excerpt_bad.rst 2> $(OWN_BUILD)/excerpt_bad.log; then \
+		echo "the excerpt generator passed a report without hold_slack_func_FF_ns"; exit 1; \
+	fi
+	@grep -q "has no figure hold_slack_func_FF_ns" $(OWN_BUILD)/excerpt_bad.log \
+		|| { cat $(OWN_BUILD)/excerpt_bad.log; echo "the excerpt generator failed, but not on the missing figure"; exit 1; }
+	@echo "the excerpt generator rejected the report without hold_slack_func_FF_ns, as it must"
+
+# Release from a clean checkout: the whole sign-off with the project's own checks, the sign-off
+# command again under its release bars for both revisions, then the views with the reports of
+# those release runs. Every part runs, and the target fails if any part failed.
+RELEASE_OUT = build/release
+release:
+	@status=0; \
+	make --no-print-directory signoff || status=1; \
+	signoff run signoff/nechako.toml --release --out $(RELEASE_OUT)/nechako || status=1; \
+	signoff run signoff/nechako_revb.toml --release --out $(RELEASE_OUT)/nechako_revb || status=1; \
+	make --no-print-directory views views-check-fails SIGNOFF_OUT=$(RELEASE_OUT)/nechako \
+		REVB_SIGNOFF_OUT=$(RELEASE_OUT)/nechako_revb || status=1; \
+	exit $$status
