@@ -366,38 +366,6 @@ Integration
 
 Both revisions have the same ports and logic. They differ in where the slot
 pins stand and in the port budgets that the top must meet outside the block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - pins, rev A
-     - pins, rev B
-     - share of the period outside the block, rev A and rev B
-   * - ``vtxN_*``
-     - south edge, under lane N's slice
-     - the same
-     - 40% and 50%, both ways
-   * - ``slotN_*``
-     - east edge, the 12 um under the macro row
-     - north edge, the 16 um at its east end
-     - 45% and 55%, both ways
-   * - ``desc_*``
-     - north edge, west of lane 0
-     - the same
-     - 45%, both ways
-   * - ``axi_*``, ``apb_*``, ``scan_*``, ``pclk``, ``presetn``
-     - west edge
-     - the same
-     - AXI 50%, APB 40% of 10 ns, scan 40% of 10 ns
-   * - ``clk``, ``rst_n``
-     - middle of the south edge
-     - the same
-     -
-
-Shares count from the mean clock arrival at the block's port registers. Each
-revision is handed off with its database, GDS, netlist, SPEF, a flat SDC, a
-LEF abstract and Liberty models at the slow and fast corners. The Liberty
-models are made without the driving cell that the block's constraints put on
-every input, to avoid counting that cell's delay into the input arcs and so
-showing hold at the top as better than it is.
+Pins by edge, port budgets, clock arrivals, reset lengths, scan chains, the
+supply and the hand-off views of each revision are given in Nechako-VTC
+integration.

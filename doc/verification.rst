@@ -232,8 +232,9 @@ Checks of the layouts
 =====================
 
 The sign-off command runs the testbench on the RTL and the netlists and judges
-each layout. Our own checks cover what it leaves to the project, and all of
-them run in ``make signoff``. Each script of ours is also run there on a bad
+each layout. Our own checks cover what it leaves to the project. All of
+them but the last two run in ``make signoff``, and those two in ``make views``
+and ``make excerpts``, after it. Each script of ours is also run there on a bad
 input, which it must reject, so that a check that passes everything is
 caught. The equivalence check of rev B's netlist is the installed checker's,
 so it has no bad input of ours.
@@ -268,6 +269,17 @@ so it has no bad input of ours.
    * - ``eqcheck-revb``
      - rev B's routed netlist is equal to the RTL, with ``scan_en`` at 0
      -
+   * - ``views`` (read-back of each hand-off view)
+     - the netlist links, the abstract and each Liberty model link a
+       one-instance top with the netlist's pins, each SDC reads on the
+       netlist without a warning, each SPEF annotates every driver with a
+       load, the GDS fills the outline with only the register files empty
+     - ``views-check-fails``: an abstract without ``apb_irq``, an SDC naming
+       a fifth lane's port, a netlist of two cells, a SPEF without one net,
+       a GDS with a spare empty cell
+   * - ``excerpts`` (the run records of the last sign-off)
+     - every report, figure and line that the record quotes is found and read
+     - ``excerpts-fails``: a cut-down report without one figure
 
 Mutants that no port can see
 ============================

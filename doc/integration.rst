@@ -1,0 +1,615 @@
+==========================
+Nechako-VTC integration
+==========================
+
+Nechako-VTC is the parameter-buffer vertex compactor of the GPU. It takes one
+triangle corner per cycle from each of the four geometry pipes on its south
+edge, packs the vertices into primitive blocks, writes the blocks to memory
+over an AXI4 write master on its west edge and sends a descriptor of each
+block to the tiler on its north edge. A slot stream for each lane tells the
+attribute packer which slot each corner was given. The block is one flat
+level, ``nechako_vtc``, in ASAP7 at 1.1 GHz, with 18 two-port register-file
+macros in a row under its north edge. Its ports and registers are given in
+Nechako-VTC interface, and its inside in Nechako-VTC specification.
+
+The block comes in two revisions with the same ports, logic and netlist. Rev
+A has the slot stream pins on the east edge. Rev B, for the GPU floorplan
+that puts the attribute packer beside the tiler, has them in the east third
+of the north edge and asks the top for tighter budgets on the vertex and slot
+streams. Rev B is an ECO on rev A's routed database, described at the end of
+this note. Both revisions pass sign-off in the clean rebuilds signoff-4 (rev
+A) and signoff-revb-2 (rev B), which gave the same figures as signoff-3 and
+signoff-revb-1. The figures below come from these runs unless another run
+is named.
+
+Outline and pins
+================
+
+The die is 376.92 x 78.84 um (29,716 um2), with a core of 372.60 x 74.52 um
+set 2.16 um inside it (signoff-4). The block routes its signals and supplies
+on M1 to M7, and sign-off found no wire above M7, so the chip can cross the
+block on M8 and M9.
+
+Signal pins sit on the die boundary, as 0.084 x 0.024 um shapes on M4 on the
+west and east edges and 0.024 x 0.084 um shapes on M5 on the south and north
+edges. The table gives the extent of each group's shapes in um from the die's
+lower-left corner (x along the south and north edges, y along the west and
+east edges), read from the routed DEF of signoff-4 (rev A) and signoff-revb-2
+(rev B). Only the slot streams differ between the revisions. The groups on the
+west edge interleave, and so do the four lanes' slot pins, which follow the
+west-to-east order of the cells behind them. The place of each pin is in the
+LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 8 26
+
+   * - interface
+     - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``vtx0_*``
+     - 147
+     - south
+     - M5
+     - x 72.096 to 131.448
+   * - ``vtx1_*``
+     - 147
+     - south
+     - M5
+     - x 140.928 to 202.776
+   * - ``vtx2_*``
+     - 147
+     - south
+     - M5
+     - x 216.672 to 272.088
+   * - ``vtx3_*``
+     - 147
+     - south
+     - M5
+     - x 295.776 to 346.584
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - x 185.472 to 185.496
+   * - ``rst_n``
+     - 1
+     - south
+     - M5
+     - x 191.424 to 191.448
+   * - ``desc_*``
+     - 156
+     - north
+     - M5
+     - x 25.056 to 58.584
+   * - ``slot0_*`` to ``slot3_*``, rev A
+     - 40
+     - east
+     - M4
+     - y 36.288 to 40.920
+   * - ``slot0_*`` to ``slot3_*``, rev B
+     - 40
+     - north
+     - M5
+     - x 359.376 to 374.376
+   * - ``axi_*``
+     - 185
+     - west
+     - M4
+     - y 3.744 to 41.976
+   * - ``apb_*``
+     - 77
+     - west
+     - M4
+     - y 3.840 to 28.536
+   * - ``pclk``
+     - 1
+     - west
+     - M4
+     - y 15.360 to 15.384
+   * - ``presetn``
+     - 1
+     - west
+     - M4
+     - y 19.680 to 19.704
+   * - ``scan_in[15:0]``
+     - 16
+     - west
+     - M4
+     - y 2.208 to 3.672
+   * - ``scan_out[15:0]``
+     - 16
+     - west
+     - M4
+     - y 16.896 to 19.032
+   * - ``scan_en``
+     - 1
+     - west
+     - M4
+     - y 19.392 to 19.416
+   * - ``VDD``, ``VSS``
+     - 18 each
+     - over the core
+     - M7
+     - see Supply
+
+Rev B's slot pins stand on M5 tracks 0.384 um apart, directly above the
+fence at the north-east corner that holds the slot port registers. Rev A's
+stand on the east edge beside the same fence. In both revisions the slot pins
+reach their registers over short wires.
+
+Port budgets
+============
+
+Every data port is registered at the block's edge. The budget of an
+interface is the share of its clock period that the top may use outside the
+block, the same share for inputs and outputs. It counts from the mean arrival
+of the clock at the block's port registers, given under Clocks. Hold is
+closed with minimum input and output delays of 0 from the same reference, so
+an input may change from that arrival on, and an output changes no earlier
+than it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 18 18 18 18
+
+   * - interface
+     - clock
+     - rev A, specification
+     - rev B, specification
+     - closed in the block, both revisions
+     - scan shift, both revisions
+   * - vertex streams
+     - ``clk``
+     - 40% (363.6 ps)
+     - 50% (454.5 ps)
+     - 50%
+     - 40% (4 ns)
+   * - slot streams
+     - ``clk``
+     - 45% (409.05 ps)
+     - 55% (499.95 ps)
+     - 55%
+     - 40% (4 ns)
+   * - descriptor
+     - ``clk``
+     - 45% (409.05 ps)
+     - 45%
+     - 45%
+     - 40% (4 ns)
+   * - AXI
+     - ``clk``
+     - 50% (454.5 ps)
+     - 50%
+     - 50%
+     - 40% (4 ns)
+   * - APB
+     - ``pclk``
+     - 40% (4 ns)
+     - 40%
+     - 40%
+     - 40% (4 ns)
+   * - scan chains 0 to 14
+     - ``clk``
+     - 40% (363.6 ps)
+     - 40%
+     - 40%
+     - 40% (4 ns)
+   * - scan chain 15
+     - ``pclk``
+     - 40% (4 ns)
+     - 40%
+     - 40%
+     - 40% (4 ns)
+
+The specification asks the top for 40% on the vertex streams and 45% on the
+slot streams in rev A. The block's constraints close both revisions at
+rev B's 50% and 55%, because rev B could add no pipeline stage and rev A's
+layout had to hold rev B's budgets already. The top can therefore use up to
+50% and 55% in either revision. ``scan_en`` is held at 0 in functional mode,
+where it is a constant and is not timed. In scan shift both clocks run at
+10 ns and all ports have 40% of the period outside.
+
+Inside the block, inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and
+outputs as loading 5 fF. The table gives the margins left inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack
+     - rev A (signoff-4)
+     - rev B (signoff-revb-2)
+   * - setup, functional, SS
+     - +48.8 ps
+     - +34.1 ps
+   * - hold, FF, both modes
+     - +5.2 ps
+     - +5.2 ps
+   * - setup, scan shift, SS
+     - +313.3 ps
+     - +313.3 ps
+
+The worst setup path in both revisions runs from ``slot3_ready`` into the skid
+register of lane 3's slot port (``g_lane[3].u_slot_out.skid0[4]``). The slot
+inputs are therefore where the block's margin is thinnest. The worst hold path
+runs from ``scan_in[1]`` into the first flop of its chain.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 20 10 24 14
+
+   * - clock
+     - pin
+     - functional
+     - scan shift
+     - arrival at the port registers, SS, TT, FF
+     - port register skew, SS
+   * - ``clk``
+     - south, M5, x 185.484
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - 259.9, 192.2, 154.7 ps
+     - 8.7 ps
+   * - ``pclk``
+     - west, M4, y 15.372
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 64.9, 46.7, 36.8 ps
+     - 0.6 ps
+
+The arrival is the mean insertion delay from the clock pin to the clock pins
+of the port registers (1220 on ``clk`` and 107 on ``pclk`` in functional
+mode), on the block's extracted wires, in signoff-4. It is the same in both
+modes, and rev B's figures in signoff-revb-2 agree to 0.01 ps, since the ECO
+left the clock tree alone. The top should balance its registers on these
+interfaces to the same arrival. Where its registers see the edge earlier or
+later, the difference comes out of, or adds to, the shares above. Across all
+registers the skew is 26.7 ps at SS, and the slowest clock pin slew is
+32.9 ps at TT.
+
+Uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
+modes, with 5% OCV on cells and wires and 10% on the register files.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. ``clk`` and
+``pclk`` are asynchronous, and all paths between them inside the block end
+in a synchroniser or in data that a handshake holds still, bounded at 909 ps.
+The top need not relate the two clocks.
+
+Resets
+======
+
+Both resets are active low. Each may be asserted at any time, asserts
+asynchronously and is released on its own clock through four flops, two that
+assert asynchronously and release on the clock and then two plain flops. Every
+other flop takes the synchronised reset synchronously, so both clocks must
+run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - reset
+     - pin
+     - domain
+     - minimum length
+     - what the neighbours must do
+   * - ``rst_n``
+     - south, M5, x 191.436
+     - ``clk``
+     - 40 ns
+     - The geometry pipes, the tiler, the attribute packer and the AXI
+       interconnect on the core's side are reset with it and held in reset
+       until no write response of an old burst can arrive.
+   * - ``presetn``
+     - west, M4, y 19.692
+     - ``pclk``
+     - 40 ns
+     - No APB access completes during the reset. Software writes ``BASE``,
+       ``SIZE`` and ``CTRL`` again after it.
+
+The minimum of 40 ns is four ``pclk`` periods. It covers the four flops of
+the ``pclk`` synchroniser and lets the other domain's synchroniser see the
+reset before it ends (Nechako-VTC specification, section Resets). A domain's
+ports go idle at most four cycles of its clock after its reset input falls,
+and work from the cycle after the synchronised reset ends, four or five
+cycles after the input rises (Nechako-VTC interface, section Clocks and
+resets).
+
+A core reset is an event for the whole neighbourhood, not for the block
+alone. It loses the write pointer and every block in flight, and the core
+can't tell a burst that was cut off from a new one, nor a triangle that was
+cut off from a new one. That is why the neighbours listed above go into reset
+with it. After the reset each geometry pipe starts on a whole triangle, and
+``vtxN_ready`` stays low until the configuration has crossed from the APB
+side, within 20 ``pclk`` cycles when ``CTRL.ENABLE`` is 1. An APB reset alone
+leaves the core running. The core takes an enable of 0, lets each lane
+finish its draw in progress, and keeps its pointer and region.
+
+The reset inputs reach only their synchronisers, over paths bounded at
+909 ps inside the block (recovery slack +882.7 ps at SS), so the top need not
+time them against either clock.
+
+Supply
+======
+
+The block has one supply, ``VDD`` and ``VSS``. Inside it, rails on M1 and M2
+follow the cell rows, vertical straps on M5 (0.12 um wide, 5.4 um pitch, and
+2.7 um over the register files) and horizontal straps on M6 (0.288 um wide,
+5.4 um pitch) spread the current, and vertical M7 straps form the supply
+pins. The chip's grid joins the M7 straps, for example with horizontal M8
+straps crossing them. The table is read from the routed DEF of signoff-4, and
+rev B's straps are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - width
+     - pitch
+     - straps
+     - first strap (x)
+     - last strap (x)
+     - extent (y)
+   * - ``VSS``
+     - M7
+     - 0.544 um
+     - 21.6 um
+     - 18
+     - 3.888 to 4.432
+     - 371.088 to 371.632
+     - 2.151 to 76.689
+   * - ``VDD``
+     - M7
+     - 0.544 um
+     - 21.6 um
+     - 18
+     - 4.560 to 5.104
+     - 371.760 to 372.304
+     - 2.151 to 76.689
+
+The straps stand in pairs, ``VSS`` to the west of ``VDD`` with 0.128 um
+between them.
+
+The static IR drop inside the block was computed with ideal supplies on all
+18 straps of each net, at 0.7 V, for the 93.9 mW that the sustained workload
+draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.74% (12.2 mV) on ``VSS``
+in signoff-4, worst at lane 3's remap macro (x 340.492, y 62.592), and the
+same in signoff-revb-2. Both figures are estimates, because they rest on the
+register files' power (see below). The specification allows 2% per rail,
+and the chip's drop down to the straps adds to the block's. The top must
+therefore feed every strap and keep its drop at the straps within what
+remains, which is 0.27% (1.9 mV) on ``VDD`` and 0.26% (1.8 mV) on ``VSS`` by
+this estimate.
+
+Register files
+==============
+
+The 18 macros are the kit's ``fakeregfile_128x64`` (14 of them, three in each
+lane and the two halves of the output FIFO) and ``fakeregfile_64x64`` (4, the
+remap table of each lane). The kit gives them a LEF abstract and a typical
+Liberty view, and no layout. This has three consequences for the chip:
+
+* Timing. The typical view stands in at every corner, with a 10% derate in
+  place of the cells' 5%. Paths through a register file are estimates, and
+  so are the arcs of the block's Liberty models that pass through one.
+* Layout. The GDS holds the macros as empty cells named
+  ``fakeregfile_128x64`` and ``fakeregfile_64x64``, and the chip's GDS must
+  merge their layouts in. Sign-off's DRC and LVS took them as black boxes
+  with only their LEF pins.
+* Power. Their power is what their Liberty view and the specification's
+  estimated loads (2.0 mW per 128x64 macro, 1.2 mW per 64x64 macro) give.
+  Of the block's 93.9 mW, 71.9 mW is counted in the register files
+  (signoff-4), which makes the power and the IR drop estimates.
+
+Scan
+====
+
+The block has full scan in 16 chains, stitched by location after the first
+placement. All flops are scan flops except the eight of the two reset
+synchronisers, and the register files are not on the chains. ``scan_en`` is
+the only test control. At 1 it selects shift and opens all clock gates, and in
+functional mode the top holds it at 0. ``scan_out[N]`` gives the last flop of
+chain N through an AND with ``scan_en``, so it reads 0 in functional mode. The
+kit's scan flop has only an inverted output, and each flop in a chain inverts.
+A chain with an odd number of flops therefore gives its pattern out inverted.
+Note that the register files are clocked while shifting, since their clock
+gates open on ``scan_en``, and may be written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 6 and 8 to 13
+     - ``clk``
+     - 887
+     - inverted
+   * - 7 and 14
+     - ``clk``
+     - 888
+     - true
+   * - 15
+     - ``pclk``
+     - 186
+     - true
+
+That makes 13,493 scan flops, 13,307 on ``clk`` and 186 on ``pclk``, and no
+chain mixes clocks. The lengths are those of the stitching stage's report in
+the build of signoff-4, and we counted them again in the routed netlist of
+both revisions by following each chain back from its scan output. The chain
+paths carry hold buffers and no inverter. Each chain runs east along the
+lower half of a horizontal band of flops and back west along its upper half,
+so both its ends lie near the scan pins on the west edge.
+
+Hand-off views
+==============
+
+Each revision is handed off as a set of views that ``make views`` builds from
+its routed database, into ``build/views/nechako/`` for rev A and
+``build/views/nechako_revb/`` for rev B. Each file is named ``nechako_vtc``
+with the corner or mode appended. The views of this release are built from
+commit RELEASE_COMMIT, which ``commit.txt`` in each folder repeats, with the
+RTL frozen at commit 088265f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - view
+     - how it is made
+   * - database
+     - The routed and filled database, as signed off.
+   * - GDS
+     - The routed layout with the kit's standard-cell layouts merged in. The
+       register files stay empty cells.
+   * - LEF abstract
+     - The outline, the signal pins and the M7 supply straps as pins,
+       written from the routed database. Each layer that the block draws
+       on, M1 to M7 and the threshold-voltage layers, is one obstruction
+       over the whole outline.
+   * - Liberty
+     - One model each at SS, TT and FF, in functional mode, written from the
+       routed database with that corner's extracted parasitics and the
+       functional constraints without the driving cell
+       (``model_func.sdc``). Each corner is written in a session of its own.
+       The header of each model lists the ports whose arcs reach a register
+       file.
+   * - netlist
+     - The routed netlist in Verilog, without fill, tap cells and supply
+       connections.
+   * - SPEF
+     - One file per corner (SS, TT, FF), extracted from the routed layout
+       with the kit's extraction rules and via resistances.
+   * - SDC
+     - One standalone file per mode (``func`` and ``shift``), with every
+       value written as a plain number.
+   * - reports
+     - The sign-off command's report, its setup, hold, slew and capacitance
+       reports for each mode and corner, and its power and IR-drop reports,
+       from the last ``make signoff``.
+
+The block's constraints put a ``BUFx4_ASAP7_75t_R`` on each input. The
+Liberty models are made without it, to avoid counting that buffer's delay
+into the input arcs, which would show hold at the top as better than it is.
+A model written with several corners loaded would take the slow corner's
+clock-to-output at the fast corner too and hide hold misses at the top,
+which is why each corner has a session of its own. In the models of this
+release no port's arc reaches a register file, because every port is
+registered in flops, so no arc rests on the register files' typical view.
+The model leaves out the block's path exceptions that name ``-through`` or
+``-to`` points, so it may be tighter than the block's own timing.
+
+In functional mode 28 pins have no arc in the models: ``scan_en``, which
+the mode holds at 0, the 16 ``scan_out`` pins, which are then 0, the eight
+constant bits of ``axi_awaddr`` and ``axi_awlen``, and the unread inputs
+``apb_paddr[1:0]`` and ``axi_bresp[0]`` (Nechako-VTC interface). Scan shift
+has no Liberty model. Its timing at the top can use the netlist, the SPEF
+files and the shift SDC.
+
+The block's constraints compute the reference of each port budget from the
+mean clock arrival at the port registers. The views' SDC carries the results
+as numbers, each budget taken against the clock pin of one port register
+(``-reference_pin``), so any timer reads it on its own.
+
+Every view is read back in a fresh session as it is built, and ``make
+views`` fails where one doesn't read back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - view
+     - read-back
+   * - netlist
+     - links against the kit with its 18 register files and every port bit
+   * - LEF and Liberty
+     - at each corner, link a one-instance top, have the same pins as the
+       netlist's ports, signal pins on M2 to M7 at the outline, ``VDD`` and
+       ``VSS`` on M7, an obstruction on each of M1 to M7, and give a finite
+       setup and hold slack under a zero-delay top
+   * - SDC
+     - reads on the netlist without a warning, sources no script and computes
+       nothing, and leaves no endpoint unconstrained but the unread inputs
+   * - SPEF
+     - at each corner, annotates every driver that has a load
+   * - GDS
+     - has ``nechako_vtc`` as its only top cell, fills the abstract's outline,
+       and has no empty cell but the 18 register files
+
+``make views-check-fails`` gives each read-back a faulty copy of a view and
+expects it to fail. The copies, an abstract without one pin, an SDC naming a
+port of a fifth lane, a netlist of two cells, a SPEF without one net and a
+GDS with one more empty cell, are described with the test cases.
+
+Some of the sign-off checks of the GDS were partial. The DRC deck ran on 61
+of the die's 304 windows, and since the kit has no LVS deck, LVS traced the
+metal to the cells' pins and extracted no devices (signoff-4,
+signoff-revb-2). The chip's DRC and LVS of the merged layout will be the
+first full ones.
+
+Rev B on rev A's database
+=========================
+
+``make revb`` runs the ECO scripts in ``eco/`` on a copy of rev A's routed
+and filled database, under rev B's constraints, and writes
+``build/nechako_revb``. The RTL, the synthesis and rev A's layout scripts are
+untouched, so ``make`` still rebuilds rev A exactly. The ECO goes through
+these steps:
+
+1. Every cell and net of the clock tree, from ``clk`` and ``pclk`` to the
+   register clock pins, is set dont_touch (651 cells and 653 nets), which
+   freezes the tree.
+2. Fill is taken out of the rows.
+3. The 40 slot pins move to the north edge, on M5 tracks 0.384 um apart, in
+   the west-to-east order of the cells that they connect to.
+4. The slot nets lose their wires and are routed again, incrementally.
+5. The layout is extracted and timed under rev B's constraints, and failing
+   paths alone would be repaired, by sizing and buffering, with all of rev
+   A's cells locked in place.
+6. Fill is laid again, the layout is timed in scan shift as well, and the GDS
+   is streamed.
+
+No path failed after the move, so the repair changed nothing. The move cost
+the slot inputs 14.7 ps of setup slack, and the figures of rev A that the
+pins don't touch are unchanged (Rev B ECO, section Run eco-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rev A (signoff-4)
+     - rev B (signoff-revb-2)
+   * - cells added, moved, removed, resized
+     -
+     - 0, 0, 0, 0
+   * - nets routed again
+     -
+     - 40
+   * - ports, clock tree, logic, outline
+     -
+     - unchanged
+   * - setup slack, functional, SS
+     - +48.8 ps
+     - +34.1 ps
+   * - hold slack, FF
+     - +5.2 ps
+     - +5.2 ps
+   * - wire length
+     - 456,688 um
+     - 458,175 um
+   * - IR drop, power (estimates)
+     - 1.74%, 93.9 mW
+     - 1.74%, 93.9 mW
+
+The ECO's count, against the 67,803 instances of rev A without fill, found 0
+added and 0 moved (run eco-1, and again in the rebuild of signoff-revb-2),
+against the limit of 2%. The routed netlists of the two revisions are the
+same file in the builds of signoff-4 and signoff-revb-2, and equivalence
+proves rev B's netlist equal to the RTL with ``scan_en`` at 0.
