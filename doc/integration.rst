@@ -17,16 +17,16 @@ A has the slot stream pins on the east edge. Rev B, for the GPU floorplan
 that puts the attribute packer beside the tiler, has them in the east third
 of the north edge and asks the top for tighter budgets on the vertex and slot
 streams. Rev B is an ECO on rev A's routed database, described at the end of
-this note. Both revisions pass sign-off in the clean rebuilds signoff-4 (rev
-A) and signoff-revb-2 (rev B), which gave the same figures as signoff-3 and
-signoff-revb-1. The figures below come from these runs unless another run
-is named.
+this note. Both revisions pass sign-off in the release runs release-1 (rev
+A) and release-revb-1 (rev B), whose layouts are byte-identical to those of
+the earlier runs signoff-3 and signoff-revb-1. The figures below come from the
+release runs unless another run is named.
 
 Outline and pins
 ================
 
 The die is 376.92 x 78.84 um (29,716 um2), with a core of 372.60 x 74.52 um
-set 2.16 um inside it (signoff-4). The block routes its signals and supplies
+set 2.16 um inside it (release-1). The block routes its signals and supplies
 on M1 to M7, and sign-off found no wire above M7, so the chip can cross the
 block on M8 and M9.
 
@@ -34,7 +34,7 @@ Signal pins sit on the die boundary, as 0.084 x 0.024 um shapes on M4 on the
 west and east edges and 0.024 x 0.084 um shapes on M5 on the south and north
 edges. The table gives the extent of each group's shapes in um from the die's
 lower-left corner (x along the south and north edges, y along the west and
-east edges), read from the routed DEF of signoff-4 (rev A) and signoff-revb-2
+east edges), read from the routed DEF of release-1 (rev A) and release-revb-1
 (rev B). Only the slot streams differ between the revisions. The groups on the
 west edge interleave, and so do the four lanes' slot pins, which follow the
 west-to-east order of the cells behind them. The place of each pin is in the
@@ -219,8 +219,8 @@ outputs as loading 5 fF. The table gives the margins left inside.
    :header-rows: 1
 
    * - worst slack
-     - rev A (signoff-4)
-     - rev B (signoff-revb-2)
+     - rev A (release-1)
+     - rev B (release-revb-1)
    * - setup, functional, SS
      - +48.8 ps
      - +34.1 ps
@@ -264,8 +264,8 @@ Clocks
 
 The arrival is the mean insertion delay from the clock pin to the clock pins
 of the port registers (1220 on ``clk`` and 107 on ``pclk`` in functional
-mode), on the block's extracted wires, in signoff-4. It is the same in both
-modes, and rev B's figures in signoff-revb-2 agree to 0.01 ps, since the ECO
+mode), on the block's extracted wires, in release-1. It is the same in both
+modes, and rev B's figures in release-revb-1 agree to 0.01 ps, since the ECO
 left the clock tree alone. The top should balance its registers on these
 interfaces to the same arrival. Where its registers see the edge earlier or
 later, the difference comes out of, or adds to, the shares above. Across all
@@ -341,7 +341,7 @@ follow the cell rows, vertical straps on M5 (0.12 um wide, 5.4 um pitch, and
 2.7 um over the register files) and horizontal straps on M6 (0.288 um wide,
 5.4 um pitch) spread the current, and vertical M7 straps form the supply
 pins. The chip's grid joins the M7 straps, for example with horizontal M8
-straps crossing them. The table is read from the routed DEF of signoff-4, and
+straps crossing them. The table is read from the routed DEF of release-1, and
 rev B's straps are the same.
 
 .. list-table::
@@ -378,8 +378,8 @@ between them.
 The static IR drop inside the block was computed with ideal supplies on all
 18 straps of each net, at 0.7 V, for the 93.9 mW that the sustained workload
 draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.74% (12.2 mV) on ``VSS``
-in signoff-4, worst at lane 3's remap macro (x 340.492, y 62.592), and the
-same in signoff-revb-2. Both figures are estimates, because they rest on the
+in release-1, worst at lane 3's remap macro (x 340.492, y 62.592), and the
+same in release-revb-1. Both figures are estimates, because they rest on the
 register files' power (see below). The specification allows 2% per rail,
 and the chip's drop down to the straps adds to the block's. The top must
 therefore feed every strap and keep its drop at the straps within what
@@ -404,7 +404,7 @@ Liberty view, and no layout. This has three consequences for the chip:
 * Power. Their power is what their Liberty view and the specification's
   estimated loads (2.0 mW per 128x64 macro, 1.2 mW per 64x64 macro) give.
   Of the block's 93.9 mW, 71.9 mW is counted in the register files
-  (signoff-4), which makes the power and the IR drop estimates.
+  (release-1), which makes the power and the IR drop estimates.
 
 Scan
 ====
@@ -442,7 +442,7 @@ gates open on ``scan_en``, and may be written.
 
 That makes 13,493 scan flops, 13,307 on ``clk`` and 186 on ``pclk``, and no
 chain mixes clocks. The lengths are those of the stitching stage's report in
-the build of signoff-4, and we counted them again in the routed netlist of
+the build of release-1, and we counted them again in the routed netlist of
 both revisions by following each chain back from its scan output. The chain
 paths carry hold buffers and no inverter. Each chain runs east along the
 lower half of a horizontal band of flops and back west along its upper half,
@@ -455,7 +455,7 @@ Each revision is handed off as a set of views that ``make views`` builds from
 its routed database, into ``build/views/nechako/`` for rev A and
 ``build/views/nechako_revb/`` for rev B. Each file is named ``nechako_vtc``
 with the corner or mode appended. The views of this release are built from
-commit RELEASE_COMMIT, which ``commit.txt`` in each folder repeats, with the
+commit 040714f, which ``commit.txt`` in each folder repeats, with the
 RTL frozen at commit 088265f.
 
 .. list-table::
@@ -550,8 +550,8 @@ GDS with one more empty cell, are described with the test cases.
 
 Some of the sign-off checks of the GDS were partial. The DRC deck ran on 61
 of the die's 304 windows, and since the kit has no LVS deck, LVS traced the
-metal to the cells' pins and extracted no devices (signoff-4,
-signoff-revb-2). The chip's DRC and LVS of the merged layout will be the
+metal to the cells' pins and extracted no devices (release-1,
+release-revb-1). The chip's DRC and LVS of the merged layout will be the
 first full ones.
 
 Rev B on rev A's database
@@ -584,8 +584,8 @@ pins don't touch are unchanged (Rev B ECO, section Run eco-1).
    :header-rows: 1
 
    * - figure
-     - rev A (signoff-4)
-     - rev B (signoff-revb-2)
+     - rev A (release-1)
+     - rev B (release-revb-1)
    * - cells added, moved, removed, resized
      -
      - 0, 0, 0, 0
@@ -609,7 +609,7 @@ pins don't touch are unchanged (Rev B ECO, section Run eco-1).
      - 1.74%, 93.9 mW
 
 The ECO's count, against the 67,803 instances of rev A without fill, found 0
-added and 0 moved (run eco-1, and again in the rebuild of signoff-revb-2),
+added and 0 moved (run eco-1, and again in the rebuild of release-revb-1),
 against the limit of 2%. The routed netlists of the two revisions are the
-same file in the builds of signoff-4 and signoff-revb-2, and equivalence
+same file in the builds of release-1 and release-revb-1, and equivalence
 proves rev B's netlist equal to the RTL with ``scan_en`` at 0.

@@ -17,3 +17,11 @@ signoff-3,1ebb996ac4d3,SIGNOFF PASS,48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63
 signoff-revb-1,1ebb996ac4d3,SIGNOFF PASS (rev B),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,eco_revb.rst
 signoff-4,1ebb996ac4d3,SIGNOFF PASS (clean clone),48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,eco_revb.rst
 signoff-revb-2,1ebb996ac4d3,SIGNOFF PASS (rev B; clean clone),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,eco_revb.rst
+signoff-5,1ebb996ac4d3,SIGNOFF PASS (release checkout),48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+signoff-revb-3,1ebb996ac4d3,SIGNOFF PASS (rev B; release checkout),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+release-1,1ebb996ac4d3,SIGNOFF PASS (release bars),48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+release-revb-1,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+drc-seed-1,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not run,not run,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+drc-seed-2,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not run,not run,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+drc-seed-3,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not run,not run,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+drc-seed-4,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not run,not run,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
