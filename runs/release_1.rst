@@ -23,6 +23,23 @@ signoff-revb-2 (sha256 6ad9c2791c61 for rev A, 3ecabf5f2f6d for rev B), and
 so are the layout pictures made from them. The excerpts of the release runs
 are in ``runs/signoff_rev_a.rst`` and ``runs/signoff_rev_b.rst``.
 
+The release commit 0b6ae43 adds only this record, the excerpts, the run
+table's rows and the README's run names to 040714f. A second clean checkout,
+of 0b6ae43 itself, ran ``make release`` again in 58 min 43 s with exit code 0
+(runs signoff-6, signoff-revb-4, release-2, release-revb-2 and views-2). It
+gave the same four verdicts, routed DEFs byte-identical to the first run's,
+the same main figures, and every view read back. Its ``commit.txt`` reads
+``v1.0``, the tag on 0b6ae43.
+
+Layout pictures
+---------------
+
+``runs/routed.png`` (rev A) and ``runs/revb_routed.png`` (rev B) show the
+whole routed block, and ``runs/reva_corner.png`` and ``runs/revb_corner.png``
+the north-east corner with the slot pins of each revision. ``make
+layout-images`` made them again from the release layouts, and they are
+byte-identical to the committed pictures.
+
 Figures against the README
 --------------------------
 

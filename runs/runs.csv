@@ -25,3 +25,7 @@ drc-seed-1,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not ru
 drc-seed-2,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not run,not run,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
 drc-seed-3,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not run,not run,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
 drc-seed-4,1ebb996ac4d3,drc alone on both revisions: pass,not run,not run,not run,not run,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+signoff-6,1ebb996ac4d3,SIGNOFF PASS (checkout of the release commit),48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+signoff-revb-4,1ebb996ac4d3,SIGNOFF PASS (rev B; checkout of the release commit),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+release-2,1ebb996ac4d3,SIGNOFF PASS (release bars; release commit),48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+release-revb-2,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars; release commit),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
