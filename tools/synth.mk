@@ -15,7 +15,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: synth eqcheck-synth eqcheck-placed eqcheck-revb
+.PHONY: synth equiv-synth equiv-placed equiv-revb
 
 synth: $(SYNTH_NETLIST)
 
@@ -63,11 +63,11 @@ define run_eqcheck
 		status=$$?; grep -h "Verdict" eqcheck.out; exit $$status
 endef
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(SYNTH_NETLIST),$(NECHAKO_BUILD)/eqcheck_synth)
 
-eqcheck-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
+equiv-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(PLACED_NETLIST),$(NECHAKO_BUILD)/eqcheck_placed)
 
-eqcheck-revb: $(REVB_BUILD)/final.v | $(SYNTH_NETLIST)
+equiv-revb: $(REVB_BUILD)/final.v | $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(REVB_BUILD)/final.v,$(REVB_BUILD)/eqcheck)
