@@ -59,7 +59,7 @@ $(B)/4_scan_swap.key: $(B)/3_pdn.key flow/4_scan_swap.tcl $(FLOW_COMMON) FORCE
 $(B)/5_place.key: $(B)/4_scan_swap.key flow/5_place.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
-$(B)/6_stitch.key: $(B)/5_place.key flow/6_stitch.tcl $(FLOW_COMMON) FORCE
+$(B)/6_stitch.key: $(B)/5_place.key flow/6_stitch.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
 $(B)/7_repair.key: $(B)/6_stitch.key flow/7_repair.tcl $(FLOW_COMMON) FORCE
@@ -117,7 +117,7 @@ tool-check:
 # The landing check: sign-off of the function, the flow through placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off of the placed layout
 ci: ci-function place check-placed check-placed-fails check-floorplan check-floorplan-fails eco-count-fails excerpts-fails \
-	eqcheck-placed ci-early
+	equiv-placed ci-early
 
 clean-layout:
 	rm -f $(B)/[2-7]_*.odb $(B)/[2-7]_*.def $(B)/[1-7]_*.key $(B)/placed.*
@@ -125,7 +125,7 @@ clean-layout:
 # Clock tree, routing, fill and GDS
 # These stages always run on eight threads, as the runs recorded in runs/ did.
 LAYOUT_THREADS = 8
-ROUTE_STAGES = 8_cts 9_grt 10_drt 11_fill
+ROUTE_STAGES = 8_cts 9_grt 10_drt 10_eco 11_fill
 ROUTE_COMMON = flow/corners.tcl $(PNR_HOOKS) $(FLOW_COMMON)
 $(foreach stage,$(ROUTE_STAGES),$(B)/$(stage).odb): override THREADS = $(LAYOUT_THREADS)
 
@@ -139,7 +139,7 @@ grt: $(B)/9_grt.odb
 
 route: $(B)/11_fill.odb
 
-$(B)/8_cts.key: $(B)/7_repair.key flow/8_cts.tcl $(ROUTE_COMMON) FORCE
+$(B)/8_cts.key: $(B)/7_repair.key flow/8_cts.tcl flow/scan.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
 $(B)/9_grt.key: $(B)/8_cts.key flow/9_grt.tcl $(ROUTE_COMMON) FORCE
@@ -148,7 +148,10 @@ $(B)/9_grt.key: $(B)/8_cts.key flow/9_grt.tcl $(ROUTE_COMMON) FORCE
 $(B)/10_drt.key: $(B)/9_grt.key flow/10_drt.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
-$(B)/11_fill.key: $(B)/10_drt.key flow/11_fill.tcl $(ROUTE_COMMON) FORCE
+$(B)/10_eco.key: $(B)/10_drt.key flow/10_eco.tcl $(ROUTE_COMMON) FORCE
+	$(write_key)
+
+$(B)/11_fill.key: $(B)/10_eco.key flow/11_fill.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
 $(B)/8_cts.odb: $(B)/8_cts.key | $(B)/7_repair.odb
@@ -160,7 +163,10 @@ $(B)/9_grt.odb: $(B)/9_grt.key | $(B)/8_cts.odb
 $(B)/10_drt.odb: $(B)/10_drt.key | $(B)/9_grt.odb
 	$(call run_stage,10_drt)
 
-$(B)/11_fill.odb: $(B)/11_fill.key | $(B)/10_drt.odb
+$(B)/10_eco.odb: $(B)/10_eco.key | $(B)/10_drt.odb
+	$(call run_stage,10_eco)
+
+$(B)/11_fill.odb: $(B)/11_fill.key | $(B)/10_eco.odb
 	$(call run_stage,11_fill)
 
 $(B)/final.odb $(B)/final.def $(B)/final.v: $(B)/11_fill.odb

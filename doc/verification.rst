@@ -266,7 +266,7 @@ so it has no bad input of ours.
      - rev B adds, moves or removes at most 2% of rev A's instances, fill
        left out
      - a pair of small layouts with a tenth of the cells moved
-   * - ``eqcheck-revb``
+   * - ``equiv-revb``
      - rev B's routed netlist is equal to the RTL, with ``scan_en`` at 0
      -
    * - ``views`` (read-back of each hand-off view)

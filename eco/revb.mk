@@ -78,4 +78,4 @@ revb-scan-flush revb-reset-xcheck revb-slvt-share: $(R)/final.v
 	make --no-print-directory CHECK_NETLIST=$(R)/final.v OWN_BUILD=$(REVB_OWN) $(patsubst revb-%,%,$@)
 
 POST_LAYOUT_CHECKS += eco-count eco-count-fails check-floorplan-revb check-floorplan-revb-fails \
-	revb-scan-flush revb-reset-xcheck revb-slvt-share eqcheck-revb
+	revb-scan-flush revb-reset-xcheck revb-slvt-share equiv-revb

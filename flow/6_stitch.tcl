@@ -1,45 +1,12 @@
 # Scan chains stitched by location: fifteen on clk, one on pclk
 source [file join [file dirname [info script]] load.tcl]
 
+source [file join [file dirname [info script]] scan.tcl]
+
 load_stage $build_dir/5_place.odb
 load_constraints
 
 set block [ord::get_db_block]
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# Follows a clock pin back through gates and buffers to its port
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$inst findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            error "clock of [$inst getName] passes a [[$inst getMaster] getName]"
-        }
-    }
-    error "clock trace too deep"
-}
 
 # Scan flops by clock
 set domain_flops [dict create clk {} pclk {}]
@@ -87,19 +54,6 @@ dict for {chain flops} $chains {
         error "chain $chain holds only synchroniser flops"
     }
     dict set chains $chain [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
-}
-
-proc port_net {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $bterm connect $net
-    }
-    return $net
 }
 
 # Stitching

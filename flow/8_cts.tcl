@@ -1,5 +1,6 @@
 # Clock tree: trunk with one tap a slice, trees below the taps, then setup and hold repair
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 load_corners $build_dir/7_repair.odb
 load_constraints
@@ -209,10 +210,205 @@ foreach inst $trunk_cells {
 set_dont_touch $trunk_cells
 set_dont_touch [concat [list $clock_net $trunk_net] $half_nets]
 
+# Port registers ahead of the mean arrival
+# Input delays count from the mean arrival with a minimum of zero, so a register at the end
+# of a short path from a port misses hold by some 10 ps on a balanced tree. These registers
+# are given an early clock pin latency, which the tree builder builds into the tree.
+set data_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && $name ni {rst_n presetn scan_en} && ![string match scan_in* $name]} {
+        lappend data_inputs $port
+    }
+}
+estimate_parasitics -placement
+set lead_pins {}
+foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -scene fast] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {[get_property $path slack] < $port_hold_limit && ![get_property $cell is_macro]} {
+        lappend lead_pins [get_pins [get_full_name $cell]/CLK]
+    }
+}
+set_clock_latency [expr {-$port_register_lead}] $lead_pins
+puts "port registers clocked $port_register_lead ps early: [llength $lead_pins]"
+
+# The vertex port registers feed copies of themselves through short paths, which get half the
+# lead, so that the hold taken from them on one side is given back on the other.
+set lead_cells [lmap pin $lead_pins {get_cells -of_objects $pin}]
+set second_pins {}
+foreach path [find_timing_paths -from $lead_cells -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -scene fast] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    set pin [get_pins [get_full_name $cell]/CLK]
+    if {[get_property $path slack] < $second_hold_limit && ![get_property $cell is_macro] && $pin ni $lead_pins} {
+        lappend second_pins $pin
+    }
+}
+set second_pins [lsort -unique $second_pins]
+set_clock_latency [expr {-$port_register_lead / 2.0}] $second_pins
+puts "registers behind them clocked [expr {$port_register_lead / 2.0}] ps early: [llength $second_pins]"
+
 # Trees below the taps and for pclk
 # The tree builder keeps the fixed trunk and balances the taps' trees, gated branches
 # included, against each other.
 clock_tree_synthesis -buf_list $clock_tree_cells {*}$cts_args
+unset_clock_latency [concat $lead_pins $second_pins]
+
+# Scan chains in leaf order
+# A scan path between flops on two leaves of the tree sees their skew in its hold check, and
+# one within a leaf does not. The chains are therefore cut again from one walk through every
+# leaf, nearest leaf first from the west end, with each leaf's flops in a row, nearest first.
+proc nearest_walk {points x y} {
+    set order {}
+    while {[llength $points] > 0} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set point [lindex $points $best]
+        set points [lreplace $points $best $best]
+        lassign $point x y
+        lappend order [lindex $point 2]
+    }
+    return $order
+}
+
+set leaf_flops [dict create]
+set leaf_domain [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set leaf [[$clock_iterm getNet] getName]
+    if {![dict exists $leaf_domain $leaf]} {
+        dict set leaf_domain $leaf [clock_port $clock_iterm]
+    }
+    lassign [centre $inst] x y
+    dict lappend leaf_flops $leaf [list $x $y $inst]
+}
+
+dict for {leaf domain} $leaf_domain {
+    if {$domain ni {clk pclk}} {
+        error "scan flops on leaf $leaf are clocked from '$domain'"
+    }
+}
+set domain_order [dict create clk {} pclk {}]
+foreach domain {clk pclk} {
+    set leaves {}
+    dict for {leaf flops} $leaf_flops {
+        if {[dict get $leaf_domain $leaf] ne $domain} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $flops {
+            set sum_x [expr {$sum_x + [lindex $flop 0]}]
+            set sum_y [expr {$sum_y + [lindex $flop 1]}]
+        }
+        lappend leaves [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $leaf]
+    }
+    set x 0.0
+    set y 0.0
+    set order {}
+    foreach leaf [nearest_walk $leaves 0.0 0.0] {
+        set flops [nearest_walk [dict get $leaf_flops $leaf] $x $y]
+        lassign [centre [lindex $flops end]] x y
+        set order [concat $order $flops]
+    }
+    dict set domain_order $domain $order
+    puts "scan flops on $domain: [llength $order] on [llength $leaves] leaves"
+}
+
+set core_flops [dict get $domain_order clk]
+set core_chains [expr {$scan_chains - 1}]
+set chains [dict create]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $core_flops] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
+    dict set chains $chain [lrange $core_flops $first $last]
+}
+dict set chains $scan_apb_chain [dict get $domain_order pclk]
+
+# A chain must not end on the first stage of a synchroniser, so the last other flop moves to the end.
+dict for {chain flops} $chains {
+    set index [expr {[llength $flops] - 1}]
+    while {$index >= 0 && [string match $sync_first_stage [[lindex $flops $index] getName]]} {
+        incr index -1
+    }
+    if {$index < 0} {
+        error "chain $chain holds only synchroniser flops"
+    }
+    dict set chains $chain [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+}
+
+set old_scan_nets [dict create]
+dict for {chain flops} $chains {
+    set previous [port_net "scan_in\[$chain\]"]
+    set changes 0
+    set leaf_changes 0
+    set previous_leaf ""
+    foreach flop $flops {
+        set si [$flop findITerm SI]
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr leaf_changes
+        }
+        set previous_leaf $leaf
+        if {[$si getNet] ne $previous} {
+            dict set old_scan_nets [[$si getNet] getName] 1
+            $si disconnect
+            $si connect $previous
+            incr changes
+        }
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set gate [$block findInst scan_out_gate_$chain]
+    set gate_input [$gate findITerm A]
+    if {[$gate_input getNet] ne $previous} {
+        dict set old_scan_nets [[$gate_input getNet] getName] 1
+        $gate_input disconnect
+        $gate_input connect $previous
+        set last_origin [[lindex $flops end] getOrigin]
+        $gate setLocation [lindex $last_origin 0] [lindex $last_origin 1]
+        $gate setPlacementStatus PLACED
+    }
+    puts [format "chain %2d: %5d flops, %4d scan inputs moved, %3d changes of leaf, ends at %s" \
+        $chain [llength $flops] $changes $leaf_changes [[lindex $flops end] getName]]
+}
+
+# Buffers that drove only scan inputs before are left without loads, and go.
+set removed 0
+set nets [dict keys $old_scan_nets]
+while {[llength $nets] > 0} {
+    set net [$block findNet [lindex $nets 0]]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![$driver isOutputSignal] || $input eq "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set upstream [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upstream ne "NULL"} {
+        lappend nets [$upstream getName]
+    }
+}
+puts "buffers left without loads by the new chains, removed: $removed"
 
 # Macro branches on their taps, after the tree so that they stay ahead of it
 foreach cell $branch_cells net $tap_nets {
@@ -229,6 +425,25 @@ set_dont_use $repair_dont_use
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
+set lead_names [dict create]
+foreach pin $lead_pins {
+    dict set lead_names [get_full_name $pin] 1
+}
+foreach clock {clk pclk} {
+    dict for {corner latencies} [::clock_arrival::sinks $clock] {
+        set lead_sum 0.0
+        set lead_count 0
+        dict for {pin latency} $latencies {
+            if {[dict exists $lead_names [get_full_name $pin]]} {
+                set lead_sum [expr {$lead_sum + $latency}]
+                incr lead_count
+            }
+        }
+        set mean [::clock_arrival::mean $latencies]
+        puts [format "%s at %s: mean register arrival %.4g, port registers %.4g (%d)" $clock $corner \
+            $mean [expr {$lead_count ? $lead_sum / $lead_count : 0}] $lead_count]
+    }
+}
 foreach cell [concat $trunk_cells $branch_cells] {
     set name [$cell getName]
     puts [format "%-20s in %.1f ps, out %.1f ps, output slew %.1f ps" $name \
@@ -241,7 +456,7 @@ report_corners
 repair_limits
 repair_timing -setup -setup_margin $clock_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin {*}$hold_args
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

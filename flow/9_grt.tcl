@@ -47,7 +47,7 @@ report_corners
 repair_limits
 repair_timing -setup -setup_margin $clock_setup_margin {*}$route_setup_args
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 set_dont_use $hold_cells
 repair_limits
 detailed_placement

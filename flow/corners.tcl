@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 # Options and checks of the router in use, from the file that the tool's make include names
 set cts_args {}
 set route_setup_args {}
+set hold_args {}
 proc route_check {report} {
     error "no route check is set up for this router"
 }

@@ -126,6 +126,13 @@ set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set clock_max_skew 30
 set macro_gate_pattern {\.u_(rd|wr)_gate\.u_icg$}
 set port_buffer_cell BUFx4_ASAP7_75t_R
+# Registers that take an input port through a short path are clocked this far ahead of the
+# mean arrival (ps, slow corner). Ahead of the tree their hold from the ports reads about -10 ps at
+# the fast corner, their setup from the ports over 250 ps under rev B's budgets, and their own
+# outputs reach the next registers with 20 ps or more of hold.
+set port_register_lead 30
+set port_hold_limit 15
+set second_hold_limit 25
 
 # Repair after the tree
 # Setup repair aims past zero, since the routes and the router's extraction still move the
@@ -138,6 +145,13 @@ set cap_margin 10
 # Most hold repair is on the vertex inputs, whose earliest data arrive with the mean clock. The
 # kit's delay cells, barred with the other weak cells, do it with a third fewer cells.
 set hold_margin 10
+# After the tree, hold is repaired only where it fails. Cells that padded met paths on placement
+# estimates were found at sign-off with 30 ps and more of slack in release 1.0.
+set tree_hold_margin 0
+# On the routed and extracted layout, hold is repaired to 12 ps. Sign-off read hold up to 6.8 ps
+# worse than the router's extraction on release 1.0's layout (ports, and 4.8 ps elsewhere), and
+# the 5.2 ps that release 1.0 kept at the fast corner is kept on top.
+set routed_hold_margin 12
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -1,0 +1,37 @@
+# Repair on the routed wires: the paths that still miss, timed on extracted wires
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners $build_dir/10_drt.odb
+set ::clock_tree_built 1
+load_constraints
+set_dont_use $repair_dont_use
+extract_routes $build_dir/10_eco_before.spef
+report_corners
+
+# Routed cells stay where they are, so only new and resized cells find rows.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+unset_dont_use $hold_cells
+repair_routed 0 $routed_hold_margin
+set_dont_use $hold_cells
+
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set violations [route_check $build_dir/10_eco_check.rpt]
+write_stage [expr {$violations == 0 ? "10_eco" : "10_eco_failed"}]
+
+report_corners
+report_checks -path_delay min -group_path_count 10 -format end
+report_limits
+if {$violations > 0} {
+    error "the repair's routes left $violations violations"
+}
