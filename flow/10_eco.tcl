@@ -26,6 +26,26 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# The repair gives some register file pins tie cells of their own and leaves the old tie cells
+# unconnected, so those go.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set connected 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set connected 1
+        }
+    }
+    if {!$connected} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "unconnected tie cells removed: $removed"
+
 set violations [route_check $build_dir/10_eco_check.rpt]
 write_stage [expr {$violations == 0 ? "10_eco" : "10_eco_failed"}]
 
