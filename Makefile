@@ -226,5 +226,6 @@ clean-route:
 	rm -f $(foreach stage,$(ROUTE_STAGES) 12_gds,$(B)/$(stage).*) $(B)/final.* $(B)/*_check.rpt
 
 include views.mk
+include pictures.mk
 include hold.mk
 
