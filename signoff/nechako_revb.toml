@@ -1,19 +1,24 @@
 # Nechako-VTC rev B, the ECO on rev A's routed layout
-include = ["signoff/nechako_revb.limits.toml", "signoff/nechako.limits.toml"]
+include = ["signoff/nechako_revb.limits.toml", "signoff/nechako.limits.toml", "signoff/nechako_common.toml"]
 design = "design.json"
 
-# The RTL and its netlist are rev A's, and the layout is the ECO's.
+# The RTL and its netlist are rev A's, and the layout is the ECO's. The build folders can be
+# pointed elsewhere with -D for a trial layout.
+[vars]
+build = "build/nechako"
+revb = "build/nechako_revb"
+
 [files]
-synth = "build/nechako/1_synth.v"
-def = "build/nechako_revb/final.def"
-gds = "build/nechako_revb/final.gds"
+synth = "$build/1_synth.v"
+def = "$revb/final.def"
+gds = "$revb/final.gds"
 
 # The ECO starts from rev A's routed layout. It keeps the ports, the clock tree, the logic and the
 # outline. It leaves out the netlist and the placement, since repair may size cells and add buffers
 # (at most 2% of the instances added or moved, counted by the project's own script), and fill is
 # laid again. It leaves out the pins and their order, since the slot pins move to the north edge.
 [frozen]
-start = "build/nechako/final.def"
+start = "$build/final.def"
 keep = ["ports", "clock_tree", "logic", "outline"]
 reason = "rev B moves the slot pins of rev A's routed layout and repairs the paths that the move breaks, with the clock tree frozen"
 
@@ -24,73 +29,3 @@ sdc = ["constraints/nechako_revb_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/nechako_shift.sdc"]
-
-# Register files: the kit's abstracts and typical-only timing, with our own models
-# because the kit's have other port names
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["macros/fakeregfile_64x64.v"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched by location after the first global placement"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset input drives only the two asynchronous flops of its own reset synchroniser"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "while shifting, the chains pass every flop's scan input, and the reset synchronisers stay off the chains"
-
-# Handshakes between pclk and clk
-[[crossing]]
-scheme = "synchroniser"
-from = [
-    "u_regs.u_apb.apb_hold*", "u_regs.u_apb.core_hold_ack*", "u_regs.u_apb.cfg_req*", "u_regs.u_apb.read_req*",
-    "u_regs.u_core.core_hold*", "u_regs.u_core.apb_hold_ack*", "u_regs.u_core.cfg_ack*", "u_regs.u_core.read_ack*",
-    "u_regs.u_core.irq_source*",
-]
-reason = "reset flags, requests, acknowledges and the interrupt source, each into a two-flop synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_apb.bundle_*", "u_regs.u_apb.read_select*", "u_regs.u_core.read_data*"]
-reason = "the configuration bundle and read select are held while cfg_req or read_req is up, and read data while read_ack is up, so they are taken only after the synchronised request or acknowledge"
-
-# Outputs that are constant by design
-[[allow]]
-what = "constant_output"
-names = ["axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "bursts hold at most 16 beats, so the upper bits of AWLEN are always 0"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
-reason = "blocks and bursts start on 16-byte beats, so the low four address bits are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_bresp[0]"]
-reason = "SLVERR and DECERR both count as an error and OKAY and EXOKAY both as success, so only bit 1 of BRESP decides"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are 32-bit words and the byte offset within a word is ignored"
