@@ -279,3 +279,61 @@ Findings on the rev A layout for rev B
      - margin study on routed rev A (route-9, slot inputs +35.4 ps with
        rev B's pins before repair), eco-1 and signoff-revb-1, and the
        floorplan checks of both revisions
+
+Findings of the release 1.0 review
+==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - Rev A of release 1.0 held 3,172 hold buffers, 5.0% of its placed
+       cells: 1,459 on the vertex inputs, 1,141 on scan paths from one flop
+       into the scan input of a flop on another leaf of the tree, 361 on
+       register file pins. Hold at FF was the thinnest margin (+5.2 ps).
+     - medium
+     - The vertex port registers are built 27 ps ahead of the mean arrival
+       (SS) and the registers behind them half that, the chains are cut
+       again in the tree's leaf order, hold after the tree repairs misses
+       only, and a routed repair keeps 12 ps on extracted wires. See the run
+       record of release 1.1.
+     - ``hold-cells`` on release-3's layouts (1,012 cells in rev A), and
+       the slack check of signoff-7 and signoff-revb-5
+   * - 30
+     - The README's picture drew every wire over everything, so the
+       macros, the lanes and the pins could not be told apart.
+     - low
+     - ``make floorplan-images`` draws macro outlines with names, cells by
+       lane and unit, and pins by interface, 2,200 pixels wide. The README
+       opens with it, and the all-layer pictures stay in ``runs/``.
+     - ``runs/floorplan.png``, ``runs/revb_floorplan.png``
+   * - 31
+     - The equivalence targets of the top Makefile named the checker.
+     - low
+     - They are ``equiv-synth``, ``equiv-placed`` and ``equiv-revb``,
+       defined with the checker's options in the tools folder.
+     - ``make ci``
+   * - 32
+     - No picture showed the global route's congestion of the macro
+       channels and of the west half, where the lanes' outputs cross to the
+       AXI port.
+     - low
+     - ``make congestion-images`` routes each final layout again globally
+       and draws usage against capacity for the horizontal and vertical
+       layers of both revisions.
+     - ``runs/congestion.png``, ``runs/revb_congestion.png``
+   * - 33
+     - The two sign-off configurations repeated about 90 lines (register
+       files, scan, crossings, allowed cells), so a change to one could
+       leave the other behind.
+     - low
+     - The common part is ``signoff/nechako_common.toml``, which both
+       include. Each keeps its files, modes and, for rev B, the frozen
+       table.
+     - signoff-7 and signoff-revb-5

@@ -410,7 +410,7 @@ Scan
 ====
 
 The block has full scan in 16 chains, stitched by location after the first
-placement. All flops are scan flops except the eight of the two reset
+placement and cut again in the clock tree's leaf order once the tree is built. All flops are scan flops except the eight of the two reset
 synchronisers, and the register files are not on the chains. ``scan_en`` is
 the only test control. At 1 it selects shift and opens all clock gates, and in
 functional mode the top holds it at 0. ``scan_out[N]`` gives the last flop of
@@ -444,9 +444,11 @@ That makes 13,493 scan flops, 13,307 on ``clk`` and 186 on ``pclk``, and no
 chain mixes clocks. The lengths are those of the stitching stage's report in
 the build of release-1, and we counted them again in the routed netlist of
 both revisions by following each chain back from its scan output. The chain
-paths carry hold buffers and no inverter. Each chain runs east along the
-lower half of a horizontal band of flops and back west along its upper half,
-so both its ends lie near the scan pins on the west edge.
+paths carry hold buffers and no inverter. Chain 0 starts at the west end and
+each chain takes the next stretch of one walk through the tree's leaves, so a
+chain's first flop can lie far from its ``scan_in`` pin on the west edge. The
+long wires are on shift paths only, which have over 250 ps of setup slack at
+100 MHz.
 
 Hand-off views
 ==============

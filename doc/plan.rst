@@ -518,8 +518,9 @@ flops through a single multiplexer level.
 
 Every flop except those of the two reset synchronisers is replaced by the
 kit's scan flop after the floorplan. Sixteen chains are stitched by location
-after the first global placement: fifteen in the ``clk`` domain and one in the
-``pclk`` domain, so no chain mixes clocks. The kit's scan flop has only an
+after the first global placement, fifteen in the ``clk`` domain and one in the
+``pclk`` domain, so no chain mixes clocks. After the clock tree they are cut
+again in the order of its leaves, as the Clocks section explains. The kit's scan flop has only an
 inverted output, so a chain inverts at every flop. No chain ends on the first
 flop of a synchroniser. The clock gates take ``scan_en`` as their test enable,
 so every gated flop is clocked while shifting.
@@ -575,6 +576,25 @@ axis with one tap for each lane slice and one for the shared logic. The tree
 builder works below the taps. The macros' clock pins hang on the register
 tree, behind their clock gates. ``pclk`` has its own small tree in the shared
 slice.
+
+Port budgets count from the mean arrival at the registers, with input delays
+of 0 for hold, so a register at the end of a short path from an input port
+misses hold by about 10 ps at FF on a balanced tree. The tree builder is
+therefore given the vertex port registers 30 ps ahead of the rest and the
+registers that they feed through short paths 15 ps ahead. In release 1.1 the
+port registers sit 27 ps before the mean at SS and 14 ps at FF, inside the
+45 ps (5% of the period) that sign-off allows them. The 576 vertex port
+registers are found as the ends of hold paths from the data inputs with under
+15 ps of slack at FF ahead of the tree, and 563 registers behind them as ends
+of paths from those with under 25 ps. Their setup from the ports keeps over
+250 ps under rev B's budgets, so the lead costs no setup.
+
+Once the tree is built, the 16 scan chains are cut again. A shift path between
+two flops on one leaf of the tree sees no skew, so the flops are taken leaf by
+leaf, nearest leaf first from the west end and nearest flop first within a
+leaf, and the walk is cut into 15 chains of 887 or 888 flops on ``clk``. The
+186 flops on ``pclk`` form chain 15 in the same way. The chains then change
+leaf about 600 times in all, against some 13,000 links.
 
 Rev B
 =====

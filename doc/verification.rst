@@ -280,6 +280,13 @@ so it has no bad input of ours.
    * - ``excerpts`` (the run records of the last sign-off)
      - every report, figure and line that the record quotes is found and read
      - ``excerpts-fails``: a cut-down report without one figure
+   * - ``hold-cells``, ``hold-cells-revb``
+     - every hold buffer of the routed layout is sorted by the worst hold
+       path through it (port input by interface, scan shift, register to
+       register, register file pin, output port) and by the stage that
+       inserted it
+     - ``hold-cells-fails``: rev A's layout with a buffer named as a hold
+       cell planted on ``rst_n``, whose paths have no hold check
 
 Mutants that no port can see
 ============================
