@@ -29,3 +29,7 @@ signoff-6,1ebb996ac4d3,SIGNOFF PASS (checkout of the release commit),48.8,0.0,5.
 signoff-revb-4,1ebb996ac4d3,SIGNOFF PASS (rev B; checkout of the release commit),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
 release-2,1ebb996ac4d3,SIGNOFF PASS (release bars; release commit),48.8,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
 release-revb-2,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars; release commit),34.1,0.0,5.2,0,0,372.60 x 74.52,46.7,53.3,63824,release_1.rst
+hold-1,1ebb996ac4d3,12_gds (early port registers 25 ps; chains in leaf order; hold margin 10 ps),30.8,0.0,3.0,0,0,372.60 x 74.52,46.7,52.5,not counted,hold_1_1.rst
+hold-2,1ebb996ac4d3,12_gds (leads 30 and 15 ps; no hold padding after the tree),33.2,0.0,5.6,0,0,372.60 x 74.52,46.7,52.5,not counted,hold_1_1.rst
+hold-3,1ebb996ac4d3,12_gds (hold repair of missed ends only); sign-off slack FAIL hold FF -6.6 ps,46.7,0.0,-6.6,0,0,372.60 x 74.52,46.7,52.5,not counted,hold_1_1.rst
+hold-4,1ebb996ac4d3,12_gds (routed hold repair to 12 ps); sign-off slack PASS,47.1,0.0,7.6,0,0,372.60 x 74.52,46.7,52.5,62074,hold_1_1.rst

@@ -1,0 +1,161 @@
+Hold buffers of release 1.1
+===========================
+
+Release 1.0's rev A held 3,172 hold buffers, 5.0% of its 63,824 placed cells,
+and hold at FF was its thinnest margin (+5.2 ps). We first counted them by
+the path that each serves (``make hold-cells``, on release 1.0's layout):
+
+.. code-block:: text
+
+   class     interface    7_repair     8_cts     9_grt     later   total  area um2  fast hold
+   function  -                   0        16       116         0     132      7.70    19.3 ps
+   input     AXI                 0         5         2         0       7      0.41    24.4 ps
+   input     descriptor          0         1         0         0       1      0.06    19.0 ps
+   input     scan                1        16         6         0      23      1.87     9.0 ps
+   input     slot                0         5         8         0      13      0.76    21.6 ps
+   input     vertex             17      1017       425         0    1459    108.74     9.4 ps
+   macro     -                   0       212       149         0     361     21.10    24.8 ps
+   output    AXI                 0         0        35         0      35      2.04    42.2 ps
+   shift     -                   0       400       741         0    1141     66.95    15.3 ps
+   all                          18      1672      1482         0    3172    209.62
+
+Rev B's table is the same, since its ECO added no cell. Three causes stand
+out. The vertex port registers take their inputs through a wire alone, with
+a minimum input delay of 0 from the mean clock arrival, and missed hold by
+about 10 ps at FF on a balanced tree (ahead of the tree, 536 of the 1,320
+port endpoints read between -10 and 0 ps). The scan chains, stitched by
+location before the tree, joined flops on different leaves, whose skew each
+shift path then had to cover. And the router's hold repair pads ends that
+already meet its 10 ps margin: at global route it found 244 ends under the
+margin and inserted 1,119 buffers. Many cells sat on paths with 30 ps and more
+of slack at the end, inserted on placement estimates after the tree.
+
+Fixes
+-----
+
+* The 576 vertex port registers are given a clock pin latency of -30 ps
+  ahead of the tree, which builds it in, and the 563 registers that they
+  feed through short paths -15 ps, so that the hold taken from one side is
+  given back on the other. The port registers must stay within 45 ps of the
+  mean (5% of the period), which bounds the lead.
+* After the tree the chains are cut again from one walk through the tree's
+  leaves, nearest first, into 15 chains of 887 or 888 flops and the pclk
+  chain of 186. The chains change leaf about 600 times in all.
+* Hold after the tree is repaired only where it fails, and at global route
+  only on the ends under the 10 ps margin, which are brought to it and no
+  further.
+* A new stage, ``10_eco``, repairs hold on the routed and extracted layout to
+  12 ps. Against release 1.0's sign-off (``sta.tsv`` of signoff-6 at FF,
+  endpoints with under 30 ps), sign-off read hold up to 6.8 ps worse than
+  the router's extraction on port paths (median 3.4 ps) and up to 4.8 ps
+  worse elsewhere (median 0.4 ps). Against the router's global-route
+  estimate it read up to 13.8 ps worse (0.1% of ends 7.2 ps). The 12 ps are
+  those 6.8 ps and release 1.0's 5.2 ps. The stage also removes 11 tie cells
+  that the repair leaves unconnected.
+
+Trial runs
+----------
+
+The trials ran from release 1.0's netlist with the sign-off command's slack
+check alone (``-D build=...``), one change at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold buffers
+     - hold at FF
+   * - release 1.0
+     -
+     - 3,172
+     - +5.2 ps (sign-off)
+   * - hold-1
+     - port registers 25 ps early, chains in leaf order
+     - 1,863
+     - +3.0 ps (router's extraction)
+   * - hold-2
+     - leads 30 and 15 ps, no padding after the tree
+     - 1,879
+     - +5.6 ps (router's extraction)
+   * - hold-3
+     - global route repairs missed ends only
+     - 979
+     - -6.6 ps (sign-off, ``scan_in[2]`` into its chain's first flop)
+   * - hold-4
+     - routed hold repair to 12 ps
+     - 1,012
+     - +7.6 ps (sign-off)
+
+In hold-1 the scan class fell from 1,141 to 119 cells, but the vertex class
+stayed at 898 and the register-to-register class rose to 518, on the short
+paths from the early port registers to their copies (``in_x`` into
+``r0_vertex``). The half lead of hold-2 moved those paths back, and the
+missed-ends repair of hold-3 took out most of the padding. Hold-3's one miss
+was a scan input's path that routing made 5 ps worse than global route had
+estimated, which the routed repair of hold-4 mends. Hold-4's census:
+
+.. code-block:: text
+
+   class     interface    7_repair     8_cts     9_grt     later   total  area um2  fast hold
+   function  -                   0         1        32        13      46      2.80    17.0 ps
+   input     APB                 0         0        26         9      35      2.04    20.6 ps
+   input     AXI                 0         0         2         1       3      0.17    17.7 ps
+   input     descriptor          0         1         0         0       1      0.06    16.7 ps
+   input     scan                0         5         4         3      12      0.87    13.4 ps
+   input     slot                0         0         5         0       5      0.29    17.8 ps
+   input     vertex             17       565       178         1     761     60.13    13.3 ps
+   macro     -                   0         2        56         6      64      3.99    26.0 ps
+   shift     -                   0         3        63        19      85      5.10    15.4 ps
+   all                          17       577       366        52    1012     75.47
+
+The vertex inputs still take 761 cells on 576 registers. Their hold from a
+port counts a 0 ps input delay against the capture clock's late derate, with
+no common path to credit, which costs about 17 ps at FF on a 167 ps tree. The
+lead that the 45 ps port window allows gives back 14 ps at FF, so most of
+these registers still need one buffer. The 17 cells of the placement stage
+come from its setup repair, which also mends hold on the ideal clock.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 rev A (signoff-6)
+     - hold-4 rev A
+   * - hold buffers, area
+     - 3,172, 209.6 um2
+     - 1,012, 75.5 um2
+   * - placed cells without taps and fill
+     - 63,824
+     - 62,074
+   * - utilisation
+     - 52.8%
+     - 52.5%
+   * - setup, functional, SS
+     - +48.8 ps
+     - +47.1 ps
+   * - hold, both modes, SS / FF
+     - +26.0 / +5.2 ps
+     - +30.0 / +7.6 ps
+   * - setup of the vertex inputs, SS
+     - +87.5 ps
+     - +83.2 ps
+   * - setup of the slot inputs, SS
+     - +48.8 ps
+     - +47.1 ps
+   * - clock tree latency, SS, at the tree builder's report
+     - 266.1 to 289.6 ps
+     - 249.6 to 298.2 ps (skew on purpose)
+
+On the trials the sign-off command ran the slack group, and on hold-3 also
+the clocks and electrical groups, which passed: every port register lies
+within 45 ps of the mean at every corner. Hold-4 builds the same tree from the
+same inputs and differs only in hold repair. Power, IR drop and the
+rest were not run on the trials. Rev B's ECO ran on hold-4 with no cell
+added or moved, and its frozen and crossings checks passed under the shared
+sign-off settings. The router's extraction reads rev B's slot inputs at
++13.1 ps against +34.1 ps at sign-off in release 1.0's rev B. Rev B's own
+sign-off of the new layout is part of release 1.1's run.
