@@ -159,3 +159,24 @@ added or moved, and its frozen and crossings checks passed under the shared
 sign-off settings. The router's extraction reads rev B's slot inputs at
 +13.1 ps against +34.1 ps at sign-off in release 1.0's rev B. Rev B's own
 sign-off of the new layout is part of release 1.1's run.
+
+First sign-off of the new flow
+------------------------------
+
+``make release`` was started on a clean checkout of 6ccdbc4 and was stopped
+during rev B's sign-off. Its rev A run, signoff-7, passed 27 checks and
+failed only ``record``:
+
+.. code-block:: text
+
+   fail wire_length_um: 4.7128e+05, recorded as 4.5669e+05 (within 9.13e+03)
+   SIGNOFF FAIL nechako (not signed off): 27 passed; failed: record
+
+The wire length grew by 3.2%, mostly on the scan chains' long wires from the
+west-edge scan pins and on the tree's skew on purpose. The recorded figures
+are release 1.0's, and ``--record`` has not been run on the new layout yet.
+signoff-7 read setup +47.1 ps, hold +7.6 ps at FF and +30.0 ps at SS, 94.9 mW
+(clock 6.5 mW), IR drop 1.74%, clock latency 270.8 ps, clock skew 52.6 ps,
+and port register skew 36.9 ps against 45 ps. Release 1.0 read 93.9 mW,
+1.74%, 259.9 ps, 26.7 ps and 8.7 ps. Rev B's sign-off of the new layout did
+not finish.

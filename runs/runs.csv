@@ -33,3 +33,4 @@ hold-1,1ebb996ac4d3,12_gds (early port registers 25 ps; chains in leaf order; ho
 hold-2,1ebb996ac4d3,12_gds (leads 30 and 15 ps; no hold padding after the tree),33.2,0.0,5.6,0,0,372.60 x 74.52,46.7,52.5,not counted,hold_1_1.rst
 hold-3,1ebb996ac4d3,12_gds (hold repair of missed ends only); sign-off slack FAIL hold FF -6.6 ps,46.7,0.0,-6.6,0,0,372.60 x 74.52,46.7,52.5,not counted,hold_1_1.rst
 hold-4,1ebb996ac4d3,12_gds (routed hold repair to 12 ps); sign-off slack PASS,47.1,0.0,7.6,0,0,372.60 x 74.52,46.7,52.5,62074,hold_1_1.rst
+signoff-7,1ebb996ac4d3,SIGNOFF FAIL on record alone (wire length 471280 um against the recorded 456690 um; 27 checks passed); clean checkout of 6ccdbc4,47.1,0.0,7.6,0,0,372.60 x 74.52,46.7,not read,not read,hold_1_1.rst
