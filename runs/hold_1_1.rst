@@ -172,8 +172,9 @@ failed only ``record``:
    fail wire_length_um: 4.7128e+05, recorded as 4.5669e+05 (within 9.13e+03)
    SIGNOFF FAIL nechako (not signed off): 27 passed; failed: record
 
-The wire length grew by 3.2%, mostly on the scan chains' long wires from the
-west-edge scan pins and on the tree's skew on purpose. The recorded figures
+The wire length grew by 3.2%. We have not yet broken the growth down by net.
+The new scan order, whose chains start far from their west-edge pins, is one
+candidate, and this is not checked. The recorded figures
 are release 1.0's, and ``--record`` has not been run on the new layout yet.
 signoff-7 read setup +47.1 ps, hold +7.6 ps at FF and +30.0 ps at SS, 94.9 mW
 (clock 6.5 mW), IR drop 1.74%, clock latency 270.8 ps, clock skew 52.6 ps,
