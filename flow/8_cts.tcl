@@ -258,7 +258,9 @@ unset_clock_latency [concat $lead_pins $second_pins]
 # Scan chains in leaf order
 # A scan path between flops on two leaves of the tree sees their skew in its hold check, and
 # one within a leaf does not. The chains are therefore cut again from one walk through every
-# leaf, nearest leaf first from the west end, with each leaf's flops in a row, nearest first.
+# leaf, nearest leaf first from the west end. Each leaf's flops are taken nearest first, and
+# the row is then shortened by reversing stretches of it (2-opt), since a greedy row ends with
+# long jumps back across the leaf.
 proc nearest_walk {points x y} {
     set order {}
     while {[llength $points] > 0} {
@@ -276,9 +278,61 @@ proc nearest_walk {points x y} {
         set point [lindex $points $best]
         set points [lreplace $points $best $best]
         lassign $point x y
-        lappend order [lindex $point 2]
+        lappend order $point
     }
     return $order
+}
+
+proc shorten_row {points x y} {
+    set count [llength $points]
+    set xs [list $x]
+    set ys [list $y]
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set first 1} {$first < $count} {incr first} {
+            set before [expr {$first - 1}]
+            set bx [lindex $xs $before]
+            set by [lindex $ys $before]
+            set fx [lindex $xs $first]
+            set fy [lindex $ys $first]
+            set cut [expr {abs($fx - $bx) + abs($fy - $by)}]
+            for {set last [expr {$first + 1}]} {$last <= $count} {incr last} {
+                set lx [lindex $xs $last]
+                set ly [lindex $ys $last]
+                set gain [expr {$cut - abs($lx - $bx) - abs($ly - $by)}]
+                if {$last < $count} {
+                    set ax [lindex $xs [expr {$last + 1}]]
+                    set ay [lindex $ys [expr {$last + 1}]]
+                    set gain [expr {$gain + abs($ax - $lx) + abs($ay - $ly) - abs($ax - $fx) - abs($ay - $fy)}]
+                }
+                if {$gain > 1e-6} {
+                    set xs [lreplace $xs $first $last {*}[lreverse [lrange $xs $first $last]]]
+                    set ys [lreplace $ys $first $last {*}[lreverse [lrange $ys $first $last]]]
+                    set points [lreplace $points [expr {$first - 1}] [expr {$last - 1}] \
+                        {*}[lreverse [lrange $points [expr {$first - 1}] [expr {$last - 1}]]]]
+                    set improved 1
+                    set fx [lindex $xs $first]
+                    set fy [lindex $ys $first]
+                    set cut [expr {abs($fx - $bx) + abs($fy - $by)}]
+                }
+            }
+        }
+    }
+    return $points
+}
+
+proc row_length {points x y} {
+    set length 0.0
+    foreach point $points {
+        set length [expr {$length + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        lassign $point x y
+    }
+    return $length
 }
 
 set leaf_flops [dict create]
@@ -319,13 +373,21 @@ foreach domain {clk pclk} {
     set x 0.0
     set y 0.0
     set order {}
-    foreach leaf [nearest_walk $leaves 0.0 0.0] {
-        set flops [nearest_walk [dict get $leaf_flops $leaf] $x $y]
+    set greedy_length 0.0
+    set short_length 0.0
+    foreach leaf_point [nearest_walk $leaves 0.0 0.0] {
+        set leaf [lindex $leaf_point 2]
+        set greedy [nearest_walk [dict get $leaf_flops $leaf] $x $y]
+        set row [shorten_row $greedy $x $y]
+        set greedy_length [expr {$greedy_length + [row_length $greedy $x $y]}]
+        set short_length [expr {$short_length + [row_length $row $x $y]}]
+        set flops [lmap point $row {lindex $point 2}]
         lassign [centre [lindex $flops end]] x y
         set order [concat $order $flops]
     }
     dict set domain_order $domain $order
-    puts "scan flops on $domain: [llength $order] on [llength $leaves] leaves"
+    puts [format "scan flops on %s: %d on %d leaves, %.0f um of links nearest first, %.0f um shortened" \
+        $domain [llength $order] [llength $leaves] $greedy_length $short_length]
 }
 
 set core_flops [dict get $domain_order clk]
@@ -456,7 +518,9 @@ report_corners
 repair_limits
 repair_timing -setup -setup_margin $clock_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $tree_hold_margin {*}$hold_args
+set_dont_touch [slot_input_nets]
+repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $clock_setup_margin {*}$hold_args
+unset_dont_touch [slot_input_nets]
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

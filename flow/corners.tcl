@@ -44,6 +44,17 @@ proc repair_limits {} {
     set_case_analysis 0 $scan_enable
 }
 
+# Hold buffers on the slot inputs go behind the port buffers, on the branches that need them.
+# One at a port delays every load, and on slot3_ready it took 29 ps from the skid registers'
+# setup, which rev B's longer pin wires need.
+proc slot_input_nets {} {
+    set names {}
+    foreach port [get_ports -filter "direction == input" slot*] {
+        lappend names [get_full_name $port]
+    }
+    return [get_nets $names]
+}
+
 proc report_limits {} {
     set scan_enable [get_ports scan_en]
     unset_case_analysis $scan_enable

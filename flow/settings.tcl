@@ -136,7 +136,8 @@ set second_hold_limit 25
 
 # Repair after the tree
 # Setup repair aims past zero, since the routes and the router's extraction still move the
-# worst paths by some 20 ps either way.
+# worst paths by some 20 ps either way. Hold repair keeps the same margin on the setup of the
+# paths that it lengthens.
 set clock_setup_margin 20
 # Slew and load margins cover the step to sign-off's extraction, which read 14 pins up to
 # 1.1% over the 320 ps limit with a slew margin of 10%.
