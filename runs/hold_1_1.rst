@@ -172,12 +172,97 @@ failed only ``record``:
    fail wire_length_um: 4.7128e+05, recorded as 4.5669e+05 (within 9.13e+03)
    SIGNOFF FAIL nechako (not signed off): 27 passed; failed: record
 
-The wire length grew by 3.2%. We have not yet broken the growth down by net.
-The new scan order, whose chains start far from their west-edge pins, is one
-candidate, and this is not checked. The recorded figures
-are release 1.0's, and ``--record`` has not been run on the new layout yet.
-signoff-7 read setup +47.1 ps, hold +7.6 ps at FF and +30.0 ps at SS, 94.9 mW
-(clock 6.5 mW), IR drop 1.74%, clock latency 270.8 ps, clock skew 52.6 ps,
-and port register skew 36.9 ps against 45 ps. Release 1.0 read 93.9 mW,
-1.74%, 259.9 ps, 26.7 ps and 8.7 ps. Rev B's sign-off of the new layout did
-not finish.
+The wire length grew by 3.2%, against the command's 2% band. signoff-7
+read setup +47.1 ps, hold +7.6 ps at FF and +30.0 ps at SS, 94.9 mW (clock
+6.5 mW), IR drop 1.74%, clock latency 270.8 ps, clock skew 52.6 ps, and port
+register skew 36.9 ps against 45 ps. Release 1.0 read 93.9 mW, 1.74%,
+259.9 ps, 26.7 ps and 8.7 ps. The run was stopped during rev B's sign-off.
+
+Wire length and the slot inputs
+-------------------------------
+
+We split the routed wire of both final databases by net with a one-off
+script in the router's shell (not kept in the project): clock nets, nets that
+touch a hold buffer, nets that feed a scan input, and the rest, each net in
+the first class that it fits. signoff-8 follows below.
+
+.. code-block:: text
+
+   net class             release 1.0   signoff-7   signoff-8
+   clock                      22,299      24,522      24,525 um
+   hold buffer nets           26,575       9,087       9,874
+   feeding a scan input       82,412      96,821      96,233
+   other                     325,962     341,394     332,210
+   all                       457,248     471,824     462,842
+
+The same script traced each scan input back through buffers to its flop.
+The flop-to-flop distance of the chains grew from 21,397 um in release 1.0
+to 29,800 um in signoff-7: a chain that must stay on one leaf at a time
+zigzags across the leaf, and the nearest-first order within a leaf ended
+each row with long jumps back. The tree's early branches added 348 clock
+buffers (598 to 946, 112 to 151 um2, counted on hold-7's layout) and 2.2k um
+of clock wire. The rest of
+the growth is in function nets, whose placement the new buffers moved.
+
+Three trials followed, each from the netlist through to GDS and judged by
+the sign-off command's slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold buffers
+     - setup, SS
+     - hold, FF
+   * - hold-5
+     - each leaf's row is shortened by 2-opt after the nearest-first walk
+     - 1,047
+     - +31.2 ps
+     - +10.5 ps
+   * - hold-6
+     - hold repair after the tree and at global route keeps the 20 ps setup
+       margin
+     - 1,053
+     - +37.8 ps
+     - +9.8 ps
+   * - hold-7
+     - the slot input nets are dont_touch while hold is repaired
+     - 1,052
+     - +43.7 ps
+     - +10.4 ps
+
+2-opt took the chains' row length on ``clk`` from 25,892 um to 23,835 um
+(cell centres, from the clock tree stage's log), and the routed total to
+462,681 um. Hold-5's worst setup path, though, was a hold buffer that global
+route had put on ``slot1_ready`` itself, ahead of the port buffer, so that
+every load of the port was 29 ps later:
+
+.. code-block:: text
+
+                      500.0  791.4 ^ input external delay
+     1    1.0   14.6    2.2  793.6 ^ slot1_ready (in)
+                14.6    0.1  793.7 ^ hold8688/A (HB1xp67_ASAP7_75t_R)
+     1    0.6   18.6   29.4  823.1 ^ hold8688/Y (HB1xp67_ASAP7_75t_R)
+                18.6    0.0  823.2 ^ port_buffer6757/A (BUFx4_ASAP7_75t_R)
+     ...
+                              16.9   slack (MET)
+
+Rev B's ECO on hold-5 then read its slot inputs at +2.5 ps and added a
+buffer. The setup margin on hold repair (hold-6) did not keep a buffer off
+``slot3_ready``, whose path still had 20 ps in hand at global route, and
+rev B's slot inputs read +6.8 ps in the router's extraction. In hold-7 the
+slot input nets are closed to buffering while hold is repaired, so the seven
+slot hold buffers sit behind the port buffers on the credit registers'
+branches. Rev B's slot inputs then read +33.0 ps in the router's extraction
+(release 1.0: +21.5 ps), and rev A's +49.0 ps. The vertex class was not
+treated the same way, since each vertex input drives one register.
+
+signoff-8 is the whole sign-off of hold-7's layout with ``--record``:
+``SIGNOFF PASS`` with 28 checks, wire length 462,298 um, setup +43.7 ps,
+hold +10.4 ps at FF and +30.1 ps at SS, 94.9 mW with 6.5 mW in the clock,
+IR drop 1.74%, clock latency 270.2 ps and skew 51.4 ps.
+Rev B's ECO on hold-7 added and moved no cell, and signoff-revb-5, the whole
+sign-off of its layout with ``--record``, gave ``SIGNOFF PASS`` with 29
+checks: setup +43.7 ps on the slot inputs (release 1.0: +34.1 ps), hold
++9.9 ps at FF, wire length 463,783 um.

@@ -34,3 +34,8 @@ hold-2,1ebb996ac4d3,12_gds (leads 30 and 15 ps; no hold padding after the tree),
 hold-3,1ebb996ac4d3,12_gds (hold repair of missed ends only); sign-off slack FAIL hold FF -6.6 ps,46.7,0.0,-6.6,0,0,372.60 x 74.52,46.7,52.5,not counted,hold_1_1.rst
 hold-4,1ebb996ac4d3,12_gds (routed hold repair to 12 ps); sign-off slack PASS,47.1,0.0,7.6,0,0,372.60 x 74.52,46.7,52.5,62074,hold_1_1.rst
 signoff-7,1ebb996ac4d3,SIGNOFF FAIL on record alone (wire length 471280 um against the recorded 456690 um; 27 checks passed); clean checkout of 6ccdbc4,47.1,0.0,7.6,0,0,372.60 x 74.52,46.7,not read,not read,hold_1_1.rst
+hold-5,1ebb996ac4d3,12_gds (scan rows in each leaf shortened by 2-opt); sign-off slack PASS,31.2,0.0,10.5,0,0,372.60 x 74.52,46.7,not read,not counted,hold_1_1.rst
+hold-6,1ebb996ac4d3,12_gds (hold repair keeps the 20 ps setup margin); sign-off slack PASS,37.8,0.0,9.8,0,0,372.60 x 74.52,46.7,not read,not counted,hold_1_1.rst
+hold-7,1ebb996ac4d3,12_gds (slot input nets closed to hold buffers); sign-off slack PASS,43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,hold_1_1.rst
+signoff-8,1ebb996ac4d3,SIGNOFF PASS on hold-7's layout with --record (28 checks),43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,hold_1_1.rst
+signoff-revb-5,1ebb996ac4d3,SIGNOFF PASS (rev B) on the ECO of hold-7's layout with --record (29 checks; ECO 0 added or moved),43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,hold_1_1.rst
