@@ -301,10 +301,13 @@ Findings of the release 1.0 review
      - The vertex port registers are built 27 ps ahead of the mean arrival
        (SS) and the registers behind them half that, the chains are cut
        again in the tree's leaf order, hold after the tree repairs misses
-       only, and a routed repair keeps 12 ps on extracted wires. See the run
-       record of release 1.1.
-     - ``hold-cells`` on release-3's layouts (1,012 cells in rev A), and
-       the slack check of signoff-7 and signoff-revb-5
+       only, hold buffers stay off the slot input nets, and a routed repair
+       keeps 12 ps on extracted wires. 1,052 hold buffers remain, 775 of
+       them on the vertex inputs, whose 0 ps minimum input delay the 45 ps
+       port window can't wholly cover. See the run record of release 1.1.
+     - ``hold-cells`` and ``hold-cells-revb`` on the layouts of release-3
+       and release-revb-3, whose sign-off reads hold +10.4 and +9.9 ps at
+       FF
    * - 30
      - The README's picture drew every wire over everything, so the
        macros, the lanes and the pins could not be told apart.
@@ -336,4 +339,4 @@ Findings of the release 1.0 review
      - The common part is ``signoff/nechako_common.toml``, which both
        include. Each keeps its files, modes and, for rev B, the frozen
        table.
-     - signoff-7 and signoff-revb-5
+     - signoff-9 and signoff-revb-6

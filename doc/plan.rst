@@ -587,14 +587,25 @@ port registers sit 27 ps before the mean at SS and 14 ps at FF, inside the
 registers are found as the ends of hold paths from the data inputs with under
 15 ps of slack at FF ahead of the tree, and 563 registers behind them as ends
 of paths from those with under 25 ps. Their setup from the ports keeps over
-250 ps under rev B's budgets, so the lead costs no setup.
+200 ps under rev B's budgets (218 ps at SS in signoff-8), so the lead costs
+no setup that matters. The worst vertex input path, +72.0 ps there against
++87.5 ps in release 1.0, runs from ``vtx3_valid`` into the handshake's debt
+counter. The early branches take about 350 clock buffers more than a
+balanced tree, which adds 1.0 mW of clock power (6.5 against 5.5 mW).
 
 Once the tree is built, the 16 scan chains are cut again. A shift path between
 two flops on one leaf of the tree sees no skew, so the flops are taken leaf by
 leaf, nearest leaf first from the west end and nearest flop first within a
-leaf, and the walk is cut into 15 chains of 887 or 888 flops on ``clk``. The
+leaf. Each leaf's row is then shortened by reversing stretches of it (2-opt),
+and the walk is cut into 15 chains of 887 or 888 flops on ``clk``. The
 186 flops on ``pclk`` form chain 15 in the same way. The chains then change
-leaf about 600 times in all, against some 13,000 links.
+leaf 723 times in all, about once for each leaf, against some 13,000 links.
+Keeping to the leaves costs wire: from flop to flop the chains measure about
+28,000 um, against 21,000 um when they were stitched by location alone.
+
+Hold repair keeps its buffers off the slot input nets, between the pins and
+the port buffers, because a buffer there delays every load of the port,
+including the skid registers whose setup rev B's longer pin wires need.
 
 Rev B
 =====

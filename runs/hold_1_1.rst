@@ -40,7 +40,7 @@ Fixes
   mean (5% of the period), which bounds the lead.
 * After the tree the chains are cut again from one walk through the tree's
   leaves, nearest first, into 15 chains of 887 or 888 flops and the pclk
-  chain of 186. The chains change leaf about 600 times in all.
+  chain of 186. The chains change leaf 723 times in all, about once for each leaf.
 * Hold after the tree is repaired only where it fails, and at global route
   only on the ends under the 10 ps margin, which are brought to it and no
   further.
@@ -116,8 +116,8 @@ lead that the 45 ps port window allows gives back 14 ps at FF, so most of
 these registers still need one buffer. The 17 cells of the placement stage
 come from its setup repair, which also mends hold on the ideal clock.
 
-Before and after
-----------------
+Trial hold-4 against release 1.0
+--------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,8 @@ to 29,800 um in signoff-7: a chain that must stay on one leaf at a time
 zigzags across the leaf, and the nearest-first order within a leaf ended
 each row with long jumps back. The tree's early branches added 348 clock
 buffers (598 to 946, 112 to 151 um2, counted on hold-7's layout) and 2.2k um
-of clock wire. The rest of
-the growth is in function nets, whose placement the new buffers moved.
+of clock wire. The rest of the growth is in function nets, which placement
+legalised differently around the new buffers. We did not trace it further.
 
 Three trials followed, each from the netlist through to GDS and judged by
 the sign-off command's slack check:
@@ -236,7 +236,9 @@ the sign-off command's slack check:
 (cell centres, from the clock tree stage's log), and the routed total to
 462,681 um. Hold-5's worst setup path, though, was a hold buffer that global
 route had put on ``slot1_ready`` itself, ahead of the port buffer, so that
-every load of the port was 29 ps later:
+every load of the port was 29 ps later. The excerpt is from a one-off session
+of the router's timer on its own extraction, under the flow's constraints,
+which read this path 14 ps worse than sign-off did:
 
 .. code-block:: text
 
@@ -253,8 +255,8 @@ buffer. The setup margin on hold repair (hold-6) did not keep a buffer off
 ``slot3_ready``, whose path still had 20 ps in hand at global route, and
 rev B's slot inputs read +6.8 ps in the router's extraction. In hold-7 the
 slot input nets are closed to buffering while hold is repaired, so the seven
-slot hold buffers sit behind the port buffers on the credit registers'
-branches. Rev B's slot inputs then read +33.0 ps in the router's extraction
+slot hold buffers sit behind the port buffers, each driving only the one or
+two gates on the way to the registers that need the delay. Rev B's slot inputs then read +33.0 ps in the router's extraction
 (release 1.0: +21.5 ps), and rev A's +49.0 ps. The vertex class was not
 treated the same way, since each vertex input drives one register.
 
@@ -266,3 +268,124 @@ Rev B's ECO on hold-7 added and moved no cell, and signoff-revb-5, the whole
 sign-off of its layout with ``--record``, gave ``SIGNOFF PASS`` with 29
 checks: setup +43.7 ps on the slot inputs (release 1.0: +34.1 ps), hold
 +9.9 ps at FF, wire length 463,783 um.
+
+Release 1.1
+-----------
+
+``make release`` on a clean checkout of 8737cb3 rebuilt both layouts from the
+RTL. The census of rev A's layout (``make hold-cells``, release-3):
+
+.. code-block:: text
+
+   class     interface    7_repair     8_cts     9_grt     later   total  area um2  fast hold
+   function  -                   0         1        26        13      40      2.51    17.0 ps
+   input     APB                 0         0        26         8      34      1.98    20.7 ps
+   input     AXI                 0         0         2         0       2      0.12    17.2 ps
+   input     descriptor          0         0         1         0       1      0.10    21.3 ps
+   input     scan                0         5         6         3      14      0.98    13.6 ps
+   input     slot                0         0         7         0       7      0.41    21.9 ps
+   input     vertex             17       565       193         0     775     60.94    13.3 ps
+   macro     -                   0         2        79         8      89      5.57    20.5 ps
+   shift     -                   0         3        59        28      90      5.45    13.9 ps
+   all                          17       576       399        60    1052     78.06
+
+Rev B's (``make hold-cells-revb``) is the same, since its ECO added no cell;
+only the slot class's worst hold differs (+28.5 ps, on the moved pins).
+
+The figures below are read from the sign-off reports of release 1.0's runs
+signoff-5 and signoff-revb-3 and release 1.1's runs signoff-9 and
+signoff-revb-6 (``report.json``, and the per-endpoint slack tables of the
+functional mode at SS for the input paths). The hold buffers are the census
+of each release's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 rev A
+     - 1.1 rev A
+     - 1.0 rev B
+     - 1.1 rev B
+   * - hold buffers
+     - 3,172
+     - 1,052
+     - 3,172
+     - 1,052
+   * - hold buffer area
+     - 209.6 um2
+     - 78.1 um2
+     - 209.6 um2
+     - 78.1 um2
+   * - placed cells without taps and fill
+     - 63,824
+     - 61,859
+     - 63,824
+     - 61,859
+   * - cell area
+     - 9,804.6 um2
+     - 9,703.2 um2
+     - 9,804.6 um2
+     - 9,703.2 um2
+   * - total power, TT, sustained workload (estimate)
+     - 93.9 mW
+     - 94.9 mW
+     - 93.9 mW
+     - 94.9 mW
+   * - clock power
+     - 5.5 mW
+     - 6.5 mW
+     - 5.5 mW
+     - 6.5 mW
+   * - hold, functional, SS / FF
+     - +26.0 / +5.2 ps
+     - +30.1 / +10.4 ps
+     - +26.0 / +5.2 ps
+     - +30.1 / +9.9 ps
+   * - hold, scan shift, SS / FF
+     - +26.0 / +5.2 ps
+     - +30.1 / +10.4 ps
+     - +26.0 / +5.2 ps
+     - +30.1 / +9.9 ps
+   * - setup of the vertex inputs, SS
+     - +87.5 ps
+     - +72.0 ps
+     - +88.0 ps
+     - +71.8 ps
+   * - setup of the slot inputs, SS
+     - +48.8 ps
+     - +62.7 ps
+     - +34.1 ps
+     - +43.7 ps
+   * - worst setup, SS
+     - +48.8 ps
+     - +43.7 ps
+     - +34.1 ps
+     - +43.7 ps
+   * - clock latency, SS (mean at the port registers)
+     - 259.9 ps
+     - 270.2 ps
+     - 259.9 ps
+     - 270.2 ps
+   * - clock skew, SS, all registers / port registers
+     - 26.7 / 8.9 ps
+     - 51.4 / 36.7 ps
+     - 26.7 / 8.9 ps
+     - 51.4 / 36.7 ps
+   * - IR drop, worst rail (estimate)
+     - 1.74%
+     - 1.74%
+     - 1.74%
+     - 1.74%
+
+Hold buffers fell by two thirds and their area by 131.5 um2, and cell area
+by 101.4 um2 (1.0%), since the tree's early branches added 39 um2 of clock
+buffers. Those branches cost 1.0 mW of clock power, more than the hold
+buffers saved, so the total rose by 1.0 mW (1.0%). Hold at FF doubled
+(+5.2 to +10.4 ps). Rev B's slot inputs gained 9.6 ps, since their hold
+buffers now sit behind the port buffers. The vertex inputs lost 15.5 ps. Their
+worst path, from ``vtx3_valid`` into the handshake's debt counter, ends on a
+register that the tree clocks 30 ps before the mean at SS, among the early
+port registers, and 72 ps remain.
+The aim of fewer than 1,000 hold buffers is missed by 52, and the vertex
+class, 775 buffers on 576 registers, is the cause, as described under
+Trials.

@@ -39,3 +39,7 @@ hold-6,1ebb996ac4d3,12_gds (hold repair keeps the 20 ps setup margin); sign-off 
 hold-7,1ebb996ac4d3,12_gds (slot input nets closed to hold buffers); sign-off slack PASS,43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,hold_1_1.rst
 signoff-8,1ebb996ac4d3,SIGNOFF PASS on hold-7's layout with --record (28 checks),43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,hold_1_1.rst
 signoff-revb-5,1ebb996ac4d3,SIGNOFF PASS (rev B) on the ECO of hold-7's layout with --record (29 checks; ECO 0 added or moved),43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,hold_1_1.rst
+signoff-9,1ebb996ac4d3,SIGNOFF PASS (29 checks); make release from a clean checkout of 8737cb3,43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+signoff-revb-6,1ebb996ac4d3,SIGNOFF PASS (rev B; 30 checks; ECO 0 added or moved); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+release-3,1ebb996ac4d3,SIGNOFF PASS (release bars); same release run,43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+release-revb-3,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
