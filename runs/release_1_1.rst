@@ -25,6 +25,13 @@ and rev B netlists are the same file. The excerpts of the release runs are
 in ``runs/signoff_rev_a.rst`` and ``runs/signoff_rev_b.rst``. The changes
 against release 1.0 and their figures are in ``runs/hold_1_1.rst``.
 
+A second clean checkout, of the release commit 599b0b3 itself, ran ``make
+release`` again in 65 min 52 s with exit code 0 (runs signoff-10,
+signoff-revb-7, release-4, release-revb-4 and views-4). It gave the same four
+verdicts, routed DEFs byte-identical to the first run's, the same main
+figures and hold census, and pictures byte-identical to the committed ones.
+Its ``commit.txt`` reads ``v1.1``, the tag on 599b0b3.
+
 The own checks of ``make signoff`` passed on both revisions, and each was seen
 to fail on its bad input in the same run: the scan trace and flush of all 16
 chains, the four-state reset check, the SLVT share (1.27%), the ECO count

@@ -43,3 +43,7 @@ signoff-9,1ebb996ac4d3,SIGNOFF PASS (29 checks); make release from a clean check
 signoff-revb-6,1ebb996ac4d3,SIGNOFF PASS (rev B; 30 checks; ECO 0 added or moved); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
 release-3,1ebb996ac4d3,SIGNOFF PASS (release bars); same release run,43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
 release-revb-3,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+signoff-10,1ebb996ac4d3,SIGNOFF PASS (29 checks); make release from a clean checkout of the release commit 599b0b3 (v1.1),43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+signoff-revb-7,1ebb996ac4d3,SIGNOFF PASS (rev B; 30 checks); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+release-4,1ebb996ac4d3,SIGNOFF PASS (release bars); same release run,43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+release-revb-4,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
