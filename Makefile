@@ -22,7 +22,7 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/pnr.mk
 
 all: place
 
-place: $(B)/7_repair.odb
+place: $(B)/8_repair.odb
 
 floorplan: $(B)/2_floorplan.odb
 
@@ -56,13 +56,13 @@ $(B)/3_pdn.key: $(B)/2_floorplan.key flow/3_pdn.tcl $(FLOW_COMMON) FORCE
 $(B)/4_scan_swap.key: $(B)/3_pdn.key flow/4_scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
-$(B)/5_place.key: $(B)/4_scan_swap.key flow/5_place.tcl $(FLOW_COMMON) FORCE
+$(B)/6_place.key: $(B)/4_scan_swap.key flow/6_place.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
-$(B)/6_stitch.key: $(B)/5_place.key flow/6_stitch.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+$(B)/7_stitch.key: $(B)/6_place.key flow/7_stitch.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
-$(B)/7_repair.key: $(B)/6_stitch.key flow/7_repair.tcl $(FLOW_COMMON) FORCE
+$(B)/8_repair.key: $(B)/7_stitch.key flow/8_repair.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
 # Stages
@@ -75,21 +75,21 @@ $(B)/3_pdn.odb: $(B)/3_pdn.key | $(B)/2_floorplan.odb
 $(B)/4_scan_swap.odb: $(B)/4_scan_swap.key | $(B)/3_pdn.odb
 	$(call run_stage,4_scan_swap)
 
-$(B)/5_place.odb: $(B)/5_place.key | $(B)/4_scan_swap.odb
-	$(call run_stage,5_place)
+$(B)/6_place.odb: $(B)/6_place.key | $(B)/4_scan_swap.odb
+	$(call run_stage,6_place)
 
-$(B)/6_stitch.odb: $(B)/6_stitch.key | $(B)/5_place.odb
-	$(call run_stage,6_stitch)
+$(B)/7_stitch.odb: $(B)/7_stitch.key | $(B)/6_place.odb
+	$(call run_stage,7_stitch)
 
-$(B)/7_repair.odb: $(B)/7_repair.key | $(B)/6_stitch.odb
-	$(call run_stage,7_repair)
+$(B)/8_repair.odb: $(B)/8_repair.key | $(B)/7_stitch.odb
+	$(call run_stage,8_repair)
 
-$(B)/placed.def $(PLACED_NETLIST): $(B)/7_repair.odb
+$(B)/placed.def $(PLACED_NETLIST): $(B)/8_repair.odb
 
 # Floorplan and scan check of the placed design
 CHECK_RUN = openroad -exit -no_init -no_splash
 
-check-floorplan: $(B)/7_repair.odb
+check-floorplan: $(B)/8_repair.odb
 	PLACED_DEF=$(B)/placed.def FLOORPLAN_DEF=$(B)/2_floorplan.def \
 		$(CHECK_RUN) scripts/check_floorplan.tcl
 
@@ -103,7 +103,7 @@ check-floorplan-fails:
 	fi
 
 # Picture of the placed design
-layout-image: $(B)/7_repair.odb
+layout-image: $(B)/8_repair.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(B)/placed.def IMAGE=runs/placed.png \
 		$(CHECK_RUN) scripts/layout_image.tcl
 
@@ -120,12 +120,12 @@ ci: ci-function place check-placed check-placed-fails check-floorplan check-floo
 	equiv-placed ci-early
 
 clean-layout:
-	rm -f $(B)/[2-7]_*.odb $(B)/[2-7]_*.def $(B)/[1-7]_*.key $(B)/placed.*
+	rm -f $(B)/[2-8]_*.odb $(B)/[2-8]_*.def $(B)/[1-8]_*.key $(B)/placed.*
 
 # Clock tree, routing, fill and GDS
 # These stages always run on eight threads, as the runs recorded in runs/ did.
 LAYOUT_THREADS = 8
-ROUTE_STAGES = 8_cts 9_grt 10_drt 10_eco 11_fill
+ROUTE_STAGES = 9_cts 10_grt 11_drt 12_eco 13_fill
 ROUTE_COMMON = flow/corners.tcl $(PNR_HOOKS) $(FLOW_COMMON)
 $(foreach stage,$(ROUTE_STAGES),$(B)/$(stage).odb): override THREADS = $(LAYOUT_THREADS)
 
@@ -133,43 +133,43 @@ $(foreach stage,$(ROUTE_STAGES),$(B)/$(stage).odb): override THREADS = $(LAYOUT_
 
 layout: $(B)/final.gds
 
-cts: $(B)/8_cts.odb
+cts: $(B)/9_cts.odb
 
-grt: $(B)/9_grt.odb
+grt: $(B)/10_grt.odb
 
-route: $(B)/11_fill.odb
+route: $(B)/13_fill.odb
 
-$(B)/8_cts.key: $(B)/7_repair.key flow/8_cts.tcl flow/scan.tcl $(ROUTE_COMMON) FORCE
+$(B)/9_cts.key: $(B)/8_repair.key flow/9_cts.tcl flow/scan.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
-$(B)/9_grt.key: $(B)/8_cts.key flow/9_grt.tcl $(ROUTE_COMMON) FORCE
+$(B)/10_grt.key: $(B)/9_cts.key flow/10_grt.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
-$(B)/10_drt.key: $(B)/9_grt.key flow/10_drt.tcl $(ROUTE_COMMON) FORCE
+$(B)/11_drt.key: $(B)/10_grt.key flow/11_drt.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
-$(B)/10_eco.key: $(B)/10_drt.key flow/10_eco.tcl $(ROUTE_COMMON) FORCE
+$(B)/12_eco.key: $(B)/11_drt.key flow/12_eco.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
-$(B)/11_fill.key: $(B)/10_eco.key flow/11_fill.tcl $(ROUTE_COMMON) FORCE
+$(B)/13_fill.key: $(B)/12_eco.key flow/13_fill.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
-$(B)/8_cts.odb: $(B)/8_cts.key | $(B)/7_repair.odb
-	$(call run_stage,8_cts)
+$(B)/9_cts.odb: $(B)/9_cts.key | $(B)/8_repair.odb
+	$(call run_stage,9_cts)
 
-$(B)/9_grt.odb: $(B)/9_grt.key | $(B)/8_cts.odb
-	$(call run_stage,9_grt)
+$(B)/10_grt.odb: $(B)/10_grt.key | $(B)/9_cts.odb
+	$(call run_stage,10_grt)
 
-$(B)/10_drt.odb: $(B)/10_drt.key | $(B)/9_grt.odb
-	$(call run_stage,10_drt)
+$(B)/11_drt.odb: $(B)/11_drt.key | $(B)/10_grt.odb
+	$(call run_stage,11_drt)
 
-$(B)/10_eco.odb: $(B)/10_eco.key | $(B)/10_drt.odb
-	$(call run_stage,10_eco)
+$(B)/12_eco.odb: $(B)/12_eco.key | $(B)/11_drt.odb
+	$(call run_stage,12_eco)
 
-$(B)/11_fill.odb: $(B)/11_fill.key | $(B)/10_eco.odb
-	$(call run_stage,11_fill)
+$(B)/13_fill.odb: $(B)/13_fill.key | $(B)/12_eco.odb
+	$(call run_stage,13_fill)
 
-$(B)/final.odb $(B)/final.def $(B)/final.v: $(B)/11_fill.odb
+$(B)/final.odb $(B)/final.def $(B)/final.v: $(B)/13_fill.odb
 
 # GDS: the routed DEF with the kit's cell layouts merged in by KLayout
 # The register files have no layout in the kit and stay empty cells, which sign-off reads as
@@ -181,20 +181,20 @@ GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY = ^fakeregfile_
 
-$(B)/12_gds.key: $(B)/11_fill.key scripts/gds_merge.py FORCE
+$(B)/14_gds.key: $(B)/13_fill.key scripts/gds_merge.py FORCE
 	$(write_key)
 
 # $(call gds_merge,BUILD) streams BUILD/final.def to BUILD/final.gds.
 define gds_merge
-	@echo "stage 12_gds of $(1)"
+	@echo "stage 14_gds of $(1)"
 	@start=$$(date +%s); \
 	klayout -b -r scripts/gds_merge.py -rd def=$(1)/final.def -rd gds=$(1)/final.gds -rd top=nechako_vtc \
 		-rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" \
-		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(1)/12_gds.log 2>&1 || { tail -20 $(1)/12_gds.log; rm -f $(1)/final.gds; exit 1; }; \
-	echo "12_gds $$(( $$(date +%s) - start )) s" >> $(1)/stage_times.txt
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(1)/14_gds.log 2>&1 || { tail -20 $(1)/14_gds.log; rm -f $(1)/final.gds; exit 1; }; \
+	echo "14_gds $$(( $$(date +%s) - start )) s" >> $(1)/stage_times.txt
 endef
 
-$(B)/final.gds: $(B)/12_gds.key | $(B)/11_fill.odb
+$(B)/final.gds: $(B)/14_gds.key | $(B)/13_fill.odb
 	$(call gds_merge,$(B))
 
 # Picture of the routed clock nets
@@ -223,7 +223,7 @@ signoff: layout revb
 clean-layout: clean-route
 
 clean-route:
-	rm -f $(foreach stage,$(ROUTE_STAGES) 12_gds,$(B)/$(stage).*) $(B)/final.* $(B)/*_check.rpt
+	rm -f $(foreach stage,$(ROUTE_STAGES) 14_gds,$(B)/$(stage).*) $(B)/final.* $(B)/*_check.rpt
 
 include views.mk
 include pictures.mk

@@ -97,13 +97,13 @@ PLACED_CHECK = NECHAKO_BUILD=$(B) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) FLOW_H
 
 .PHONY: check-placed check-placed-fails revb-margin ci-function ci-early
 
-check-placed: $(B)/7_repair.odb
+check-placed: $(B)/8_repair.odb
 	$(PLACED_CHECK) $(PNR_RUN) flow/check_placed.tcl > $(B)/check_placed.log 2>&1 \
 		|| { grep -E '^FAIL|check_placed' $(B)/check_placed.log; exit 1; }
 	@grep 'check_placed' $(B)/check_placed.log
 
 # The same check with a constraint on a port that doesn't exist; it must fail.
-check-placed-fails: $(B)/7_repair.odb
+check-placed-fails: $(B)/8_repair.odb
 	@if CHECK_SDC="$(SDC_FUNC) tests/cases/constraints_bad/unmatched.sdc" $(PLACED_CHECK) \
 		$(PNR_RUN) flow/check_placed.tcl > $(B)/check_placed_bad.log 2>&1; then \
 		echo "check_placed passed a constraint that matches nothing"; exit 1; \
@@ -113,7 +113,7 @@ check-placed-fails: $(B)/7_repair.odb
 	@echo "check_placed rejected the constraint on a missing port, as it must"
 
 # Rev A placement under rev B's constraints and pins
-revb-margin: $(B)/7_repair.odb
+revb-margin: $(B)/8_repair.odb
 	$(PLACED_CHECK) SDC_REVB=constraints/nechako_revb_func.sdc $(PNR_RUN) flow/revb_margin.tcl \
 		> $(B)/revb_margin.log 2>&1 || { tail -20 $(B)/revb_margin.log; exit 1; }
 	@grep -E '^MARGIN|worst slack' $(B)/revb_margin.log
@@ -124,5 +124,5 @@ SIGNOFF_CONFIG = signoff/nechako.toml
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci-early: $(B)/7_repair.odb
+ci-early: $(B)/8_repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def --out build/ci/early

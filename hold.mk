@@ -1,7 +1,7 @@
 # Hold cell census of a routed layout, included by the top Makefile
 # The targets read finished layouts only, so none of them starts a flow stage. Rev B is an ECO
 # on rev A's routed database, so its cells are traced to rev A's stages.
-HOLD_STAGES = 7_repair 8_cts 9_grt
+HOLD_STAGES = 8_repair 9_cts 10_grt
 HOLD_BAD = tests/cases/hold_cells_bad/extra_hold_cell.tcl
 
 # $(call hold_census,DATABASE_BUILD,STAGE_BUILD,SDC,REPORT,LOG,PLANT) runs the census on

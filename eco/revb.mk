@@ -11,14 +11,14 @@ REVB_INPUTS = eco/revb.tcl eco/revb_shift.tcl eco/slot_pins.tcl $(REVB_SDC) $(RE
 
 revb: $(R)/final.gds
 
-$(R)/eco.key: $(B)/11_fill.key $(REVB_INPUTS) FORCE
+$(R)/eco.key: $(B)/13_fill.key $(REVB_INPUTS) FORCE
 	$(write_key)
 
-$(R)/11_fill.odb: override THREADS = $(LAYOUT_THREADS)
-$(R)/11_fill.odb: $(R)/eco.key | $(B)/11_fill.odb
+$(R)/13_fill.odb: override THREADS = $(LAYOUT_THREADS)
+$(R)/13_fill.odb: $(R)/eco.key | $(B)/13_fill.odb
 	@echo "stage revb_eco"
 	@mkdir -p $(R)/reva
-	cp $(B)/11_fill.odb $(R)/reva/11_fill.odb
+	cp $(B)/13_fill.odb $(R)/reva/13_fill.odb
 	@start=$$(date +%s); \
 	NECHAKO_BUILD=$(R) REVA_BUILD=$(R)/reva SDC_FUNC=$(REVB_SDC) $(PNR_RUN) eco/revb.tcl > $(R)/eco.log 2>&1 \
 		|| { tail -20 $(R)/eco.log; exit 1; }; \
@@ -28,12 +28,12 @@ $(R)/11_fill.odb: $(R)/eco.key | $(B)/11_fill.odb
 		|| { tail -20 $(R)/eco_shift.log; rm -f $@; exit 1; }
 	@grep -E "^shift:" $(R)/eco_shift.log
 
-$(R)/final.odb $(R)/final.def $(R)/final.v: $(R)/11_fill.odb
+$(R)/final.odb $(R)/final.def $(R)/final.v: $(R)/13_fill.odb
 
-$(R)/12_gds.key: $(R)/eco.key scripts/gds_merge.py FORCE
+$(R)/14_gds.key: $(R)/eco.key scripts/gds_merge.py FORCE
 	$(write_key)
 
-$(R)/final.gds: $(R)/12_gds.key | $(R)/11_fill.odb
+$(R)/final.gds: $(R)/14_gds.key | $(R)/13_fill.odb
 	$(call gds_merge,$(R))
 
 # Pictures of both routed layouts, and of the north-east corner with the slot pins

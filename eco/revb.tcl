@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] slot_pins.tcl]
 
 set reva_dir $::env(REVA_BUILD)
-load_corners $reva_dir/11_fill.odb
+load_corners $reva_dir/13_fill.odb
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $repair_dont_use
@@ -148,7 +148,7 @@ foreach inst [$block getInsts] {
 puts [format "ECO cells: %d added, %d moved, of %d in rev A (%.2f%%)" $added $moved [dict size $reva_cells] \
     [expr {100.0 * ($added + $moved) / [dict size $reva_cells]}]]
 
-write_stage 11_fill
+write_stage 13_fill
 write_stage final
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/final.v
 

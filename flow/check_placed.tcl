@@ -1,7 +1,7 @@
-# Placed design against its constraints, macros and supplies: run after 7_repair
+# Placed design against its constraints, macros and supplies: run after 8_repair
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage $build_dir/7_repair.odb
+load_stage $build_dir/8_repair.odb
 set failures {}
 
 # Constraints that match nothing

@@ -2,7 +2,7 @@
 # edge, before and after a plain repair
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage $build_dir/[expr {[info exists ::env(MARGIN_STAGE)] ? $::env(MARGIN_STAGE) : "7_repair"}].odb
+load_stage $build_dir/[expr {[info exists ::env(MARGIN_STAGE)] ? $::env(MARGIN_STAGE) : "8_repair"}].odb
 
 proc port_slack {sdc_label} {
     set groups {

@@ -1,7 +1,7 @@
 # Filler cells in every gap of the rows, and the final database, netlist and timing
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build_dir/10_eco.odb
+load_corners $build_dir/12_eco.odb
 set ::clock_tree_built 1
 load_constraints
 
@@ -39,7 +39,7 @@ set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 puts [format "cells without taps and fill: %d, SLVT %.1f%%, utilisation %.1f%%" $cells \
     [expr {100.0 * $slvt_cells / $cells}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-write_stage 11_fill
+write_stage 13_fill
 write_stage final
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/final.v
 

@@ -1,7 +1,7 @@
 # Detailed route, with timing read from the extracted wires
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build_dir/9_grt.odb
+load_corners $build_dir/10_grt.odb
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $repair_dont_use
@@ -20,9 +20,9 @@ foreach obstruction [$block getObstructions] {
 
 # The database is written before extraction, which would drop the router's patches. A route
 # with violations is kept under another name for a look, and the stage fails below.
-write_stage [expr {$violations == 0 ? "10_drt" : "10_drt_failed"}]
+write_stage [expr {$violations == 0 ? "11_drt" : "10_drt_failed"}]
 
-extract_routes $build_dir/10_drt.spef
+extract_routes $build_dir/11_drt.spef
 report_corners
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew}

@@ -1,7 +1,7 @@
 # Electrical and setup repair with detailed placement: the placed database
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage $build_dir/6_stitch.odb
+load_stage $build_dir/7_stitch.odb
 load_constraints
 set_dont_use $repair_dont_use
 
@@ -51,6 +51,6 @@ set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 puts [format "setup WNS %.1f ps, TNS %.1f ps, goal WNS %.1f ps: %s" $wns $tns $wns_goal \
     [expr {$wns >= $wns_goal ? "met" : "missed"}]]
 
-write_stage 7_repair
+write_stage 8_repair
 write_def $build_dir/placed.def
 write_verilog $build_dir/placed.v

@@ -1,7 +1,7 @@
 # Repair on the routed wires: the paths that still miss, timed on extracted wires
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build_dir/10_drt.odb
+load_corners $build_dir/11_drt.odb
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $repair_dont_use
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 puts "unconnected tie cells removed: $removed"
 
 set violations [route_check $build_dir/10_eco_check.rpt]
-write_stage [expr {$violations == 0 ? "10_eco" : "10_eco_failed"}]
+write_stage [expr {$violations == 0 ? "12_eco" : "10_eco_failed"}]
 
 report_corners
 report_checks -path_delay min -group_path_count 10 -format end

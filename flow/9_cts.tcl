@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
-load_corners $build_dir/7_repair.odb
+load_corners $build_dir/8_repair.odb
 load_constraints
 set_dont_use $repair_dont_use
 set_wire_rc -clock -layer $clock_estimate_layer
@@ -535,4 +535,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_design_area
 
-write_stage 8_cts
+write_stage 9_cts

@@ -12,4 +12,4 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew}
 
-write_stage 5_place
+write_stage 6_place

@@ -1,7 +1,7 @@
 # Global route with antenna repair, timing repair on the routes, and the congestion report
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build_dir/8_cts.odb
+load_corners $build_dir/9_cts.odb
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $repair_dont_use
@@ -74,8 +74,8 @@ report_design_area
 # A route with overflow is kept under another name for a look at the congestion, and the
 # stage fails, so that detailed routing never starts on it.
 set overflow [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
-write_stage [expr {$overflow ? "9_grt_overflow" : "9_grt"}]
-write_guides $build_dir/9_grt.guide
+write_stage [expr {$overflow ? "9_grt_overflow" : "10_grt"}]
+write_guides $build_dir/10_grt.guide
 if {$overflow} {
     error "global route ends with overflow, see $congestion_report"
 }

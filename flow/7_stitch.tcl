@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 source [file join [file dirname [info script]] scan.tcl]
 
-load_stage $build_dir/5_place.odb
+load_stage $build_dir/6_place.odb
 load_constraints
 
 set block [ord::get_db_block]
@@ -110,4 +110,4 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-write_stage 6_stitch
+write_stage 7_stitch
