@@ -56,7 +56,10 @@ $(B)/3_pdn.key: $(B)/2_floorplan.key flow/3_pdn.tcl $(FLOW_COMMON) FORCE
 $(B)/4_scan_swap.key: $(B)/3_pdn.key flow/4_scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
-$(B)/6_place.key: $(B)/4_scan_swap.key flow/6_place.tcl $(FLOW_COMMON) FORCE
+$(B)/5_spares.key: $(B)/4_scan_swap.key flow/5_spares.tcl $(FLOW_COMMON) FORCE
+	$(write_key)
+
+$(B)/6_place.key: $(B)/5_spares.key flow/6_place.tcl $(FLOW_COMMON) FORCE
 	$(write_key)
 
 $(B)/7_stitch.key: $(B)/6_place.key flow/7_stitch.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
@@ -75,7 +78,10 @@ $(B)/3_pdn.odb: $(B)/3_pdn.key | $(B)/2_floorplan.odb
 $(B)/4_scan_swap.odb: $(B)/4_scan_swap.key | $(B)/3_pdn.odb
 	$(call run_stage,4_scan_swap)
 
-$(B)/6_place.odb: $(B)/6_place.key | $(B)/4_scan_swap.odb
+$(B)/5_spares.odb: $(B)/5_spares.key | $(B)/4_scan_swap.odb
+	$(call run_stage,5_spares)
+
+$(B)/6_place.odb: $(B)/6_place.key | $(B)/5_spares.odb
 	$(call run_stage,6_place)
 
 $(B)/7_stitch.odb: $(B)/7_stitch.key | $(B)/6_place.odb
@@ -228,4 +234,6 @@ clean-route:
 include views.mk
 include pictures.mk
 include hold.mk
+include wire.mk
+include spares.mk
 

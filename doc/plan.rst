@@ -603,9 +603,112 @@ leaf 723 times in all, about once for each leaf, against some 13,000 links.
 Keeping to the leaves costs wire: from flop to flop the chains measure about
 28,000 um, against 21,000 um when they were stitched by location alone.
 
-Hold repair keeps its buffers off the slot input nets, between the pins and
-the port buffers, because a buffer there delays every load of the port,
-including the skid registers whose setup rev B's longer pin wires need.
+Hold repair keeps its buffers off the slot input nets and off every net of
+their input cones that reaches no register, so a hold buffer there sits on a
+net next to the registers that need it. A buffer further up delays other
+paths as well, including those into the skid registers, whose setup rev B's
+longer pin wires need (in run spare-3 four hold buffers added 153 ps to the
+worst slot input path).
+The nets are held through setup repair too, since it runs hold rounds of its
+own.
+
+Spare cells
+===========
+
+Once the base masks are made, a functional fix can only rewire metal, so the
+base holds islands of unused cells for such fixes. Each island is one small
+set of regular-Vt cells, chosen for the logic that a late fix here would most
+likely touch: the remap's hit and allocate decisions, the packer's width and
+flush control, the writer's AXI handshakes and the APB registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - cell
+     - per island
+     - why
+   * - ``SDFHx1``
+     - 4
+     - A state bit, such as a pending flag on an AXI channel, an APB register
+       bit or a delayed flush. It is the design's own flop, a mux-D scan flop
+       with no reset pin, so a spare flop resets through its D input as every
+       other flop does, with a spare ``AND2x2`` or ``NOR2x1`` in front.
+   * - ``INVx2``
+     - 4
+     - The polarity of any term below. The x2 drive also carries a net across
+       a lane slice.
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - Qualifying a term, such as a way's hit (valid and tag equal) or a
+       replace that must wait for a busy flag.
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - A valid-and-ready term of an AXI channel, or one more close or flush
+       condition in the packer.
+   * - ``AOI22x1`` (2), ``AO22x1``, ``OAI22x1``
+     - 4
+     - A choice between two sources: the remap's way, or a register's hold or
+       load (``q = load ? wdata : q``).
+   * - ``AO21x1``
+     - 1
+     - The set-and-hold term of a flag (``set | hold & q``).
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - One bit of a tag or width compare, or of a counter.
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - A three-input decode, such as an APB address or a width code of 0.
+   * - ``BUFx4``
+     - 1
+     - Drive for a long repaired net, such as a handshake to the west edge.
+   * - ``TIEHIx1``
+     - 1
+     - A constant 1 for a fix that forces an enable.
+
+The drives are those that most of the synthesised logic uses. Regular Vt keeps
+the cells out of the SLVT share and their leakage low, since all of them sit
+idle until a fix.
+
+An island stands in four rows, 4.0 um wide and 1.08 um tall, with its 29
+spares and one ``TIELOx1`` in each row. Every input of a spare (``D``, ``SI``,
+``SE`` and ``CLK`` of the flops included) is tied to its row's tie cell, so the
+flops never clock, and no spare output is connected. The spare flops are on no
+scan chain and on no clock net. A fix that uses a flop connects ``CLK`` to the
+nearest leaf of the clock tree and leaves ``SE`` tied low. The instances are
+named ``spare_N_K``, with ``spare_N_tieR`` and ``spare_N_lowR`` for island N's
+tie cells and nets.
+
+Islands stand on a staggered grid of lines 20 um apart with islands up to
+40 um apart along each line, every other line shifted by half a step. The
+pitches are stretched to end on the core's edges (37.26 x 18.63 um on this
+core), which leaves every point within 18.6 um of a grid point (Manhattan).
+Each grid point takes the free row space nearest to it within 6 um, and a
+point under a macro finds none and is dropped. Islands also keep 5 um clear
+of the register files' pin edges and of the north edge, where the macros' pin
+logic, clock gates and branch buffers stand. In a first trial without that
+clearance (run spare-3), islands at the ends of the channels pushed those
+cells aside, the tree came out 27 ps longer, and 1,839 hold buffers were
+needed against 1,052. The islands that had to move
+can leave a stretch of row farther than 20 um from every island, and each
+such stretch gets an island of its own. The slot port fence takes no island
+but is reached from those beside it. This gives every placed standard cell an
+island within 20 um, the pin channels between the register files included.
+
+Islands are placed in the ``5_spares`` stage, after the scan swap and before
+global placement. Their places depend only on the floorplan, so the placer
+spreads the logic around them and nothing has to be legalised away from
+them later. The scan swap has already made every design flop a scan flop, so
+it never sees a spare, and the chain stitching and the clock tree's chain
+order skip them by name. The spares, their tie cells and tie nets are
+``dont_touch``, so no repair sizes, buffers or rewires them, and all are
+fixed, so no legalisation moves them and fill goes around them. Rev B's ECO
+runs unchanged on this base and adds, moves or removes none of them.
+
+The ``spare-cells`` check judges both routed layouts: each island complete by
+type, every spare input tied, every spare output unloaded, every island cell
+fixed, no spare flop on a chain or a clock net, and every placed standard cell
+within 20 um of a complete island.
 
 Rev B
 =====

@@ -45,9 +45,9 @@ global_route -congestion_report_file $congestion_report -allow_congestion -verbo
 estimate_parasitics -global_routing
 report_corners
 repair_limits
+set_dont_touch [slot_input_nets]
 repair_timing -setup -setup_margin $clock_setup_margin {*}$route_setup_args
 unset_dont_use $hold_cells
-set_dont_touch [slot_input_nets]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin {*}$hold_args
 unset_dont_touch [slot_input_nets]
 set_dont_use $hold_cells

@@ -32,7 +32,7 @@ foreach inst $locked {
 # unconnected, so those go.
 set removed 0
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     set connected 0

@@ -1,7 +1,7 @@
 # Global placement, timing driven, with the macros fixed
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage $build_dir/4_scan_swap.odb
+load_stage $build_dir/5_spares.odb
 load_constraints
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

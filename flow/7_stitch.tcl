@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Scan flops by clock
 set domain_flops [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]

@@ -338,7 +338,7 @@ proc row_length {points x y} {
 set leaf_flops [dict create]
 set leaf_domain [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     set clock_iterm [$inst findITerm CLK]
@@ -516,9 +516,9 @@ report_corners
 
 # Setup, then hold at both corners
 repair_limits
+set_dont_touch [slot_input_nets]
 repair_timing -setup -setup_margin $clock_setup_margin
 unset_dont_use $hold_cells
-set_dont_touch [slot_input_nets]
 repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $clock_setup_margin {*}$hold_args
 unset_dont_touch [slot_input_nets]
 set_dont_use $hold_cells

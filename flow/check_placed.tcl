@@ -19,15 +19,40 @@ foreach line [split $sdc_messages "\n"] {
 }
 source $platform_dir/setRC.tcl
 
-# Unconstrained endpoints, unclocked registers, loops
+# Unconstrained endpoints, loops
 sta::redirect_string_begin
-set timing_clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock \
+set timing_clean [check_setup -verbose -no_output_delay -multiple_clock \
     -unconstrained_endpoints -loops -generated_clocks -clock_gating]
 set setup_messages [sta::redirect_string_end]
 if {!$timing_clean} {
     set lines [split [string trim $setup_messages] "\n"]
     lappend failures "timing setup: [llength $lines] lines, first: [lindex $lines 0] [lindex $lines 1]"
 }
+
+# Unclocked registers
+# The spare flops' clock pins are tied low on purpose. Every other unclocked pin fails, and so
+# does a spare clock pin that is on anything but its own tie net.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set clock_messages [sta::redirect_string_end]
+set spare_clock_pins 0
+foreach line [split $clock_messages "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} {
+        continue
+    }
+    if {![regexp {^(\S+)/CLK$} $line -> name] || ![string match ${spare_prefix}* $name]} {
+        lappend failures "unclocked: $line"
+        continue
+    }
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    if {$net eq "NULL" || ![regexp "^${spare_prefix}\[0-9\]+_low\[0-9\]+\$" [$net getName]]} {
+        lappend failures "spare clock pin $name/CLK is not on a spare tie net"
+        continue
+    }
+    incr spare_clock_pins
+}
+puts "spare flop clock pins tied low: $spare_clock_pins"
 
 # Inputs without a delay
 # The two resets are asynchronous and bounded by set_max_delay instead.

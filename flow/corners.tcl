@@ -44,15 +44,38 @@ proc repair_limits {} {
     set_case_analysis 0 $scan_enable
 }
 
-# Hold buffers on the slot inputs go behind the port buffers, on the branches that need them.
-# One at a port delays every load, and on slot3_ready it took 29 ps from the skid registers'
-# setup, which rev B's longer pin wires need.
+# Hold buffers on the slot inputs go only on the nets that reach registers, next to the ends
+# that need them. One further up the input cone delays other paths as well, and on slot3_ready
+# such buffers took 29 to 76 ps from the setup of the skid registers, which rev B's longer pin
+# wires need. Setup repair runs hold rounds of its own, so the nets stay dont_touch through
+# both repairs.
 proc slot_input_nets {} {
-    set names {}
-    foreach port [get_ports -filter "direction == input" slot*] {
-        lappend names [get_full_name $port]
+    set nets {}
+    set ports [get_ports -filter "direction == input" slot*]
+    foreach port $ports {
+        lappend nets [get_nets -of_objects $port]
     }
-    return [get_nets $names]
+    foreach cell [get_fanout -from $ports -flat -only_cells] {
+        if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            set feeds_register 0
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                if {[get_property [get_cells -of_objects $load] is_sequential]} {
+                    set feeds_register 1
+                }
+            }
+            if {!$feeds_register} {
+                lappend nets $net
+            }
+        }
+    }
+    return [lsort -unique $nets]
 }
 
 proc report_limits {} {

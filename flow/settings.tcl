@@ -93,6 +93,43 @@ set scan_apb_chain 15
 set scan_exclude {u_core_reset_sync.* u_apb_reset_sync.*}
 set sync_first_stage {*.stage1*}
 
+# Spare cells
+# One island holds these cells, regular Vt, with every input on a tie-low cell of its own row.
+# The flop is the design's scan flop, which resets through its D input like every other flop.
+set spare_prefix spare_
+set spare_mix {
+    SDFHx1_ASAP7_75t_R 4
+    INVx2_ASAP7_75t_R 4
+    NAND2x1_ASAP7_75t_R 3
+    NOR2x1_ASAP7_75t_R 3
+    AND2x2_ASAP7_75t_R 2
+    OR2x2_ASAP7_75t_R 2
+    AOI22x1_ASAP7_75t_R 2
+    AO22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
+    XNOR2x2_ASAP7_75t_R 1
+    NAND3x1_ASAP7_75t_R 1
+    NOR3x1_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_rows 4
+# Islands stand on a staggered grid, at most 40 um apart along a line and 20 um between lines,
+# each line shifted by half a step. The pitches are stretched to end on the core's edges, which
+# leaves every point of this core within 18.6 um (Manhattan) of a grid point. An island that
+# must move off its point to find free rows can open a gap in the reach, and such gaps get
+# islands of their own.
+set spare_reach 20.0
+set spare_pitch_x 40.0
+set spare_pitch_y 20.0
+set spare_search 6.0
+# Islands keep this far from the pin edges of the register files and from the north edge, where
+# the register files' pin logic, clock gates and branch buffers stand.
+set spare_macro_clearance 5.0
+
 # Placement
 set place_density 0.62
 

@@ -402,7 +402,8 @@ dict for {chain domain} $chain_domains {
 }
 set unchained 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getId]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getId]]
+            && ![string match ${spare_prefix}* [$inst getName]]} {
         incr unchained
     }
 }

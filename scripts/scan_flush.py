@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 CHAINS = 16
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rdata_out"}
@@ -115,6 +116,15 @@ def trace_chain(chain, drivers, cells):
             return None, flops, inversions, f"chain {chain} is open at {instance}"
 
 
+def spare_prefix():
+    """Name prefix of the spare cells, from the flow's settings"""
+    settings = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+    match = re.search(r"^set spare_prefix (\S+)$", settings.read_text(), re.MULTILINE)
+    if not match:
+        sys.exit(f"scan flush: no spare_prefix in {settings}")
+    return match.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -152,7 +162,10 @@ def main():
         print(f"{chain:>5} {start_text:>8} {len(flops):>6} {inversions - len(flops):>10} {parity:>7}")
         plusargs += [f"+chain_length_{chain}={len(flops)}", f"+chain_invert_{chain}={parity}"]
 
-    scan_flops = {name for name, (cell, _) in cells.items() if cell.startswith("SDFH")}
+    # Spare flops stay off the chains, and the spare cell check covers them.
+    spares = spare_prefix()
+    scan_flops = {name for name, (cell, _) in cells.items()
+                  if cell.startswith("SDFH") and not name.startswith(spares)}
     plain_flops = sorted(name for name, (cell, _) in cells.items() if re.match(r"(DFF|DHL|DLL)", cell))
     off_chain = scan_flops - chained
     print(f"scan flops: {len(scan_flops)}, on chains: {len(chained)}, plain flops: {len(plain_flops)}")

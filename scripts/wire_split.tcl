@@ -160,7 +160,7 @@ set scan_pins {}
 set scan_nets [dict create]
 foreach inst [$block getInsts] {
     set pin [$inst findITerm SI]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     lappend scan_pins $pin
@@ -168,14 +168,18 @@ foreach inst [$block getInsts] {
 }
 
 # Classes, each net in the first that it fits
-set classes {clock hold scan other}
-set titles {clock "hold buffer nets" "feeding a scan input" other}
+# The spare cells' tie nets form a class of their own, which a layout from before the spare
+# cells leaves empty.
+set classes {spare clock hold scan other}
+set titles {"spare tie nets" clock "hold buffer nets" "feeding a scan input" other}
 foreach class $classes {
     set count($class) 0
     set sum($class) 0
 }
 foreach net $signal_nets {
-    if {[dict exists $clock_nets $net]} {
+    if {[string match ${spare_prefix}* [$net getName]]} {
+        set class spare
+    } elseif {[dict exists $clock_nets $net]} {
         set class clock
     } elseif {[dict exists $hold_nets $net]} {
         set class hold
@@ -190,7 +194,7 @@ foreach net $signal_nets {
 
 # Scan chains, flop to flop
 # A link is counted where a scan input traces back through buffers and inverters to a flop.
-# Scan inputs fed by a port or a tie cell start a chain or belong to a spare flop.
+# Scan inputs fed by a port start a chain.
 set links 0
 set chain_length 0.0
 set unlinked 0
@@ -237,7 +241,7 @@ if {$all_length == 0} {
     fail "no routed wiring in $layout_def"
 } else {
     foreach class $classes title $titles {
-        if {$count($class) == 0 || $sum($class) == 0} {
+        if {$class ne "spare" && ($count($class) == 0 || $sum($class) == 0)} {
             fail "class '$title' is empty"
         }
     }
