@@ -2,6 +2,7 @@
 """Trace the scan chains of a flat netlist and write their lengths for the flush bench."""
 
 import argparse
+import functools
 import re
 import sys
 from pathlib import Path
@@ -69,7 +70,8 @@ def read_netlist(path):
                     connections[f"{pin}[{index}]"] = bit
             elif expression:
                 connections[pin] = expression
-        if not connections:
+        if not connections and not instance.startswith(spare_prefix()):
+            # a spare cell with only an output, such as a spare tie cell, is left open
             fail(f"instance {instance} has no connections")
         cells[instance] = (cell, connections)
         for pin, net in connections.items():
@@ -116,6 +118,7 @@ def trace_chain(chain, drivers, cells):
             return None, flops, inversions, f"chain {chain} is open at {instance}"
 
 
+@functools.cache
 def spare_prefix():
     """Name prefix of the spare cells, from the flow's settings"""
     settings = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
