@@ -731,4 +731,8 @@ The ECO script works on a copy of rev A's routed database in these steps:
    GDS is streamed.
 
 At most 2% of the instances may be added, moved or removed, and the
-equivalence checker proves rev B's netlist equal to the RTL.
+equivalence checker proves rev B's netlist equal to the RTL. Since release
+1.2 the ECO adds, moves and removes nothing, and rev B's sign-off holds its
+base layers (every cell, spare and fill cells included, in its place) to rev
+A's, so both revisions share one set of base masks and a later metal-only fix
+applies to both.

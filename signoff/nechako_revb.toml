@@ -13,14 +13,14 @@ synth = "$build/1_synth.v"
 def = "$revb/final.def"
 gds = "$revb/final.gds"
 
-# The ECO starts from rev A's routed layout. It keeps the ports, the clock tree, the logic and the
-# outline. It leaves out the netlist and the placement, since repair may size cells and add buffers
-# (at most 2% of the instances added or moved, counted by the project's own script), and fill is
-# laid again. It leaves out the pins and their order, since the slot pins move to the north edge.
+# The ECO starts from rev A's routed layout. It keeps the ports, the clock tree, the logic, the
+# outline and the base layers: every cell, spare and fill cells included, stays as it is in its
+# place, so rev B is a metal-only change that shares rev A's base masks. It leaves out the pins
+# and their order, since the slot pins move to the north edge.
 [frozen]
 start = "$build/final.def"
-keep = ["ports", "clock_tree", "logic", "outline"]
-reason = "rev B moves the slot pins of rev A's routed layout and repairs the paths that the move breaks, with the clock tree frozen"
+keep = ["ports", "clock_tree", "logic", "outline", "base_layers"]
+reason = "rev B moves the slot pins of rev A's routed layout and reroutes their nets in metal alone, with the clock tree and the base layers frozen"
 
 [[mode]]
 name = "func"
