@@ -26,6 +26,7 @@ CELL_COLOURS = {
     "registers, APB and resets": 0xC7A35A,
     "clock buffers and gates": 0x000000,
     "hold buffers": 0x636363,
+    "spare cells": 0xE31A1C,
     "no unit found": 0xD9D9D9,
 }
 PIN_PATTERNS = [
@@ -49,6 +50,7 @@ PIN_COLOURS = {
 MACRO_NAMES = re.compile(r"^(?:g_lane\[(\d)\]\.u_lane|u_writer)\.u_(\w+)\.u_macro$")
 CLOCK_CELLS = re.compile(r"^clk")
 HOLD_CELLS = re.compile(r"^hold\d+$")
+SPARE_CELLS = re.compile(r"^spare_\d+_")
 # Nets with more pins than this (reset, scan enable, clocks) say nothing about where a gate belongs.
 VOTE_FANOUT = 32
 
@@ -193,6 +195,8 @@ def units_of_cells(design):
 
 
 def category(name, master, unit):
+    if SPARE_CELLS.match(name):
+        return "spare cells"
     if CLOCK_CELLS.match(name) or master.startswith("ICG"):
         return "clock buffers and gates"
     if HOLD_CELLS.match(name):
