@@ -639,3 +639,92 @@ added and 0 moved in the rebuild of release-revb-3, against the limit of 2%.
 The routed netlists of the two revisions are the same file in the builds of
 release-3 and release-revb-3, and equivalence
 proves rev B's netlist equal to the RTL with ``scan_en`` at 0.
+
+Metal-only changes
+==================
+
+Since release 1.2 the base of both revisions holds 53 islands of spare
+cells, so that a functional fix found after the base masks are made can be
+done in metal alone. The islands stand on a staggered grid over every
+standard-cell region of the core, the pin channels between the register
+files included, and every placed standard cell lies within 20 um
+(Manhattan) of a complete island. The floorplan picture (runs/floorplan.png)
+shows them in red. Nechako-VTC specification, section Spare cells, gives the
+grid and the reason for each cell type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell (regular Vt)
+     - per island
+   * - ``SDFHx1`` (the design's scan flop)
+     - 4
+   * - ``INVx2``
+     - 4
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - ``AND2x2``, ``OR2x2``, ``AOI22x1``
+     - 2 each
+   * - ``AO22x1``, ``OAI22x1``, ``AO21x1``, ``XOR2x2``, ``XNOR2x2``,
+       ``NAND3x1``, ``NOR3x1``, ``BUFx4``, ``TIEHIx1``
+     - 1 each
+   * - ``TIELOx1`` (ties the island's inputs, one per row)
+     - 4
+
+Island N's cells are named ``spare_N_K`` in the DEF and the netlist, with
+``spare_N_tieR`` and ``spare_N_lowR`` for the tie cell and tie net of its row
+R. Islands are numbered from west to east. Every input of a spare, the flops'
+``CLK``, ``SI`` and ``SE`` included, is on its row's tie-low net, and no
+output is connected. The spare flops are on no scan chain and no clock net.
+All island cells are fixed and ``dont_touch``.
+
+Layers
+------
+
+The base is every layer up to and including M1: the wells, fins, gates,
+active, select and threshold-voltage layers, the local interconnect (LIG and
+LISD), V0 and M1, with the cell boundaries. A metal-only change must leave
+these byte-identical, and that includes the fill cells, which are base cells
+too. Signal routing in this block uses M2 to M7, and every spare pin is
+reached from M2 through V1. A change may therefore alter V1, M2 to M7 and the
+vias between them (GDS layers 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65 and
+70 in the kit's map). M8 and M9 are not used. The supply straps on M2 to M7
+should stay as they are, so the grid and its IR drop need no new analysis
+beyond the changed currents.
+
+Rev B's ECO is itself such a change. It adds, moves and removes no cell, and
+its sign-off holds its base layers to rev A's, so the two revisions share one
+set of base masks, and a fix is made once on rev A's database and again on rev
+B's.
+
+Making a change
+---------------
+
+No tool computes a functional patch, so the steps are these:
+
+1. Write the RTL change as a patch in ``eco/`` that make applies to a copy of
+   the RTL, and synthesise the copy. The changed registers' fan-in cones in
+   the new netlist show the logic that must be built from spares.
+2. On a copy of the routed database, pick the nearest island with the cells
+   needed, take each chosen spare's inputs off its tie net and connect them
+   to the functional nets, and connect its output. A spare flop's ``CLK``
+   goes to the nearest leaf net of the clock tree, and its ``SE`` stays tied
+   low, so the flop stays off the scan chains.
+3. Lock every instance. No repair that adds, sizes or moves a cell may run,
+   and fill stays in place. Timing is mended only by the choice of spares
+   (a spare ``BUFx4`` or ``INVx2`` pair on a long net, say).
+4. Route incrementally: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on each touched net, ``global_route
+   -end_incremental``, then ``detailed_route``. Antennas are mended by layer
+   changes alone, since a diode is a base cell.
+5. Extract, time both modes at both corners, prove the new netlist equal to
+   the patched RTL, and stream the GDS.
+6. Sign the change off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` against the released layout, and whose ``files.synth`` is
+   the patched RTL's netlist.
+7. Repeat steps 2 to 6 on rev B's database with rev B's constraints, using
+   the same spares.
+
+The ``spare-cells`` check tells which spares are still free: a spare that a
+change has used shows as an input off its tie net or a loaded output, so the
+check's failures after a change should list exactly the spares used.
