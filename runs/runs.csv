@@ -47,3 +47,12 @@ signoff-10,1ebb996ac4d3,SIGNOFF PASS (29 checks); make release from a clean chec
 signoff-revb-7,1ebb996ac4d3,SIGNOFF PASS (rev B; 30 checks); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
 release-4,1ebb996ac4d3,SIGNOFF PASS (release bars); same release run,43.7,0.0,10.4,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
 release-revb-4,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars); same release run,43.7,0.0,9.9,0,0,372.60 x 74.52,46.7,52.9,61859,release_1_1.rst
+spare-1,1ebb996ac4d3,GDS of both revisions; slack check of rev A only,3.8,0.0,10.0,0,not run,372.60 x 74.52,46.7,53.9,64495,spares_1_2.rst
+spare-2,1ebb996ac4d3,GDS of both revisions; router's timing only,not run,not run,not run,0,not run,372.60 x 74.52,46.7,53.9,64511,spares_1_2.rst
+spare-3,1ebb996ac4d3,GDS of both revisions; slack check failed (rev B -23.8 ps),-1.6,not read,7.4,0,not run,372.60 x 74.52,46.7,53.9,64551,spares_1_2.rst
+spare-4,1ebb996ac4d3,GDS of both revisions; rev A kept -11.3 ps of FF hold in the router's timing,not run,not run,not run,0,not run,372.60 x 74.52,46.7,53.9,64337,spares_1_2.rst
+spare-5,1ebb996ac4d3,GDS of both revisions; router's timing only,not run,not run,not run,0,not run,372.60 x 74.52,46.7,53.9,64639,spares_1_2.rst
+spare-0,1ebb996ac4d3,GDS of both revisions without islands (scratch copy of the flow); router's timing only,not run,not run,not run,0,not run,372.60 x 74.52,46.7,53.0,61921,spares_1_2.rst
+spare-6,1ebb996ac4d3,GDS of both revisions; slack check of both passed,56.8,0.0,9.3,0,not run,372.60 x 74.52,46.7,53.9,63742,spares_1_2.rst
+signoff-11,1ebb996ac4d3,SIGNOFF PASS (28 checks) on spare-6's rev A; --record,56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,spares_1_2.rst
+signoff-revb-8,1ebb996ac4d3,SIGNOFF PASS (rev B; 29 checks; base layers frozen) on spare-6's rev B; --record,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,spares_1_2.rst
