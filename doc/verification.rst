@@ -291,39 +291,108 @@ so it has no bad input of ours.
 Mutants that no port can see
 ============================
 
-Three kinds of mutant in the packer survive every run, and we found no port
-where they can show. Each was run against the directed cases in ``close``
-that come nearest to it.
+Four mutants in the packer, of three kinds, survive every run. Two of them
+are proved equal to the design from reset. The other two are the same change
+in two lanes, and they are argued below but not proved.
+
+The proofs run in ``make mutant-proofs``. Each mutant is a patch in
+``tests/cases/mutants``, which make applies to a copy of the RTL. The miter
+holds the design's ``vtc_packer`` and the mutated one side by side, at the
+64-bit width of the top and with the lane of the mutated instance. One copy
+of the lane's staging logic (``vtc_lane_stage``) feeds both packers and
+takes the design's ``busy``. That is sound because the two packers get the
+same inputs for as long as their outputs agree, which is what is proved.
+Every other input is free: the read data of the register files, the
+writer's grant and base, the output ready, the remap outputs into the
+staging logic, and ``rst`` after a reset in the first cycle. Both packers
+power up in the same state, which is otherwise arbitrary, and every output
+is compared in every cycle. The clock gates become enables of ``clk`` with
+the gate's latch open, as it is before each rising edge, and the script
+stops if any other clock or any latch is left.
+
+The proof is a k-induction in SBY, on smtbmc with z3, with a base case of 8
+cycles and a limit of 300 s. Induction can't see on its own which state the
+mutation leaves alone, so every packer register is asserted equal in both
+copies, except those that the mutation changes. A file of lemmas beside each
+patch covers those. The target fails on any verdict but a pass by induction,
+including a time-out and a proof that doesn't run. ``make
+mutant-proofs-fails`` runs the same proof on mutant 23 of the mutant list
+(``start_zmin[17]`` inverted in the Z range, caught by ``region``) and passes
+only when it ends in a counterexample at an output port (``out_data`` in
+cycle 5). The equivalence checker, in its mode for equality after a reset,
+gave no answer in 300 s on the Y width mutant, synthesized and compared
+with the design's RTL, since it found no relation between the registers. So
+the open model checker stands in for it here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 44
+   :widths: 24 34 42
 
-   * - place
+   * - mutant (number in the list)
      - change
-     - why the ports can't see it
-   * - ``vtc_packer.v``, ``if (clear)`` of the vertex token stages
-     - the delta stage is left valid when a block ends
-     - The stale token enters the funnel in the cycle after the next start,
-       with the previous block's record length. It is a flush token unless
-       that block ended while its vertex reads still ran, which happens only
-       when every width is 0. Then its length is 0 and its data are deltas
-       of equal vertices, which are 0, so it adds no bit.
-   * - ``vtc_packer.v``, ``triangle_flush`` under ``start``
-     - the flush flag set in the start branch
-     - That branch is taken only when the triangle funnel is full at a
-       start. A start comes only while the packer is idle, and the packer
-       goes idle only as its last word leaves, which also empties both
-       funnels.
-   * - ``vtc_packer.v``, ``width_y`` under ``start``
-     - the width reloaded on every packer clock
-     - The lane loads the bounds only while the packer is idle, and its
-       clock is gated off then, so every reload gives the value of the start
-       edge.
+     - verdict
+   * - ``triangle_flush_lane1`` (92)
+     - the triangle flush flag is set on every packer edge that neither
+       clears nor reads a pair
+     - proved, k = 2, with 68 register pairs and 8 lemmas, in 4 s
+   * - ``width_y_lane2`` (106)
+     - the Y width is loaded on every packer clock
+     - proved, k = 1, with 70 register pairs and 3 lemmas, in 19 s
+   * - ``vertex_delta_valid_lane1`` and ``_lane2`` (0 and 99)
+     - the delta stage of the vertex tokens is set, not cleared, at a reset
+       and as a block ends
+     - argued, not proved
 
-Branch coverage agrees with the second case. The ``start`` branches of the
-vertex and triangle read counters, which need a full funnel at a start, are
-the only two branches that no run takes.
+The times are from one run of the target with four jobs, which took 20 s.
+
+**Triangle flush.** The mutant list names the statement
+``triangle_active <= 1'b1``, but the stuck point is the output of the whole
+``else if (start) ... else if (advance_triangle)`` chain. So the flag is set
+on every edge that neither clears the packer nor reads a pair, and not only
+at a start with a full funnel, as we had read it before. While pairs are
+still to be read, ``triangle_go`` masks the flag. After the last pair the
+mutant keeps sending flush tokens behind the real one. Each of them reaches
+the funnel after the real flush token has emptied it, and a flush token
+changes nothing in an empty funnel. The lemmas follow these extra tokens
+stage by stage, and a clear at the end of the block removes them.
+
+**Y width.** The lane loads the bounds only while the packer is idle, and
+the packer's clock is gated off then, so within a block every reload gives
+the value of the start edge. After a reset the mutant's width can differ
+from the design's until the next start, but nothing reads it before then.
+The lemmas say that both widths agree at the first setup step and while the
+first header word waits, and that the design's width then matches the held
+bounds.
+
+**Delta stage.** The stale token enters the funnel in the cycle after the
+next start, with the previous block's record length. It is a flush token
+unless that block ended while its vertex reads still ran, which happens only
+when every width is 0. Then its length is 0 and its data are deltas of equal
+vertices, which are 0, so it adds no bit. This rests on more than the
+packer's inputs promise, and the miter above shows it. With free read data
+and a reset of one cycle at power-up, this mutant is not equal to the
+design. The delta stage's flush flag keeps its power-up value, and the first
+start sends a data record into the vertex funnel (a counterexample at cycle
+4). The packer in the lane is safe for three reasons, which a proof would
+have to assume:
+
+* Every reset lasts 44 cycles or more, which sets the flag.
+* The vertices read from the staging macros lie within the block's bounds.
+* A block holds at least one vertex.
+
+With these assumed and no lemmas, the base case reached 14 cycles in 15
+minutes, too few for one block to end and the next to start, and the
+induction step failed. The induction needs a lemma that we have not
+written, that a block can end before its last vertex record has reached the
+funnel only when every width is 0. That is a count of words. The vertex
+funnel emits a word for every 128 bits that it takes in, so the lemma ties
+the funnel's fill and word count to the product of the record length and
+the records taken, and the words left to the words still due from each
+section.
+
+Branch coverage shows the ``start`` branches of the vertex and triangle read
+counters, which need a full funnel at a start, as the only two branches that
+no run takes.
 
 Reading of the specification
 ============================
