@@ -236,4 +236,5 @@ include pictures.mk
 include hold.mk
 include wire.mk
 include spares.mk
+include mutants.mk
 

@@ -340,3 +340,69 @@ Findings of the release 1.0 review
        include. Each keeps its files, modes and, for rev B, the frozen
        table.
      - signoff-9 and signoff-revb-6
+
+Findings of the release 1.1 review
+==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The base layers of release 1.1 held no spare cell, so once its base
+       masks were made no functional fix could be done in metal.
+     - medium
+     - 53 islands of 29 regular-Vt spares each (four scan flops and gates
+       for the remap, packer, writer and APB logic) are fixed ahead of
+       global placement on a staggered grid, 5 um clear of the register
+       files' pin edges and of the north edge, with every input tied low
+       and every output open. Every placed cell lies within 20 um of an
+       island. Rev B adds no cell and shares rev A's base layers. See the
+       specification, section Spare cells, the integration notes, section
+       Metal-only changes, and the run records of the spare trials and of
+       release 1.2.
+     - ``spare-cells`` and ``spare-cells-revb`` on the layouts of release
+       1.2, rev B's sign-off with ``base_layers`` frozen, and
+       ``spare-cells-fails``
+   * - 35
+     - The wire length split by net class in the run record of release 1.1
+       came from a script that the project did not keep, so nobody could
+       make those figures again.
+     - low
+     - ``make wire-split`` measures a routed layout's wire by net class
+       (spare tie nets, clock, hold buffer nets, nets into a scan input,
+       the rest) and the scan chains from flop to flop, and joins the
+       release target. It takes each net's wire segments without vias and
+       patches, which matches the sign-off command's wire length, so its
+       figures lie about 0.1% under the one-off script's.
+     - ``wire-split`` on the release layouts of 1.0, 1.1 and 1.2, and
+       ``wire-split-fails``
+   * - 36
+     - Two stages shared the number 10 (route and the repair of the routed
+       layout), so the stage order could not be read from the names.
+     - low
+     - The stages are numbered in the order that they run, from
+       ``2_floorplan`` to ``13_fill`` and ``14_gds``, with the spare
+       islands as ``5_spares``.
+     - ``flow/``, ``make layout``
+   * - 37
+     - The four surviving mutants (three kinds, all in the packer) were
+       argued invisible at the ports by reading only.
+     - low
+     - ``make mutant-proofs`` proves the triangle flush mutant (k = 2) and
+       the Y width mutant (k = 1) equal to the design from reset by
+       k-induction on a miter of two packers, and fails on any other
+       verdict. The delta stage mutant (two lanes) stays argued and not
+       proved: with free inputs it differs from the design after a reset of
+       one cycle, so a proof must assume the 44-cycle reset, vertices within
+       their bounds and a vertex in every block, and with those the base
+       case reached 14 cycles in 15 minutes without the word-count lemma
+       that induction needs. The reading of the triangle flush mutant was
+       also wrong and is corrected in the verification notes.
+     - ``mutant-proofs`` (about 20 s), ``mutant-proofs-fails`` on mutant
+       23, which the testbench catches
