@@ -232,9 +232,10 @@ Checks of the layouts
 =====================
 
 The sign-off command runs the testbench on the RTL and the netlists and judges
-each layout. Our own checks cover what it leaves to the project. All of
-them but the last two run in ``make signoff``, and those two in ``make views``
-and ``make excerpts``, after it. Each script of ours is also run there on a bad
+each layout. Our own checks cover what it leaves to the project. Most of
+them run in ``make signoff``. The view read-back and the excerpts run in
+``make views`` and ``make excerpts`` after it, and the hold census and the
+wire split in ``make release``. Each script of ours is also run there on a bad
 input, which it must reject, so that a check that passes everything is
 caught. The equivalence check of rev B's netlist is the installed checker's,
 so it has no bad input of ours.
@@ -287,6 +288,19 @@ so it has no bad input of ours.
        inserted it
      - ``hold-cells-fails``: rev A's layout with a buffer named as a hold
        cell planted on ``rst_n``, whose paths have no hold check
+   * - ``spare-cells``, ``spare-cells-revb``
+     - every spare island holds the specification's mix, every spare input
+       is on a tie net of its own island, every spare output is open, every
+       island cell is fixed, no spare flop is on a chain or a clock net, and
+       every placed standard cell lies within 20 um of a complete island
+     - ``spare-cells-fails``: small layouts with an island short of one
+       cell type, a floating spare input, a loaded spare output and a cell
+       beyond the reach, each rejected on its own fault, and a good one
+       that must pass
+   * - ``wire-split`` (in ``make release``)
+     - the routed wire by net class and the scan chains' flop-to-flop
+       length are measured, and no class but the spare tie nets is empty
+     - ``wire-split-fails``: a placed layout with no routing
 
 Mutants that no port can see
 ============================
