@@ -32,6 +32,12 @@ IR_FIELD = re.compile(r"^(Net|Worstcase IR drop|Percentage drop)\s*:\s*(\S+)\s*(
 IR_ITEM = re.compile(r"^(-?[\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.+)$")
 MARKER = re.compile(r"^(\S+)(\s+-?\d+(\.\d+)?){4}\s*$")
 CHANGES = re.compile(r"^(\d+) changes?\b")
+# Port classes of the functional mode, by port name
+PORT_CLASSES = (("vertex", "vtx"), ("slot", "slot"), ("descriptor", "desc_"), ("AXI", "axi_"),
+                ("APB", "apb_"), ("scan", "scan_"))
+# Scan ports have no output path in the functional mode.
+PORT_DIRECTIONS = [(name, direction) for name, _ in PORT_CLASSES for direction in ("input", "output")
+                   if (name, direction) != ("scan", "output")]
 COUNT_START = re.compile(r"^start: (\d+) instances without fill, (\d+) of them taps; ECO: (\d+)$")
 COUNT_KIND = re.compile(r"^(added|moved|removed|resized in place): (\d+)( \(.*\))?$")
 COUNT_SHARE = re.compile(r"^added, moved and removed: (\d+), ([\d.]+)% of (\d+) \(at most ([\d.]+)%\)$")
@@ -150,6 +156,38 @@ def worst_paths(folder, report):
                 status = report.item("slack", f"{kind}/{mode}/{corner}")["status"]
                 rows.append([mode, corner, kind, status, f"{figure * 1000:+.1f}", worst["Path Group"],
                              literal(worst["Startpoint"].split()[0]), literal(worst["Endpoint"].split()[0])])
+    return rows
+
+
+def port_slacks(folder):
+    """Worst setup at SS and hold at FF of each port class, from the functional mode's slack tables."""
+    worst = {}
+    for corner, kind in (("SS", "setup"), ("FF", "hold")):
+        path = folder / "timing" / "func" / corner / "sta.tsv"
+        for line in read_text(path).splitlines():
+            fields = line.split("\t")
+            if fields[0] != "slack" or not fields[2].endswith(kind):
+                continue
+            if len(fields) < 7:
+                raise ExcerptError(f"{path}: cannot read slack line: {line}")
+            slack, endpoint, startpoint = float(fields[4]), fields[5], fields[6]
+            for port, direction in ((startpoint, "input"), (endpoint, "output")):
+                if "/" in port:
+                    continue
+                for name, prefix in PORT_CLASSES:
+                    if port.startswith(prefix):
+                        key = (name, direction, kind)
+                        if key not in worst or slack < worst[key][0]:
+                            worst[key] = (slack, port)
+    rows = []
+    for name, direction in PORT_DIRECTIONS:
+        row = [name, direction]
+        for kind in ("setup", "hold"):
+            if (name, direction, kind) not in worst:
+                raise ExcerptError(f"{folder}: no {kind} path found at the {name} {direction}s")
+            slack, port = worst[(name, direction, kind)]
+            row += [f"{slack * 1000:+.1f}", literal(port)]
+        rows.append(row)
     return rows
 
 
@@ -309,6 +347,7 @@ def excerpt(options):
     power = [(label, f"{report.figure(key):.2f}") for label, key in POWER_FIGURES]
     power_total = report.item("power", "total")
     power_check = report.check("power")
+    ports = port_slacks(folder)
     if frozen["status"] != "n/a":
         kept = []
         for item in frozen["items"]:
@@ -349,6 +388,12 @@ def excerpt(options):
                      "item. Each path is the worst one in ``timing/MODE/CORNER/setup.rpt`` or ``hold.rpt``, "
                      "and its rounded slack matched the figure.")
     out += table(["mode", "corner", "check", "status", "slack ps", "group", "startpoint", "endpoint"], timing)
+
+    out += heading("Port budgets", "-")
+    out += paragraph("The worst slack of each port class in the functional mode, setup at SS and hold at "
+                     "FF, from the slack lines of ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``, "
+                     "with the port of that path.")
+    out += table(["ports", "direction", "setup ps", "port", "hold ps", "port"], ports)
 
     out += heading("Static IR drop", "-")
     out += paragraph("Drops are from ``ir/VDD.log`` and ``ir/VSS.log``. The limit, the status and the place "
