@@ -231,13 +231,23 @@ if {$view eq "netlist"} {
     set_propagated_clock [all_clocks]
     with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }
 
-    # An input that nothing reads is an endpoint with no constraint, and is the only one allowed
+    # An input that nothing reads is an endpoint with no constraint, and is the only one allowed.
+    # The spare flops' clock pins are tied low on purpose, so each one on its own island's tie
+    # net is left out, and every other unclocked pin fails.
     set unread {}
     set other {}
+    set spare_clocks 0
     foreach line [split [string trim $setup_report] \n] {
         set name [string trim $line]
-        if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+        if {[regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)\.$} $name]} {
             continue
+        }
+        if {[regexp "^(${spare_prefix}(\[0-9\]+)_\[0-9\]+)/CLK\$" $name -> instance island]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {[llength $net] == 1 && [regexp "^${spare_prefix}${island}_low\[0-9\]+\$" [get_full_name $net]]} {
+                incr spare_clocks
+                continue
+            }
         }
         set port [get_ports -quiet $name]
         if {[llength $port] == 1 && [get_property $port direction] eq "input"
@@ -250,7 +260,7 @@ if {$view eq "netlist"} {
     if {[llength $other]} {
         fail "check_setup on $mode: [lrange $other 0 5]"
     } else {
-        pass "$mode constraints read on the netlist, [llength [all_clocks]] clocks, check_setup clean but for unread inputs $unread"
+        pass "$mode constraints read on the netlist, [llength [all_clocks]] clocks, check_setup clean but for unread inputs $unread and $spare_clocks spare flop clock pins tied low"
     }
 
 } elseif {$view eq "spef"} {
