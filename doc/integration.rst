@@ -17,19 +17,20 @@ A has the slot stream pins on the east edge. Rev B, for the GPU floorplan
 that puts the attribute packer beside the tiler, has them in the east third
 of the north edge and asks the top for tighter budgets on the vertex and slot
 streams. Rev B is an ECO on rev A's routed database, described at the end of
-this note. Both revisions pass sign-off in the release runs of release 1.1,
-release-3 (rev A) and release-revb-3 (rev B), whose layouts are
-byte-identical to those of the earlier runs signoff-8 and signoff-revb-5. The
-figures below come from the release runs unless another run is named.
-Release 1.1 changed only the layout flow against release 1.0, so ports,
-outline and supply straps are as they were, and so are the pins but for
+this note. Both revisions pass sign-off in the release runs of release 1.2,
+release-6 (rev A) and release-revb-6 (rev B), whose layouts are
+byte-identical to those of the earlier runs signoff-11 and signoff-revb-8.
+The figures below come from the release runs unless another run is named.
+Release 1.2 added spare cell islands to the base (section Metal-only
+changes), and release 1.1 changed only the layout flow, so ports, outline
+and supply straps are as release 1.0 had them, and so are the pins but for
 three of rev B's (see below).
 
 Outline and pins
 ================
 
 The die is 376.92 x 78.84 um (29,716 um2), with a core of 372.60 x 74.52 um
-set 2.16 um inside it (release-3). The block routes its signals and supplies
+set 2.16 um inside it (release-6). The block routes its signals and supplies
 on M1 to M7, and sign-off found no wire above M7, so the chip can cross the
 block on M8 and M9.
 
@@ -37,8 +38,8 @@ Signal pins sit on the die boundary, as 0.084 x 0.024 um shapes on M4 on the
 west and east edges and 0.024 x 0.084 um shapes on M5 on the south and north
 edges. The table gives the extent of each group's shapes in um from the die's
 lower-left corner (x along the south and north edges, y along the west and
-east edges), read from the routed DEFs of release-3 (rev A) and
-release-revb-3 (rev B). Only the slot streams differ between the revisions.
+east edges), read from the routed DEFs of release-6 (rev A) and
+release-revb-6 (rev B). Only the slot streams differ between the revisions.
 The groups on the west edge interleave, and so do the four lanes' slot pins,
 which follow the west-to-east order of the cells behind them. The place of
 each pin is in the LEF abstract. Rev A's pins are where release 1.0 put them.
@@ -225,30 +226,32 @@ outputs as loading 5 fF. The table gives the margins left inside.
    :header-rows: 1
 
    * - worst slack
-     - rev A (release-3)
-     - rev B (release-revb-3)
+     - rev A (release-6)
+     - rev B (release-revb-6)
    * - setup, functional, SS
-     - +43.7 ps
-     - +43.7 ps
+     - +56.8 ps
+     - +48.5 ps
    * - setup of the vertex inputs, SS
-     - +72.0 ps
-     - +71.8 ps
+     - +85.7 ps
+     - +84.8 ps
    * - setup of the slot inputs, SS
-     - +62.7 ps
-     - +43.7 ps
+     - +66.3 ps
+     - +48.5 ps
    * - hold, FF, both modes
-     - +10.4 ps
-     - +9.9 ps
+     - +9.3 ps
+     - +9.3 ps
    * - setup, scan shift, SS
-     - +287.2 ps
-     - +287.2 ps
+     - +283.6 ps
+     - +283.6 ps
 
-In rev B the worst setup path runs from ``slot3_ready`` into the skid register
-of lane 3's slot port (``g_lane[3].u_slot_out.skid0``), so the slot inputs are
-where rev B's margin is thinnest. In rev A it is a path inside lane 2's
-staging unit. The vertex inputs' worst path ends on the handshake's debt
-counter. The worst hold paths run from scan inputs and vertex inputs into
-their first registers.
+In rev B the worst setup path runs from ``slot2_ready`` into the skid count
+of lane 2's slot port (``g_lane[2].u_slot_out.skid_count``), so the slot
+inputs are where rev B's margin is thinnest. In rev A it runs from lane 2's
+XY staging macro into its packer. The vertex inputs' worst path ends on the
+handshake's debt counter. The worst hold path at FF is a scan shift path
+from lane 2's staging unit into lane 1's packer, and the worst at the ports
+runs from ``vtx1_index[28]`` into its port register (+10.6 ps). The sign-off
+excerpts (section Port budgets) give every port class.
 
 Clocks
 ======
@@ -267,29 +270,32 @@ Clocks
      - south, M5, x 185.484
      - 909 ps (1.1 GHz)
      - 10 ns
-     - 270.2, 199.3, 160.1 ps
-     - 36.7 ps
+     - 285.4, 211.1, 169.9 ps
+     - 34.3 ps
    * - ``pclk``
      - west, M4, y 15.372
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 64.9, 47.3, 37.8 ps
-     - 0.9 ps
+     - 67.3, 48.9, 38.8 ps
+     - 0.8 ps
 
 The arrival is the mean insertion delay from the clock pin to the clock pins
-of the port registers (1227 on ``clk`` and 107 on ``pclk`` in functional
-mode), on the block's extracted wires, in release-3. It is the same in both
-modes, and rev B's figures in release-revb-3 agree to 0.01 ps, since the ECO
+of the port registers (1226 on ``clk`` and 107 on ``pclk`` in functional
+mode), on the block's extracted wires, in release-6. It is the same in both
+modes, and rev B's figures in release-revb-6 agree to 0.01 ps, since the ECO
 left the clock tree alone. The top should balance its registers on these
 interfaces to the same arrival. Where its registers see the edge earlier or
 later, the difference comes out of, or adds to, the shares above. The skew
 column is the furthest port register from that mean. It is larger than in
 release 1.0 (8.7 ps) on purpose: the 576 vertex input registers are clocked
-about 27 ps before the mean at SS (14 ps at FF) to meet hold from their ports
-without buffers, and the furthest, ``g_lane[0].u_lane.u_input.in_w[0]``, lies
-36.7 ps before it, inside the 45.45 ps (5% of the period) that sign-off
-allows. Across all registers the skew is 51.4 ps at SS (release 1.0:
-26.7 ps), and the slowest clock pin slew is 31.3 ps at TT.
+ahead of the mean to meet hold from their ports without buffers, and the
+furthest, ``g_lane[0].u_lane.u_input.in_w[16]``, lies 34.3 ps before it at
+SS (21.1 ps at FF), inside the 45.45 ps (5% of the period) that sign-off
+allows. Across all registers the skew is 52.6 ps at SS (release 1.0:
+26.7 ps), and the slowest clock pin slew is 27.0 ps at TT. The tree is
+15 ps longer than in release 1.1 (270.2 ps at SS). The trials of release 1.2
+show its length moving with the places of the spare islands, and the cause
+was not traced further.
 
 Uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
 modes, with 5% OCV on cells and wires and 10% on the register files.
@@ -361,7 +367,7 @@ follow the cell rows, vertical straps on M5 (0.12 um wide, 5.4 um pitch, and
 5.4 um pitch) spread the current, and vertical M7 straps form the supply
 pins. The chip's grid joins the M7 straps, for example with horizontal M8
 straps crossing them. The table is read from the routed DEF of release-1
-(release 1.0, whose grid release 1.1 keeps), and rev B's straps are the same.
+(release 1.0, whose grid releases 1.1 and 1.2 keep), and rev B's straps are the same.
 
 .. list-table::
    :header-rows: 1
@@ -395,14 +401,14 @@ The straps stand in pairs, ``VSS`` to the west of ``VDD`` with 0.128 um
 between them.
 
 The static IR drop inside the block was computed with ideal supplies on all
-18 straps of each net, at 0.7 V, for the 94.9 mW that the sustained workload
-draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.74% (12.2 mV) on ``VSS``
-in release-3, worst at lane 3's remap macro (x 340.492, y 62.592), and the
-same in release-revb-3. Both figures are estimates, because they rest on the
+18 straps of each net, at 0.7 V, for the 95.1 mW that the sustained workload
+draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.75% (12.2 mV) on ``VSS``
+in release-6, worst at lane 3's remap macro (x 340.492, y 62.592), and the
+same in release-revb-6. Both figures are estimates, because they rest on the
 register files' power (see below). The specification allows 2% per rail,
 and the chip's drop down to the straps adds to the block's. The top must
 therefore feed every strap and keep its drop at the straps within what
-remains, which is 0.27% (1.9 mV) on ``VDD`` and 0.26% (1.8 mV) on ``VSS`` by
+remains, which is 0.27% (1.9 mV) on ``VDD`` and 0.25% (1.8 mV) on ``VSS`` by
 this estimate.
 
 Register files
@@ -422,8 +428,8 @@ Liberty view, and no layout. This has three consequences for the chip:
   with only their LEF pins.
 * Power. Their power is what their Liberty view and the specification's
   estimated loads (2.0 mW per 128x64 macro, 1.2 mW per 64x64 macro) give.
-  Of the block's 94.9 mW, 71.9 mW is counted in the register files
-  (release-3), which makes the power and the IR drop estimates.
+  Of the block's 95.1 mW, 71.9 mW is counted in the register files
+  (release-6), which makes the power and the IR drop estimates.
 
 Scan
 ====
@@ -460,8 +466,9 @@ gates open on ``scan_en``, and may be written.
      - true
 
 That makes 13,493 scan flops, 13,307 on ``clk`` and 186 on ``pclk``, and no
-chain mixes clocks. The lengths are those of the clock tree stage's report in
-the build of release-3, and we counted them again in the routed netlist of
+chain mixes clocks. The 212 spare flops of the islands are on no chain. The
+lengths are those of the clock tree stage's report in the build of
+release-6, and we counted them again in the routed netlist of
 both revisions by following each chain back from its scan output. The chain
 paths carry hold buffers and 96 inverters (up to 14 on one chain). Setup
 repair rebuilt some flops' output nets as two inverters in a row, and the next
@@ -479,9 +486,9 @@ Hand-off views
 Each revision is handed off as a set of views that ``make views`` builds from
 its routed database, into ``build/views/nechako/`` for rev A and
 ``build/views/nechako_revb/`` for rev B. Each file is named ``nechako_vtc``
-with the corner or mode appended. The views of this release are built from
-commit 040714f, which ``commit.txt`` in each folder repeats, with the
-RTL frozen at commit 088265f.
+with the corner or mode appended. The views of release 1.2 are built from
+commit 1614fb8, which ``commit.txt`` in each folder repeats, with the RTL
+frozen at commit 088265f.
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +582,8 @@ GDS with one more empty cell, are described with the test cases.
 
 Some of the sign-off checks of the GDS were partial. The DRC deck ran on 61
 of the die's 304 windows, and since the kit has no LVS deck, LVS traced the
-metal to the cells' pins and extracted no devices (release-3,
-release-revb-3). The chip's DRC and LVS of the merged layout will be the
+metal to the cells' pins and extracted no devices (release-6,
+release-revb-6). The chip's DRC and LVS of the merged layout will be the
 first full ones.
 
 Rev B on rev A's database
@@ -589,8 +596,8 @@ untouched, so ``make`` still rebuilds rev A exactly. The ECO goes through
 these steps:
 
 1. Every cell and net of the clock tree, from ``clk`` and ``pclk`` to the
-   register clock pins, is set dont_touch (999 cells and 1001 nets in
-   release 1.1), which freezes the tree.
+   register clock pins, is set dont_touch (939 cells and 941 nets in
+   release 1.2), which freezes the tree.
 2. Fill is taken out of the rows.
 3. The 40 slot pins move to the north edge, on M5 tracks 0.384 um apart, in
    the west-to-east order of the cells that they connect to.
@@ -601,43 +608,45 @@ these steps:
 6. Fill is laid again, the layout is timed in scan shift as well, and the GDS
    is streamed.
 
-No path failed after the move, so the repair changed nothing. In release 1.1
-the move cost the slot inputs 16.0 ps of setup slack in the router's
-extraction (49.0 to 33.0 ps) and 19.0 ps at sign-off (62.7 to 43.7 ps), and
-the figures of rev A that the pins don't touch are unchanged.
+No path failed after the move, so the repair changed nothing, and rev B's
+sign-off finds its base layers (every cell, spare and fill cells included)
+as rev A has them. In release 1.2 the move cost the slot inputs 15.5 ps of
+setup slack in the router's extraction (59.1 to 43.6 ps) and 17.8 ps at
+sign-off (66.3 to 48.5 ps), and the figures of rev A that the pins don't
+touch are unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - rev A (release-3)
-     - rev B (release-revb-3)
+     - rev A (release-6)
+     - rev B (release-revb-6)
    * - cells added, moved, removed, resized
      -
      - 0, 0, 0, 0
    * - nets routed again
      -
      - 40
-   * - ports, clock tree, logic, outline
+   * - ports, clock tree, logic, outline, base layers
      -
      - unchanged
    * - setup slack, functional, SS
-     - +43.7 ps
-     - +43.7 ps
+     - +56.8 ps
+     - +48.5 ps
    * - hold slack, FF
-     - +10.4 ps
-     - +9.9 ps
+     - +9.3 ps
+     - +9.3 ps
    * - wire length
-     - 462,298 um
-     - 463,783 um
+     - 466,706 um
+     - 468,132 um
    * - IR drop, power (estimates)
-     - 1.74%, 94.9 mW
-     - 1.74%, 94.9 mW
+     - 1.75%, 95.1 mW
+     - 1.75%, 95.1 mW
 
-The ECO's count, against the 65,838 instances of rev A without fill, found 0
-added and 0 moved in the rebuild of release-revb-3, against the limit of 2%.
+The ECO's count, against the 67,721 instances of rev A without fill, found 0
+added and 0 moved in the rebuild of release-revb-6, against the limit of 2%.
 The routed netlists of the two revisions are the same file in the builds of
-release-3 and release-revb-3, and equivalence
+release-6 and release-revb-6, and equivalence
 proves rev B's netlist equal to the RTL with ``scan_en`` at 0.
 
 Metal-only changes

@@ -56,3 +56,11 @@ spare-0,1ebb996ac4d3,GDS of both revisions without islands (scratch copy of the 
 spare-6,1ebb996ac4d3,GDS of both revisions; slack check of both passed,56.8,0.0,9.3,0,not run,372.60 x 74.52,46.7,53.9,63742,spares_1_2.rst
 signoff-11,1ebb996ac4d3,SIGNOFF PASS (28 checks) on spare-6's rev A; --record,56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,spares_1_2.rst
 signoff-revb-8,1ebb996ac4d3,SIGNOFF PASS (rev B; 29 checks; base layers frozen) on spare-6's rev B; --record,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,spares_1_2.rst
+signoff-12,1ebb996ac4d3,SIGNOFF PASS (29 checks); make release from a clean checkout of 6a2b936 ended with exit 2 (views' SDC read-back),56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+signoff-revb-9,1ebb996ac4d3,SIGNOFF PASS (rev B; 30 checks); same run,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+release-5,1ebb996ac4d3,SIGNOFF PASS (release bars); same run,56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+release-revb-5,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars); same run,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+signoff-13,1ebb996ac4d3,SIGNOFF PASS (29 checks); make release from a clean checkout of 1614fb8 (exit 0),56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+signoff-revb-10,1ebb996ac4d3,SIGNOFF PASS (rev B; 30 checks; base layers frozen; ECO 0 added or moved); same release run,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+release-6,1ebb996ac4d3,SIGNOFF PASS (release bars); same release run,56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+release-revb-6,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars); same release run,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
