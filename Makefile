@@ -9,6 +9,13 @@ SDC_FUNC ?= constraints/nechako_func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 PLACED_NETLIST = $(NECHAKO_BUILD)/placed.v
 
+# Release 1.3 RTL
+# The frozen RTL of release 1.2 stays in rtl/ and rebuilds the base layout. The functional change
+# of release 1.3 is the patch in eco/, applied to a copy that the bench, the sign-off's functional
+# checks and the synthesis of the change read.
+RTL_1_3 = build/rtl_1_3
+RTL_1_3_FILES = $(addprefix $(RTL_1_3)/,$(wildcard rtl/*.v rtl/lib/*.v))
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -209,6 +216,22 @@ clock-image: $(B)/final.def
 		$(CHECK_RUN) scripts/clock_image.tcl
 
 include eco/revb.mk
+
+# Release 1.3 RTL
+.PHONY: rtl-1-3
+
+rtl-1-3: $(RTL_1_3)/patched
+
+$(RTL_1_3)/patch.key: $(wildcard rtl/*.v rtl/lib/*.v) eco/release_1_3.patch FORCE
+	$(write_key)
+
+$(RTL_1_3)/patched: $(RTL_1_3)/patch.key
+	rm -rf $(RTL_1_3)/rtl
+	cp -r rtl $(RTL_1_3)/rtl
+	cd $(RTL_1_3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/release_1_3.patch
+	touch $@
+
+$(RTL_1_3_FILES): $(RTL_1_3)/patched
 
 # Sign-off from a clean checkout: synthesis through rev A's GDS, rev B's ECO on it, the sign-off
 # command for each revision, and the project's own checks of both layouts, which other makefiles

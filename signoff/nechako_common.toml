@@ -40,9 +40,9 @@ scheme = "synchroniser"
 from = [
     "u_regs.u_apb.apb_hold*", "u_regs.u_apb.core_hold_ack*", "u_regs.u_apb.cfg_req*", "u_regs.u_apb.read_req*",
     "u_regs.u_core.core_hold*", "u_regs.u_core.apb_hold_ack*", "u_regs.u_core.cfg_ack*", "u_regs.u_core.read_ack*",
-    "u_regs.u_core.irq_source*",
+    "u_regs.u_core.irq_source*", "u_regs.u_core.irq_error_source*",
 ]
-reason = "reset flags, requests, acknowledges and the interrupt source, each into a two-flop synchroniser"
+reason = "reset flags, requests, acknowledges and the two interrupt sources, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
