@@ -58,7 +58,7 @@ diff -ruN a/rtl/vtc_lane.v b/rtl/vtc_lane.v
          .map_rd_data (map_rd_data),
 diff -ruN a/rtl/vtc_lane_input.v b/rtl/vtc_lane_input.v
 --- a/rtl/vtc_lane_input.v	2026-12-25 01:39:54.575823010 +0000
-+++ b/rtl/vtc_lane_input.v	2026-12-25 01:40:04.636246590 +0000
++++ b/rtl/vtc_lane_input.v	2026-12-25 01:51:36.098317446 +0000
 @@ -18,6 +18,7 @@
      input  wire        vtx_last,
  
@@ -67,15 +67,14 @@ diff -ruN a/rtl/vtc_lane_input.v b/rtl/vtc_lane_input.v
      input  wire        slot_credit,
  
      input  wire        r0_valid,
-@@ -178,11 +179,17 @@
+@@ -178,11 +179,16 @@
      wire ready_draw_end = ready_for(1'b1, 1'b1);
      wire ready_next = accept ? (vtx_last ? ready_draw_end : ready_corner) : ready_idle;
  
 +    // With TRI64 set, a block of 62 triangles or more may close at any
 +    // triangle boundary. Until the other bank is free, the lane then takes
-+    // no corner that can open a triangle, and for brevity the third corner
-+    // waits as well.
-+    wire limit64_wait = tri64 & (tris >= 7'd62) & (corner != 2'd1) & !other_free;
++    // neither a first corner, which may open a triangle, nor a third one.
++    wire limit64_wait = tri64 & (tris >= 7'd62) & !corner[0] & !other_free;
 +
      always @(posedge clk) begin
          if (rst) begin
