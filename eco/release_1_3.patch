@@ -30,7 +30,7 @@ diff -ruN a/rtl/nechako_vtc.v b/rtl/nechako_vtc.v
          .st_idle         (writer_idle & (&lane_idle)),
 diff -ruN a/rtl/vtc_lane.v b/rtl/vtc_lane.v
 --- a/rtl/vtc_lane.v	2026-12-25 01:39:54.575758609 +0000
-+++ b/rtl/vtc_lane.v	2026-12-25 01:40:04.635130241 +0000
++++ b/rtl/vtc_lane.v	2026-12-25 01:57:06.277820859 +0000
 @@ -20,6 +20,8 @@
      input  wire         vtx_last,
  
@@ -40,19 +40,38 @@ diff -ruN a/rtl/vtc_lane.v b/rtl/vtc_lane.v
      // The writer's region stall reaches admission through the busy packer.
      // verilator lint_off UNUSEDSIGNAL
      input  wire         region_full,
-@@ -146,6 +148,7 @@
+@@ -53,6 +55,18 @@
+     output wire         count_vertex
+ );
+ 
++    // Triangle limit from the register file
++    // Both bits are registered here, one cycle after the core's copies, because
++    // the wires from the register file are long. The delay is the same for
++    // both, so the close window still covers every admission that it needs.
++    reg tri64_lane;
++    reg tri64_close_lane;
++
++    always @(posedge clk) begin
++        tri64_lane <= tri64;
++        tri64_close_lane <= tri64_close;
++    end
++
+     // input stage
+     wire        in_valid;
+     wire [31:0] in_index;
+@@ -146,6 +160,7 @@
          .vtx_w         (vtx_w),
          .vtx_last      (vtx_last),
          .enable        (enable),
-+        .tri64         (tri64),
++        .tri64         (tri64_lane),
          .slot_credit   (slot_credit),
          .r0_valid      (r0_valid),
          .r0_third      (r0_third),
-@@ -178,6 +181,7 @@
+@@ -178,6 +193,7 @@
          .in_index    (in_index),
          .in_corner   (in_corner),
          .in_last     (in_last),
-+        .tri64_close (tri64_close),
++        .tri64_close (tri64_close_lane),
          .map_rd_en   (map_rd_en),
          .map_rd_addr (map_rd_addr),
          .map_rd_data (map_rd_data),
