@@ -1,7 +1,9 @@
 # Nechako-VTC build
 
 NECHAKO_BUILD ?= build/nechako
-REVB_BUILD ?= build/nechako_revb
+RELEASE_BUILD ?= build/nechako_1_3
+REVB_BUILD ?= build/nechako_1_3_revb
+BASE_REVB_BUILD ?= build/nechako_revb
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(NECHAKO_BUILD)/1_synth.v
@@ -23,6 +25,7 @@ include tools/sim.mk
 export NECHAKO_BUILD NETLIST SDC_FUNC THREADS FLOW_HOME
 
 B := $(NECHAKO_BUILD)
+A := $(RELEASE_BUILD)
 FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/pnr.mk
 
 .PHONY: all place floorplan check-floorplan check-floorplan-fails layout-image tool-check ci clean-layout FORCE
@@ -215,6 +218,7 @@ clock-image: $(B)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final.def IMAGE=$(B)/final_clock.png \
 		$(CHECK_RUN) scripts/clock_image.tcl
 
+include eco/metal.mk
 include eco/revb.mk
 
 # Release 1.3 RTL
@@ -242,7 +246,7 @@ SIGNOFF_FLAGS ?=
 POST_LAYOUT_CHECKS ?=
 
 # The checks are called as plain make, since a recipe that names $(MAKE) runs even under make -n.
-signoff: layout revb
+signoff: base-1-2 metal revb
 	@status=0; \
 	signoff run signoff/nechako.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/nechako_revb.toml --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -260,4 +264,5 @@ include hold.mk
 include wire.mk
 include spares.mk
 include mutants.mk
+include masks.mk
 

@@ -1,6 +1,6 @@
 # Post-layout checks: scan flush, control outputs after reset, SLVT share
 OWN_BUILD ?= build/own
-CHECK_NETLIST ?= $(B)/final.v
+CHECK_NETLIST ?= $(A)/final.v
 
 # Cell models from the slow-corner Liberty of every flavour
 CELL_MODEL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -125,4 +125,4 @@ ci-function: rtl-1-3
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: $(B)/8_repair.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def -D build=$(B) --out build/ci/early

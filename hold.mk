@@ -20,24 +20,24 @@ endef
 
 hold-cells:
 	@start=$$(date +%s); \
-	$(call hold_census,$(B),$(B),$(SDC_FUNC),$(B)/hold_cells.txt,$(B)/hold_cells.log) \
-		|| { grep -E '^FAIL|Error' $(B)/hold_cells.log | head -40; exit 1; }; \
-	cat $(B)/hold_cells.txt; echo "hold cell census of $(B) in $$(( $$(date +%s) - start )) s"
+	$(call hold_census,$(A),$(A),$(SDC_FUNC),$(A)/hold_cells.txt,$(A)/hold_cells.log) \
+		|| { grep -E '^FAIL|Error' $(A)/hold_cells.log | head -40; exit 1; }; \
+	cat $(A)/hold_cells.txt; echo "hold cell census of $(A) in $$(( $$(date +%s) - start )) s"
 
 hold-cells-revb:
 	@start=$$(date +%s); \
-	$(call hold_census,$(R),$(B),$(REVB_SDC),$(R)/hold_cells.txt,$(R)/hold_cells.log) \
+	$(call hold_census,$(R),$(A),$(REVB_SDC),$(R)/hold_cells.txt,$(R)/hold_cells.log) \
 		|| { grep -E '^FAIL|Error' $(R)/hold_cells.log | head -40; exit 1; }; \
 	cat $(R)/hold_cells.txt; echo "hold cell census of $(R) in $$(( $$(date +%s) - start )) s"
 
 # The census on rev A with one more buffer, named as a hold cell, on the rst_n net; it must fail
 # on that cell alone.
 hold-cells-fails:
-	@if $(call hold_census,$(B),$(B),$(SDC_FUNC),$(B)/hold_cells_bad.txt,$(B)/hold_cells_bad.log,$(HOLD_BAD)); then \
+	@if $(call hold_census,$(A),$(A),$(SDC_FUNC),$(A)/hold_cells_bad.txt,$(A)/hold_cells_bad.log,$(HOLD_BAD)); then \
 		echo "hold cell census passed a layout with a buffer on rst_n named as a hold cell"; exit 1; \
 	fi
-	@grep -q '^FAIL hold99999: no timed hold path' $(B)/hold_cells_bad.log \
+	@grep -q '^FAIL hold99999: no timed hold path' $(A)/hold_cells_bad.log \
 		|| { echo "hold cell census failed, but not on the planted hold99999"; exit 1; }
-	@test "$$(grep -c '^FAIL' $(B)/hold_cells_bad.log)" = 1 \
+	@test "$$(grep -c '^FAIL' $(A)/hold_cells_bad.log)" = 1 \
 		|| { echo "hold cell census failed on more than the planted hold99999"; exit 1; }
 	@echo "hold cell census rejected the buffer hold99999 on rst_n, as it must"
