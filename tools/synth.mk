@@ -15,7 +15,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: synth equiv-synth equiv-placed equiv-revb
+.PHONY: synth synth-1-3 equiv-synth equiv-placed equiv-revb equiv-1-3
 
 synth: $(SYNTH_NETLIST)
 
@@ -27,8 +27,22 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 		|| { tail -20 $(NECHAKO_BUILD)/1_synth.log; exit 1; }
 	grep -h "FLOW-040" $(NECHAKO_BUILD)/1_synth.log
 
+# The release 1.3 RTL, synthesised on its own for the sign-off's comparison with the changed layout
+RELEASE_SYNTH = $(RELEASE_BUILD)/1_synth.v
+RELEASE_STAGES = $(RELEASE_BUILD)/1_synth_stages
+
+synth-1-3: $(RELEASE_SYNTH)
+
+$(RELEASE_SYNTH): $(RTL_1_3_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(RELEASE_BUILD)
+	rm -rf $@ $(RELEASE_STAGES)
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+		gatesyn tools/synth.tcl $(RELEASE_BUILD) $(RTL_1_3_FILES) > $(RELEASE_BUILD)/1_synth.log 2>&1 \
+		|| { tail -20 $(RELEASE_BUILD)/1_synth.log; exit 1; }
+	grep -h "FLOW-040" $(RELEASE_BUILD)/1_synth.log
+
 # Equivalence of a netlist with the RTL, in functional mode with scan held off
-# $(1): netlist, $(2): work folder
+# $(1): netlist, $(2): work folder, $(3): RTL files and $(4): synthesis hints, by default the base's
 # The checker refuses inputs in its own folder and paths through links, so it runs in the
 # real folder with its inputs one level below. With two clocks the glitch rule must be off.
 # An x or undriven net in the RTL has to match every value, so such findings are printed.
@@ -36,10 +50,10 @@ define run_eqcheck
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	gatesyn ref --top nechako_vtc $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-		--findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES)
+		--findings $(2)/in/ref.findings -o $(2)/in/ref.v $(or $(3),$(RTL_FILES))
 	grep -E "^(x|undriven|full_case|parallel_case) " $(2)/in/ref.findings || true
 	tclsh tools/without_ports.tcl $(1) $(2)/in/net.v scan_out
-	cp -r $(SYNTH_STAGES) $(2)/in/hints
+	cp -r $(or $(4),$(SYNTH_STAGES)) $(2)/in/hints
 	{ \
 		echo "input_paths:"; \
 		echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -69,5 +83,9 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(PLACED_NETLIST),$(NECHAKO_BUILD)/eqcheck_placed)
 
-equiv-revb: $(REVB_BUILD)/final.v | $(SYNTH_NETLIST)
-	$(call run_eqcheck,$(REVB_BUILD)/final.v,$(REVB_BUILD)/eqcheck)
+# Both layouts of release 1.3 against its RTL
+equiv-1-3: $(RELEASE_BUILD)/final.v | $(RELEASE_SYNTH)
+	$(call run_eqcheck,$(RELEASE_BUILD)/final.v,$(RELEASE_BUILD)/eqcheck,$(RTL_1_3_FILES),$(RELEASE_STAGES))
+
+equiv-revb: $(REVB_BUILD)/final.v | $(RELEASE_SYNTH)
+	$(call run_eqcheck,$(REVB_BUILD)/final.v,$(REVB_BUILD)/eqcheck,$(RTL_1_3_FILES),$(RELEASE_STAGES))
