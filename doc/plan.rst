@@ -156,7 +156,14 @@ these holds:
 * ``used2 > 60``, since the third corner and a whole next triangle could need
   four new slots;
 * ``tris == 128``;
-* ``last`` is set.
+* ``last`` is set;
+* ``CTRL.TRI64`` is 1 and ``tris >= 64`` (since release 1.3).
+
+The ``TRI64`` rule uses the lane's registered copy of the bit, and only once
+that copy has been 1 for four cycles in a row (Registers and crossings). A
+block that already holds more than 64 triangles when the bit arrives closes
+after its next triangle. While the bit is 0 the rule is off, and the block is
+cycle for cycle as in release 1.2.
 
 Every corner in this count is judged as the sequence gives it, never by its
 timing, so the reference model applies the same rule and block boundaries
@@ -186,6 +193,17 @@ things can stop a lane, and both are decided before the handshake through the
 The ready flop for the next edge is loaded in the same cycle as a handshake
 may happen, so both rules count a corner that is being accepted at that edge
 as already accepted, and its ``vtxN_last`` as seen.
+
+The ``TRI64`` rule adds a third, coarser reason (since release 1.3). While the
+lane's copy of ``TRI64`` is 1 and the block holds 62 triangles or more, the
+lane takes neither a first corner nor a third one unless the other bank is
+free. The count of 62 allows for the one triangle that may still be on its
+way to R1 when a third corner is at the port. The wait is pessimistic (a
+third corner waits although only a first corner opens a triangle), which costs
+a few cycles per block only with ``TRI64`` at 1. Because a close at 64 needs
+the copy at 1 for four cycles, the time from a third corner at the port to its
+close in R1, every such close was foreseen by the admission of every corner
+that could open the next triangle.
 
 The parameter-buffer region running out stops a lane in the same way as a
 busy bank, because its packer then can't get a reservation and its bank stays
@@ -433,8 +451,24 @@ core sees the ``pclk`` domain in reset, it drops its enable at once and keeps
 its region.
 
 Status and counter reads cross the other way by request and acknowledge while
-``apb_pready`` is low. ``apb_irq`` is ``STATUS.REGION_FULL`` or
-``STATUS.AXI_ERROR`` through a two-flop synchroniser.
+``apb_pready`` is low.
+
+Release 1.3 adds two fields. ``CTRL.TRI64`` lives in the ``pclk`` half and
+travels in the bundle with the enable, so a write of ``CTRL`` that changes only
+``TRI64`` sends a bundle whose enable is unchanged, and the pointer is not
+reloaded. The core's copy drops to 0 when the core sees the ``pclk`` domain in
+reset, as the enable does, and after a core reset the register file sends the
+bundle again, ``TRI64`` with it. The copy is delayed by three flops in the core
+to form the close window, and each lane registers both the copy and the window
+once more, because the wires from the register file to lane 3 are about 340 um
+long.
+
+``IRQ_ENABLE`` lives in the ``pclk`` half and never crosses. The core sends its
+two interrupt sources, ``REGION_FULL`` and ``AXI_ERROR``, each through its own
+two-flop synchroniser, and the ``pclk`` half masks each with its enable bit
+before the ``apb_irq`` flop. Clearing an enable therefore takes ``apb_irq``
+down at the next ``pclk`` edge, and a core reset leaves ``IRQ_ENABLE`` as it
+is.
 
 Resets
 ======
@@ -514,7 +548,8 @@ than rev A's (40% and 45%), because rev B may add no pipeline stage. In the
 lane the handshake and ``vtxN_last`` only select one of three precomputed
 values of the ready flop, and in ``vtc_slot_out`` the live ``slotN_ready``
 only selects between two precomputed next states, so both inputs reach their
-flops through a single multiplexer level.
+flops through a single multiplexer level. Since release 1.3 the ready flop has
+one more gate after that level, the spare ``AND2x2`` of the ``TRI64`` wait.
 
 Every flop except those of the two reset synchronisers is replaced by the
 kit's scan flop after the floorplan. Sixteen chains are stitched by location
@@ -524,6 +559,17 @@ again in the order of its leaves, as the Clocks section explains. The kit's scan
 inverted output, so a chain inverts at every flop. No chain ends on the first
 flop of a synchroniser. The clock gates take ``scan_en`` as their test enable,
 so every gated flop is clocked while shifting.
+
+Since release 1.3, 19 flops built from spare flops are on no chain: the
+eleven new register bits of the register file (``IRQ_ENABLE``, ``CTRL.TRI64``
+and its bundle bit, the core's copy and its three delays, the ``AXI_ERROR``
+interrupt source and its two synchroniser stages) and the two ``TRI64`` copies
+in each lane. Their ``SE`` and ``SI`` stay tied low, as the spare was placed.
+Shifting can neither load nor unload them, so a fault inside them, or on a
+spare gate whose effect reaches a chained flop only through them, is not
+tested by scan. Faults on the spare gates in front of chained flops (the
+ready, close and read-data terms) are still captured by those flops, but only
+for the states of the 19 flops that functional reset gives them.
 
 Clock gates
 ===========
@@ -708,7 +754,45 @@ runs unchanged on this base and adds, moves or removes none of them.
 The ``spare-cells`` check judges both routed layouts: each island complete by
 type, every spare input tied, every spare output unloaded, every island cell
 fixed, no spare flop on a chain or a clock net, and every placed standard cell
-within 20 um of a complete island.
+within 20 um of a complete island. After a metal-only change it reads the
+patch file, and the spares that the patch lists count as used instead.
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds ``IRQ_ENABLE`` and ``CTRL.TRI64`` after the base masks of
+release 1.2 were made, so the RTL change was written for the spares and not
+for the synthesis. The rules were these:
+
+* Every new register is one spare flop with its reset through ``D``, in the
+  polarity of the RTL register, so the equivalence checker can pair it with
+  the synthesised one. A reset value of 1 (``IRQ_ENABLE``) is an OR in front
+  of ``D``, a reset value of 0 an AND.
+* A new term joins existing logic at one pin: the ready flop's ``D`` (an
+  ``AND2x2`` after the existing next-state gate), the one gate of each lane
+  that takes ``r1_last`` into the close decision, the ``D`` pins of
+  ``apb_prdata[2:0]`` (an ``AO21x1`` each), and the ``apb_irq`` gate's input
+  from the interrupt synchroniser. The close term goes in beside ``r1_last``
+  because that gate feeds every use of the close decision in the lane, and
+  ``r1_last`` is a flop, so the term adds no gate to the remap's own paths.
+* The core's single interrupt source became ``REGION_FULL`` alone by moving
+  one input of its existing gate from the ``AXI_ERROR`` flop to the net that
+  already carried ``REGION_FULL``, and the second source is a new flop.
+* Register stages were added only where the timing asked for them. Without
+  the two copies in each lane the close path from the core's window to the
+  valid flops of lane 3 missed the clock by 159 ps (trial metal-1), and with
+  them the worst new path has 92.7 ps to spare (trial metal-2).
+* The lane's wait was written as ``!corner[0]`` rather than ``corner != 1``,
+  the same for every reachable state, since it costs no spare gate.
+
+The patch (``eco/spare_patch_1_3.txt``) uses 112 spares in 13 islands: 19
+``SDFHx1``, 25 ``INVx2``, 14 ``AND2x2``, 13 ``NOR2x1``, 12 ``NAND2x1``, 7
+``NAND3x1``, 7 ``OAI22x1``, 4 ``NOR3x1``, 4 ``BUFx4``, 3 ``AO21x1``, 3
+``AOI22x1`` and 1 ``OR2x2``, and moves 13 inputs of existing cells. Islands 0,
+1, 3, 6 and 9 by the register file hold the register logic, and two islands
+beside each lane hold its close and admission terms. The ``TRI64`` copy and
+window reach the lanes through a ``BUFx4`` and an ``INVx2`` pair in each lane's
+close island.
 
 Rev B
 =====
