@@ -84,8 +84,12 @@ equiv-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(PLACED_NETLIST),$(NECHAKO_BUILD)/eqcheck_placed)
 
 # Both layouts of release 1.3 against its RTL
-equiv-1-3: $(RELEASE_BUILD)/final.v | $(RELEASE_SYNTH)
-	$(call run_eqcheck,$(RELEASE_BUILD)/final.v,$(RELEASE_BUILD)/eqcheck,$(RTL_1_3_FILES),$(RELEASE_STAGES))
+# The checker pairs registers by name, so it reads a copy of each netlist in which the used spare
+# flops carry the names of the registers that they build.
+equiv-1-3 equiv-revb: equiv-%: | $(RELEASE_SYNTH)
+	python3 scripts/spare_registers.py $(EQUIV_LAYOUT_$*)/final.v $(SPARE_PATCH) \
+		$(RELEASE_BUILD)/1_synth_registers.tsv $(EQUIV_LAYOUT_$*)/final_registers.v
+	$(call run_eqcheck,$(EQUIV_LAYOUT_$*)/final_registers.v,$(EQUIV_LAYOUT_$*)/eqcheck,$(RTL_1_3_FILES),$(RELEASE_STAGES))
 
-equiv-revb: $(REVB_BUILD)/final.v | $(RELEASE_SYNTH)
-	$(call run_eqcheck,$(REVB_BUILD)/final.v,$(REVB_BUILD)/eqcheck,$(RTL_1_3_FILES),$(RELEASE_STAGES))
+EQUIV_LAYOUT_1-3 = $(RELEASE_BUILD)
+EQUIV_LAYOUT_revb = $(REVB_BUILD)
