@@ -29,6 +29,13 @@ if {![info exists ::env(SPARE_DEF)] || ![file readable $::env(SPARE_DEF)]} {
     puts "spare cells check: no layout"
     exit 1
 }
+# After a metal-only change, SPARE_PATCH names the patch file that lists the spares it used.
+set patch_file [expr {[info exists ::env(SPARE_PATCH)] ? $::env(SPARE_PATCH) : ""}]
+if {$patch_file ne "" && ![file readable $patch_file]} {
+    puts "FAIL no readable patch in SPARE_PATCH ($patch_file)"
+    puts "spare cells check: no patch"
+    exit 1
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -231,23 +238,159 @@ foreach island $island_names {
                 fail tie "[$inst getName] drives [pin_name $iterm] on net [$net getName], not a spare input of island $island"
             }
         }
-        if {$spare_loads == 0} {
+        # A change may use every spare of a row, so a tie cell is left without a load.
+        if {$spare_loads == 0 && $patch_file eq ""} {
             fail tie "[$inst getName] drives no spare input"
         }
     }
 }
 
+# Patch
+# Each use line gives ISLAND INSTANCE CELL FUNCTION and then PIN=NET for every pin that left its
+# tie net and for the output, with an optional last word unloaded. A reconnect line gives
+# INSTANCE PIN OLD_NET NEW_NET and must name no spare.
+set listed [dict create]
+set reconnect_count 0
+proc is_flop {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK SI}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc read_use {where fields} {
+    global block listed
+    if {[llength $fields] < 5} {
+        fail patch "$where: a use line needs ISLAND INSTANCE CELL FUNCTION and PIN=NET"
+        return
+    }
+    lassign $fields island name cell function
+    set words [lrange $fields 4 end]
+    set unloaded 0
+    if {[lindex $words end] eq "unloaded"} {
+        set unloaded 1
+        set words [lrange $words 0 end-1]
+    }
+    if {![string is digit -strict $island]} {
+        fail patch "$where: island '$island' is not a number"
+        return
+    }
+    if {[string first = $function] >= 0 || $function eq "unloaded"} {
+        fail patch "$where: '$function' is no function name"
+        return
+    }
+    if {[dict exists $listed $name]} {
+        fail patch "$where: $name is listed twice (also [dict get $listed $name where])"
+        return
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail patch "$where: no instance $name"
+        return
+    }
+    set own_island [island_of $inst]
+    if {$own_island eq ""} {
+        fail patch "$where: $name is not a spare"
+        return
+    }
+    set master [[$inst getMaster] getName]
+    dict set listed $name [dict create where $where unloaded $unloaded pins [dict create]]
+    if {[scan $own_island %d] != [scan $island %d]} {
+        fail patch "$where: $name is in island $own_island, not $island"
+    }
+    if {$master ne "${cell}_ASAP7_75t_R"} {
+        fail patch "$where: $name is $master, not $cell"
+    }
+
+    set output ""
+    foreach word $words {
+        if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $word -> pin net]} {
+            fail patch "$where: '$word' is not PIN=NET"
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            fail patch "$where: $master has no signal pin $pin"
+            continue
+        }
+        if {[dict exists $listed $name pins $pin]} {
+            fail patch "$where: pin $pin is listed twice"
+            continue
+        }
+        if {$pin in {SE SI} && [is_flop $inst]} {
+            fail patch "$where: $name $pin leaves its tie net, but a used spare flop keeps SE and SI tied"
+        }
+        if {[$iterm isOutputSignal]} {
+            set output $pin
+        }
+        dict set listed $name pins $pin $net
+    }
+    if {$output eq ""} {
+        fail patch "$where: the line gives no net for the output of $name"
+    }
+}
+
+if {$patch_file ne ""} {
+    set channel [open $patch_file]
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        set fields [regexp -all -inline {\S+} $line]
+        if {$fields eq {} || [string index [lindex $fields 0] 0] eq "#"} {
+            continue
+        }
+        set where "patch line $line_number"
+        switch -- [lindex $fields 0] {
+            use {
+                read_use $where [lrange $fields 1 end]
+            }
+            reconnect {
+                incr reconnect_count
+                if {[llength $fields] != 5} {
+                    fail patch "$where: a reconnect line needs INSTANCE PIN OLD_NET NEW_NET"
+                } elseif {[string first $spare_prefix [lindex $fields 1]] == 0} {
+                    fail patch "$where: reconnect names [lindex $fields 1], a cell of a spare island"
+                }
+            }
+            default {
+                fail patch "$where: unknown line '[lindex $fields 0]'"
+            }
+        }
+    }
+    close $channel
+}
+
 # Pins of the spares
 # The scan and clock pins of a flop, and its outputs, are reported under the flop's own items.
+# With a patch, a listed spare is held to its line, and every fault of a spare is given in one
+# line, so that a spare that the patch leaves out shows once.
+proc loads_of {net driver} {
+    set loads {}
+    foreach other [$net getITerms] {
+        if {$other ne $driver && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend loads [pin_name $other]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend loads "port [$bterm getName]"
+    }
+    return $loads
+}
+
+set used_islands [dict create]
+set used_counts [dict create]
 foreach island $island_names {
     foreach inst [dict get $island_spares $island] {
         set name [$inst getName]
-        set flop 0
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK SI}} {
-                set flop 1
-            }
-        }
+        set master [[$inst getMaster] getName]
+        set flop [is_flop $inst]
+        set listing [expr {[dict exists $listed $name] ? [dict get $listed $name] : ""}]
+        set listed_pins [expr {$listing ne "" ? [dict get $listing pins] : {}}]
+        set faults {}
+        set tied 0
+        set used 0
 
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -256,38 +399,75 @@ foreach island $island_names {
                 continue
             }
             set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
             set flop_pin [expr {$flop && ($pin in {SI SE CLK} || [$mterm getSigType] eq "CLOCK")}]
 
-            if {[$iterm isInputSignal] && $flop_pin} {
+            if {[dict exists $listed_pins $pin]} {
+                set want [dict get $listed_pins $pin]
+                if {$net_name ne $want} {
+                    lappend faults [list listed "$pin on [expr {$net_name eq "" ? "no net" : $net_name}], not $want"]
+                    if {$net_name in [dict get $tie_nets $island]} {
+                        set tied 1
+                    }
+                } elseif {[$iterm isOutputSignal]} {
+                    set loads [loads_of $net $iterm]
+                    if {$loads eq {} && ![dict get $listing unloaded]} {
+                        lappend faults [list listed "output $pin drives nothing on $want, and the line does not say unloaded"]
+                    } elseif {$loads ne {} && [dict get $listing unloaded]} {
+                        lappend faults [list listed "output $pin drives [llength $loads] pins on $want, but the line says unloaded"]
+                    }
+                }
+            } elseif {[$iterm isInputSignal] && $flop_pin} {
                 if {$net eq "NULL"} {
-                    fail flop "spare flop $name $pin is floating, not on a tie net"
-                } elseif {[$net getName] ni [dict get $tie_nets $island]} {
-                    fail flop "spare flop $name $pin on net [$net getName], not a tie net of island $island"
+                    lappend faults [list flop "$pin is floating, not on a tie net"]
+                } elseif {$net_name ni [dict get $tie_nets $island]} {
+                    lappend faults [list flop "$pin on net $net_name, not a tie net of island $island"]
+                    set used 1
                 } elseif {[set fault [net_fault $net]] ne ""} {
-                    fail flop "spare flop $name $pin on net [$net getName], which $fault"
+                    lappend faults [list flop "$pin on net $net_name, which $fault"]
                 }
             } elseif {[$iterm isInputSignal]} {
                 if {$net eq "NULL"} {
-                    fail input "$name input $pin is floating"
+                    lappend faults [list input "input $pin is floating"]
                 } elseif {[set fault [net_fault $net]] ne ""} {
-                    fail input "$name input $pin on net [$net getName], which $fault"
+                    lappend faults [list input "input $pin on net $net_name, which $fault"]
+                    set used 1
                 }
             } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-                set loads {}
-                foreach other [$net getITerms] {
-                    if {$other ne $iterm && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
-                        lappend loads [pin_name $other]
-                    }
-                }
-                foreach bterm [$net getBTerms] {
-                    lappend loads "port [$bterm getName]"
-                }
-                if {$loads ne {} && $flop} {
-                    fail flop "spare flop $name $pin drives net [$net getName] ([join [lrange $loads 0 2] {, }])"
-                } elseif {$loads ne {}} {
-                    fail output "$name output $pin drives net [$net getName] ([join [lrange $loads 0 2] {, }])"
+                set loads [loads_of $net $iterm]
+                if {$loads ne {}} {
+                    set kind [expr {$flop ? "flop" : "output"}]
+                    set label [expr {$flop ? $pin : "output $pin"}]
+                    lappend faults [list $kind "$label drives net $net_name ([join [lrange $loads 0 2] {, }])"]
+                    set used 1
                 }
             }
+        }
+
+        set messages {}
+        foreach fault $faults {
+            lappend messages [lindex $fault 1]
+        }
+        if {$listing ne ""} {
+            if {$faults ne {}} {
+                set state [expr {$tied ? "is still on its tie net" : "differs from its line"}]
+                fail listed "$name ($master, [dict get $listing where]) $state: [join $messages {; }]"
+            }
+        } elseif {$patch_file ne "" && $faults ne {}} {
+            fail unlisted "$name ($master) is not in the patch, but [join $messages {; }]"
+        } else {
+            foreach fault $faults {
+                lassign $fault kind message
+                if {$kind eq "flop"} {
+                    fail flop "spare flop $name $message"
+                } else {
+                    fail $kind "$name $message"
+                }
+            }
+        }
+        if {$listing ne "" || $used} {
+            dict set used_islands $island 1
+            dict incr used_counts $master
         }
     }
 }
@@ -302,6 +482,18 @@ foreach island $island_names {
 }
 
 # Reach
+# After a change, only the islands that it left whole count, and the reach is a figure, not a
+# limit.
+if {$patch_file ne ""} {
+    set whole_islands {}
+    foreach island $complete {
+        if {![dict exists $used_islands $island]} {
+            lappend whole_islands $island
+        }
+    }
+    set complete $whole_islands
+}
+
 # Islands are bucketed by x, each in every bucket that its box widened by the reach touches.
 # A cell then looks only at its own bucket, and at all islands only when none is in reach.
 set reach [expr {round($spare_reach * $dbu)}]
@@ -322,7 +514,9 @@ proc distance {island x y} {
 set worst -1
 set worst_cell ""
 set distant {}
-if {$complete eq {}} {
+if {$complete eq {} && $patch_file ne ""} {
+    puts "no complete island is left, so the reach is not measured"
+} elseif {$complete eq {}} {
     fail reach "no complete island, so the reach of [llength $others] cells is not measured"
 } else {
     foreach item $others {
@@ -354,8 +548,10 @@ if {$complete eq {}} {
             set worst_cell [format "%s at (%.3f, %.3f), island %s" $name [um $x] [um $y] $nearest_island]
         }
     }
-    foreach item [lsort -integer -decreasing -index 0 $distant] {
-        fail reach [lindex $item 1]
+    if {$patch_file eq ""} {
+        foreach item [lsort -integer -decreasing -index 0 $distant] {
+            fail reach [lindex $item 1]
+        }
     }
 }
 
@@ -378,18 +574,36 @@ dict for {master count} $totals {
     incr spare_total $count
 }
 
+set used_total 0
+dict for {master count} $used_counts {
+    incr used_total $count
+}
+
 puts ""
 puts "Spare cells by type"
 puts ""
-puts "=========================  ==========  ======"
-puts "Cell                       Per island  Placed"
-puts "=========================  ==========  ======"
-dict for {master count} $totals {
-    set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
-    puts [format "%-25s  %10d  %6d" $master $want $count]
+if {$patch_file eq ""} {
+    puts "=========================  ==========  ======"
+    puts "Cell                       Per island  Placed"
+    puts "=========================  ==========  ======"
+    dict for {master count} $totals {
+        set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+        puts [format "%-25s  %10d  %6d" $master $want $count]
+    }
+    puts [format "%-25s  %10d  %6d" "$spare_tie_cell (tie)" $spare_rows $tie_total]
+    puts "=========================  ==========  ======"
+} else {
+    puts "=========================  ==========  ======  ====  ===="
+    puts "Cell                       Per island  Placed  Used  Left"
+    puts "=========================  ==========  ======  ====  ===="
+    dict for {master count} $totals {
+        set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+        set used [expr {[dict exists $used_counts $master] ? [dict get $used_counts $master] : 0}]
+        puts [format "%-25s  %10d  %6d  %4d  %4d" $master $want $count $used [expr {$count - $used}]]
+    }
+    puts [format "%-25s  %10d  %6d  %4s  %4s" "$spare_tie_cell (tie)" $spare_rows $tie_total - -]
+    puts "=========================  ==========  ======  ====  ===="
 }
-puts [format "%-25s  %10d  %6d" "$spare_tie_cell (tie)" $spare_rows $tie_total]
-puts "=========================  ==========  ======"
 puts ""
 puts "Spare islands"
 puts ""
@@ -400,12 +614,22 @@ puts [format "%-35s  %d (%d complete)" "Islands" [llength $island_names] [llengt
 puts [format "%-35s  %d spares, %d tie cells" "Cells in islands" $spare_total $tie_total]
 puts [format "%-35s  %.2f um2" "Spare area, ties included" $spare_um2]
 puts [format "%-35s  %.2f%% of %.1f um2" "Share of placed cell area" $share [expr {$cell_area / double($dbu * $dbu)}]]
-if {$worst >= 0} {
-    puts [format "%-35s  %.3f um, %s" "Worst distance to an island" [um $worst] $worst_cell]
-} else {
-    puts [format "%-35s  not measured" "Worst distance to an island"]
+if {$patch_file ne ""} {
+    puts [format "%-35s  %d, in %d of %d islands, and %d reconnected inputs" "Spares used" \
+        $used_total [dict size $used_islands] [llength $island_names] $reconnect_count]
 }
-puts [format "%-35s  %.1f um, for %d cells" "Reach limit" $spare_reach [llength $others]]
+set worst_label [expr {$patch_file eq "" ? "Worst distance to an island" : "Worst distance to a complete island"}]
+if {$worst >= 0} {
+    puts [format "%-35s  %.3f um, %s" $worst_label [um $worst] $worst_cell]
+} else {
+    puts [format "%-35s  not measured" $worst_label]
+}
+if {$patch_file eq ""} {
+    puts [format "%-35s  %.1f um, for %d cells" "Reach limit" $spare_reach [llength $others]]
+} else {
+    puts [format "%-35s  %d of %d cells (%.1f um, not applied after a change)" "Cells beyond the reach" \
+        [llength $distant] [llength $others] $spare_reach]
+}
 puts "===================================  ======================================================"
 puts ""
 puts [format "layout read in %.1f s, checked in %.1f s" $read_seconds \

@@ -121,14 +121,22 @@ proc drop_pin {net item} {
     dict set nets $net [lreplace $pins $at $at]
 }
 
-proc first_of {island master} {
+proc spares_of {island master} {
+    set names {}
     foreach component $::components {
         lassign $component name type
         if {$type eq $master && [regexp "^$::spare_prefix${island}_\[0-9\]+$" $name]} {
-            return $name
+            lappend names $name
         }
     }
-    error "island $island has no $master"
+    if {$names eq {}} {
+        error "island $island has no $master"
+    }
+    return $names
+}
+
+proc first_of {island master} {
+    return [lindex [spares_of $island $master] 0]
 }
 
 proc net_of {name pin} {
@@ -138,6 +146,41 @@ proc net_of {name pin} {
         }
     }
     error "$name/$pin is on no net"
+}
+
+proc move_pin {name pin net} {
+    drop_pin [net_of $name $pin] [list $name $pin]
+    dict lappend ::nets $net [list $name $pin]
+}
+
+# A metal-only change built from three spares of island 0 and one moved input, with its patch
+proc patched_layout {} {
+    global nets nand flop buffer
+    good_layout
+    set nand [first_of 0 NAND2x1_ASAP7_75t_R]
+    set flop [first_of 0 SDFHx1_ASAP7_75t_R]
+    set buffer [first_of 0 BUFx4_ASAP7_75t_R]
+    move_pin $nand A q_n
+    move_pin $nand B din
+    dict set nets fix_nand [list [list $nand Y]]
+    move_pin $flop D fix_nand
+    move_pin $flop CLK clk
+    dict set nets fix_q [list [list $flop QN]]
+    move_pin u_combine B fix_q
+    move_pin $buffer A fix_q
+    dict set nets fix_spare [list [list $buffer Y]]
+}
+
+proc write_patch {file} {
+    global nand flop buffer
+    set out [open [file join $::here $file] w]
+    puts $out "# Written by make_cases.tcl in this folder. The change in good_patch.def."
+    puts $out ""
+    puts $out "use 0 $nand NAND2x1 u_case.fix_nand A=q_n B=din Y=fix_nand"
+    puts $out "use 0 $flop SDFHx1 u_case.fix_flop D=fix_nand CLK=clk QN=fix_q"
+    puts $out "use 0 $buffer BUFx4 u_case.fix_spare A=fix_q Y=fix_spare unloaded"
+    puts $out "reconnect u_combine B din fix_q"
+    close $out
 }
 
 # DEF text
@@ -212,3 +255,22 @@ good_layout
 add_cells 3 70200 {u_far INVx1_ASAP7_75t_R}
 dict lappend nets d_n {u_far A}
 write_case out_of_reach.def "Cell u_far stands about 40 um east of island 1."
+
+patched_layout
+write_case good_patch.def "A change that uses $nand, $flop and $buffer, as spare_patch.txt lists. The check must pass with that patch."
+write_patch spare_patch.txt
+
+patched_layout
+set unlisted [lindex [spares_of 0 NAND2x1_ASAP7_75t_R] 1]
+move_pin $unlisted A d_n
+move_pin $unlisted B din
+move_pin u_launch D unlisted_fix
+dict lappend nets unlisted_fix [list $unlisted Y]
+write_case unlisted_use.def "The change of good_patch.def, and $unlisted drives u_launch/D, which spare_patch.txt does not list."
+
+good_layout
+set tie_net [net_of [first_of 0 BUFx4_ASAP7_75t_R] A]
+patched_layout
+move_pin $buffer A $tie_net
+dict unset nets fix_spare
+write_case listed_tied.def "The change of good_patch.def, with $buffer left on its tie net, though spare_patch.txt lists it."
