@@ -174,7 +174,8 @@ excerpts-fails:
 
 # Release from a clean checkout: the whole sign-off with the project's own checks, the sign-off
 # command again under its release bars for both revisions, then the views with the reports of
-# those release runs, the hold cell census, the wire split and the pictures of both layouts. Every part runs,
+# those release runs, the hold cell census, the wire split, two more DRC draws on each revision and
+# the pictures of both layouts. Every part runs,
 # and the target fails if any part failed.
 RELEASE_OUT = build/release
 release:
@@ -185,5 +186,6 @@ release:
 	make --no-print-directory views views-check-fails SIGNOFF_OUT=$(RELEASE_OUT)/nechako \
 		REVB_SIGNOFF_OUT=$(RELEASE_OUT)/nechako_revb || status=1; \
 	make --no-print-directory hold-cells hold-cells-revb hold-cells-fails wire-split wire-split-fails || status=1; \
+	make --no-print-directory drc-seeds || status=1; \
 	make --no-print-directory floorplan-images congestion-images || status=1; \
 	exit $$status

@@ -4,7 +4,7 @@ SPARE_PATCH ?= eco/spare_patch_1_3.txt
 METAL_INPUTS = eco/metal_1_3.tcl $(SPARE_PATCH) $(ROUTE_COMMON)
 BASE_SHA = eco/base_1_2.sha256
 
-.PHONY: metal base-1-2
+.PHONY: metal base-1-2 drc-seeds
 
 metal: $(A)/final.gds
 
@@ -43,3 +43,16 @@ base-1-2: $(B)/final.def
 	done; \
 	exit $$status
 POST_LAYOUT_CHECKS += equiv-1-3
+
+# Two more draws of DRC windows on each revision's changed GDS, since all of the change is in metal
+DRC_SEEDS = 5 6
+DRC_SEED_OUT = build/drc_seeds
+
+drc-seeds:
+	@mkdir -p $(DRC_SEED_OUT); status=0; \
+	for seed in $(DRC_SEEDS); do for config in nechako nechako_revb; do \
+		out=$(DRC_SEED_OUT)/$$config-seed$$seed; \
+		signoff run signoff/$$config.toml --only drc --seed $$seed --out $$out > $$out.log 2>&1 || status=1; \
+		echo "$$config seed $$seed: $$(grep -E '^(PASS|FAIL) +drc' $$out.log) $$(tail -1 $$out.log)"; \
+	done; done; \
+	exit $$status
