@@ -15,7 +15,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=remap", "+test=close", "+test=region",
                  "+test=axi_error", "+test=core_reset", "+test=apb_reset", "+test=reset_min", "+test=enable_drop",
-                 "+test=random +seed=2"]
+                 "+test=random +seed=2", "+test=workload +tri64=1"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/vtc_model_pkg.sv",

@@ -86,3 +86,8 @@ mutant-proofs-fails:
 	grep 'failed assertion.*at mutant_proof.sv' $$log \
 		|| { echo "caught_range_z_lane2 failed, but not at an output port"; exit 1; }
 	@echo "caught_range_z_lane2: the proof fails with a counterexample, as it must"
+
+# Hand-written mutants of the release 1.3 change, each through every bench run (about 8 minutes)
+.PHONY: mutants-1-3
+mutants-1-3: rtl-1-3
+	MUTANT_BUILD=build/mutants_1_3 python3 scripts/mutants_1_3.py

@@ -43,6 +43,12 @@ output may stay low longer: after ``rst_n`` the vertex streams wait for the
 configuration bundle, which arrives within 20 ``pclk`` cycles of the reset's
 end when ``CTRL.ENABLE`` is 1. A valid input is held by the sender as usual.
 
+``presetn`` resets every register of the APB side, ``CTRL.TRI64`` to 0 and
+``IRQ_ENABLE`` to 0x3 among them. ``rst_n`` alone leaves both as they are:
+``IRQ_ENABLE`` never leaves the APB side, and ``TRI64`` reaches the core
+again in the configuration bundle that follows the reset, together with
+``ENABLE``, before any lane accepts a corner.
+
 Vertex streams
 ==============
 
@@ -229,13 +235,16 @@ APB3 in the ``pclk`` domain, 32-bit data, byte addresses. There is no
      - ends the access phase
    * - ``apb_irq``
      - out
-     - ``STATUS.REGION_FULL`` or ``STATUS.AXI_ERROR``, level
+     - ``STATUS.REGION_FULL`` or ``STATUS.AXI_ERROR``, each only where its
+       bit in ``IRQ_ENABLE`` is 1; level, from a flop
 
-Reads of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``SIZE`` complete in the
-first access cycle. A write to one of them completes in the first access
-cycle unless an earlier write is still crossing to the core; it then waits,
-at most 12 ``pclk`` cycles. A read of a register held in the core (marked
-core below) waits for any write still crossing and then for the core's answer,
+Reads of ``CTRL``, ``BASE_LO``, ``BASE_HI``, ``SIZE`` and ``IRQ_ENABLE``
+complete in the first access cycle. A write to ``IRQ_ENABLE`` always
+completes in the first access cycle. A write to one of the other four
+completes in the first access cycle unless an earlier write is still
+crossing to the core; it then waits, at most 12 ``pclk`` cycles. A read of a
+register held in the core (marked core below) waits for any write still
+crossing and then for the core's answer,
 and completes within 24 ``pclk`` cycles, or at once with the reset value and
 ``STATUS.CORE_RESET`` set while the ``pclk`` side sees the core in reset.
 
@@ -253,7 +262,8 @@ and completes within 24 ``pclk`` cycles, or at once with the reset value and
      - RW
      - 0
      - bit 0 ``ENABLE``; bit 1 ``CLEAR_ERROR``, write 1 to clear
-       ``STATUS.AXI_ERROR``, reads 0
+       ``STATUS.AXI_ERROR``, reads 0; bit 2 ``TRI64``, while 1 a block
+       closes at a triangle boundary once it holds 64 triangles
    * - 0x04
      - ``STATUS``
      - RO, core
@@ -303,10 +313,86 @@ and completes within 24 ``pclk`` cycles, or at once with the reset value and
      - RO, core
      - 0
      - new vertices over all lanes, modulo 2^32
+   * - 0x28
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x3
+     - bit 0 ``REGION_FULL``, bit 1 ``AXI_ERROR``: each lets its
+       ``STATUS`` bit raise ``apb_irq``; bits 31:2 read 0
 
 Other offsets read 0 and ignore writes. While ``STATUS.CORE_RESET`` reads 1,
 every core register reads its reset value. ``STATUS.IDLE`` reads 0 in that
 case.
+
+Interrupt enables and the triangle limit
+========================================
+
+``IRQ_ENABLE`` lives on the APB side only and masks each source there, so a
+write takes effect at once: ``apb_irq`` follows the new enables from the
+``pclk`` edge after the one that completes the write. ``STATUS`` still reads
+both sources unmasked. The enables exist because ``REGION_FULL`` is a level
+that stays 1 until software raises ``SIZE``. A handler that has to wait for
+memory clears bit 0 and returns, and an AXI error can still raise the
+interrupt meanwhile. The reset value 0x3 gives release 1.2's behaviour to
+software that never writes the register. Each source crosses to ``pclk`` on
+its own two-flop synchroniser, so ``apb_irq`` follows a change of
+``STATUS.REGION_FULL`` or ``STATUS.AXI_ERROR`` one ``clk`` cycle and two to
+four ``pclk`` cycles later. ``apb_irq`` is 0 while the APB side sees the core
+in reset.
+
+``CTRL.TRI64`` is held on the APB side and travels to the core in the
+configuration bundle, like ``ENABLE``. Each lane registers the core's copy
+once more, and its admission follows that copy at once. The close rule
+follows it once the core has held it at 1 for four ``clk`` cycles in a row,
+which is the time from a third corner at the port to its close decision, so
+the lane has already held back the next triangle for the other staging bank.
+While the core sees ``presetn`` its copy is 0, as the enable is. With
+``TRI64`` at 0 the block behaves exactly as in release 1.2.
+
+The close rule is judged at each third corner, by the value that holds when
+the corner is accepted. With ``TRI64`` at 1, a block closes after a triangle
+that leaves it with 64 triangles or more. Every block opened while the value
+is settled at 1 therefore holds at most 64 triangles. A block that already
+holds more when ``TRI64`` rises closes at its first triangle boundary after
+the change has arrived, and a block open when ``TRI64`` falls stops closing
+at 64.
+
+The time for a change to arrive follows from the crossing. The bundle leaves
+at the ``pclk`` edge after the edge that completes the ``CTRL`` write, the
+request passes a two-flop synchroniser, the core takes the value at the next
+``clk`` edge, and the lanes one edge later.
+
+.. list-table:: Crossing of the new fields, from the edge that completes the write
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - event
+     - earliest
+     - latest
+   * - ``IRQ_ENABLE`` applied to ``apb_irq``
+     - 1 ``pclk`` cycle
+     - 1 ``pclk`` cycle
+   * - ``TRI64`` in the lanes' admission
+     - 1 ``pclk`` and 3 ``clk`` cycles
+     - 1 ``pclk`` and 5 ``clk`` cycles
+   * - ``TRI64`` rise applied to the close rule
+     - 1 ``pclk`` and 6 ``clk`` cycles
+     - 1 ``pclk`` and 8 ``clk`` cycles
+   * - ``TRI64`` fall applied to the close rule
+     - 1 ``pclk`` and 3 ``clk`` cycles
+     - 1 ``pclk`` and 5 ``clk`` cycles
+   * - ``TRI64`` to 0 in the lanes after ``presetn`` falls
+     - 2 ``pclk`` and 3 ``clk`` cycles
+     - 4 ``pclk`` and 5 ``clk`` cycles
+
+The latest figures include one extra cycle for each synchroniser whose first
+flop resolves late. At the port, a third corner accepted up to one ``pclk``
+cycle after the completing edge is judged by the old value, and one accepted
+more than one ``pclk`` cycle and six ``clk`` cycles after it is judged by the
+new value. For a corner in between, either outcome is correct. A ``CTRL``
+write that changes ``TRI64`` waits like any configuration write while an
+earlier one is still crossing, and a ``CTRL`` write while the core is in
+reset reaches it with the bundle after the reset.
 
 Where requests meet
 ===================
@@ -355,11 +441,39 @@ Where requests meet
      - not completed; ``apb_pready`` is low
    * - ``rst_n`` alone
      - the core restarts empty; the register file keeps its values and sends
-       them again; the pointer loads from ``BASE`` if ``ENABLE`` is 1
+       them again; the pointer loads from ``BASE`` if ``ENABLE`` is 1.
+       ``TRI64`` and ``IRQ_ENABLE`` keep their values, and ``TRI64`` holds
+       for every block after the reset
    * - ``presetn`` alone
      - the enable becomes 0 in the core; the core finishes its draws in
        progress and keeps its pointer and region; ``BASE`` and ``SIZE`` read 0
-       until software writes them again
+       until software writes them again. ``TRI64`` reads 0 and becomes 0 in
+       the core with the enable, so the draws finish without the limit.
+       ``IRQ_ENABLE`` reads 0x3
+   * - ``TRI64`` set while a lane's block holds more than 64 triangles
+     - the block closes at its first triangle boundary after the change has
+       arrived, so it can hold up to 128 triangles; the blocks after it hold
+       at most 64
+   * - ``TRI64`` set or cleared during a draw
+     - the open block follows the new value from its arrival; when set, a
+       block holding 64 or more closes at its next triangle boundary, when
+       cleared, the block runs on to the other close causes
+   * - ``TRI64`` written while ``ENABLE`` is 0
+     - it reaches the core like any bundle, and lanes that are finishing a
+       draw follow it; written together with ``ENABLE`` = 1 (``CTRL`` = 0x5),
+       it holds from the first block after the pointer reload
+   * - ``CTRL`` write that changes ``TRI64`` and leaves ``ENABLE`` at 1
+     - no pointer reload; the next block follows the previous one
+   * - the limit and another close cause at the same triangle
+     - one close; the block is the same whichever cause is counted
+   * - an ``IRQ_ENABLE`` bit cleared while its source is 1
+     - ``apb_irq`` falls at the ``pclk`` edge after the write completes,
+       unless the other source is 1 and enabled; ``STATUS`` still reads the
+       source as 1
+   * - an ``IRQ_ENABLE`` bit set while its source is 1
+     - ``apb_irq`` rises at the ``pclk`` edge after the write completes
+   * - ``IRQ_ENABLE`` written while a configuration write is crossing
+     - the write completes at once, since ``IRQ_ENABLE`` is not in the bundle
 
 Integration
 ===========

@@ -24,8 +24,8 @@ no DPI, no file output and no hierarchical reference into the design.
      - clocks, resets, port drivers and monitors, APB master, runs
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
-streams) and takes the core clock period from ``+period_ns``, 0.909 ns in
-every run here. ``pclk`` starts 3.7 ns late and runs at 10.02 ns. At exactly
+streams, ``+tri64=1`` for the workload with the triangle limit) and takes the
+core clock period from ``+period_ns``, 0.909 ns in every run here. ``pclk`` starts 3.7 ns late and runs at 10.02 ns. At exactly
 10 ns it would be within 0.1% of eleven ``clk`` periods, and a crossing would
 see almost the same phase all through a run. At 10.02 ns its edges sweep the
 whole ``clk`` period every 45 ``pclk`` cycles. ``make bench`` builds the
@@ -52,8 +52,37 @@ third corner from ``used2`` (slots used after the second corner), the
 triangle count and ``vtxN_last``.
 
 Every run starts with a self-check of the model: the specification's example
-(one triangle, X = 0, 1, 2, four words with ``0b100100`` and ``{2, 1, 0}``)
-and a remap sequence with a back-to-back repeat and three tags in one set.
+(one triangle, X = 0, 1, 2, four words with ``0b100100`` and ``{2, 1, 0}``),
+a remap sequence with a back-to-back repeat and three tags in one set, and
+two runs of six indices, one closing at 64 triangles with the limit on and
+one closing at 66 after two triangles with the limit in doubt.
+
+Triangle limit
+--------------
+
+At each third corner the model is told which rule holds for ``CTRL.TRI64``:
+off, on, or either. With the limit on, a block closes once it holds 64
+triangles or more. The bench works out the rule from the corner's acceptance
+cycle and the history of ``TRI64``. Every ``CTRL`` write that changes it,
+and the fall of ``presetn`` while it is 1, opens a window in which either
+value may apply. The window starts when the bench sees the write complete
+(or ``presetn`` fall) and lasts 16 ``clk`` cycles (56 after ``presetn``).
+That covers the latest arrival that the interface document gives, one
+``pclk`` cycle and six ``clk`` cycles after the completing edge, with some
+margin. Outside a window the rule is exact, and so is every block opened
+after the change has arrived, since a block needs at least 190 cycles to
+reach 64 triangles. The bench reads no signal inside the design for this.
+
+When the rule is "either" and the block has 64 triangles or more, the model
+leaves the block open and undecided, and the lane's later corners wait in the
+bench without an expected assignment. The lane's own outputs settle the
+question: the ``first`` flag of the next slot assignment, or a descriptor for
+the lane when the model has no closed block to give it. The model then closes
+the block or not, and the waiting corners go through it in order and get
+their expected assignments. Only the close is taken from the design. Every
+assignment, block and count is still checked against the model. A run prints
+how many blocks closed at the limit and how many closes in doubt went each way
+(a line starting with ``-``).
 
 Checks in every run
 ===================
@@ -103,10 +132,20 @@ Checks in every run
    * - ``STATUS.IDLE``
      - a ``STATUS`` read reads ``IDLE`` = 0 whenever a closed block was still
        waiting for its descriptor all through the read
+   * - ``CTRL`` and ``IRQ_ENABLE``
+     - ``CTRL`` reads ``TRI64`` back in bit 2, ``IRQ_ENABLE`` reads bits 1:0
+       as written and 0x3 after ``presetn``, and a write to ``IRQ_ENABLE``
+       completes in its first access cycle
+   * - ``apb_irq``
+     - while a run holds the sources steady (known, or masked by their enable)
+       and the enables have not changed for two ``pclk`` cycles, ``apb_irq``
+       equals the OR of the enabled sources at every ``pclk`` cycle. The runs
+       that have neither source hold both at 0 all through
    * - quiet state
      - after each phase, ``STATUS`` reads ``IDLE``, ``BLOCKS``, ``CORNERS``,
        ``VERTICES`` and the pointer match what the bench counted since the
-       last core reset, and ``apb_irq`` matches ``STATUS.AXI_ERROR``
+       last core reset, and ``apb_irq`` matches ``STATUS.AXI_ERROR`` where
+       ``IRQ_ENABLE`` bit 1 is set and is 0 otherwise
 
 Runs
 ====
@@ -125,6 +164,13 @@ Runs
        then run meshes of different widths, since geometry pipes are not in
        step. Prints both figures below and fails under 3.96 indices per cycle.
      - 2, 14, 18, 23, 27
+   * - ``workload_tri64``
+     - ``workload`` with ``+tri64=1``: the configuration ends with ``CTRL`` =
+       0x5, so every block holds at most 64 triangles. The full block makes
+       two blocks here and gives no drain figure. Prints
+       ``indices_per_cycle_tri64``, fails under 3.96 and fails if no block
+       closed at the limit.
+     -
    * - ``random``
      - Random draws (lengths 1 to 150 triangles, five data patterns including
        full-range values and values that wrap at the sign), random valid
@@ -135,7 +181,11 @@ Runs
        address is in. Then lane 0 sends three 76-word blocks and the others
        one-triangle draws into a region 1 KB from full, which is raised by
        512 bytes whenever the lanes stop. Lane 0 must finish within 20
-       raises and before the short draws run out.
+       raises and before the short draws run out. After the random draws each
+       lane sends 400 triangles over small windows of indices, so blocks fill
+       with triangles before slots. In 60% of the 24 phases ``TRI64`` is
+       flipped at a random cycle, and the run fails if no block closed at the
+       limit. ``TRI64`` is 0 again before the 76-word blocks.
      - 1, 17, 20, 24
    * - ``remap``
      - Strips (0,1,2),(2,1,3) and degenerate triangles, same-set pairs one and
@@ -152,21 +202,40 @@ Runs
        and whose last word leaves while vertex reads still run, each followed
        at once by a block of full-range values, and triangle counts of both
        parities back to back with one-triangle blocks after 128-triangle
-       ones.
+       ones. Last, lane 1 repeats six indices while the others run random
+       draws and a mesh. ``TRI64`` is set once lane 1's block holds 72
+       triangles and cleared when a later block holds 20. The run fails
+       unless a block closed at the limit with more than 64 triangles and two
+       more closed at it, and the pointer must carry on through both writes.
      - 3, 5, 19
    * - ``region``
      - A region of 1.5 KB starting 256 bytes below a 4 KB boundary runs out:
        ``STATUS.REGION_FULL`` and ``apb_irq`` rise and the lanes stop. Raising
-       ``SIZE`` releases them with the pointer carried on. A new ``BASE``
-       written while enabled takes effect only at the next enable rise.
+       ``SIZE`` releases them with the pointer carried on. The region runs out
+       with ``IRQ_ENABLE`` at 0x2, so ``apb_irq`` must stay low. With
+       ``REGION_FULL`` at 1, ``IRQ_ENABLE`` then steps through 0x3, 0x2, 0x0
+       and 0x1, and ``apb_irq`` must hold its value at the edge that completes
+       each write and take the new one at the next. ``IRQ_ENABLE`` written
+       right behind a ``CTRL`` write must complete at once, and only its bits
+       1:0 are kept. A new ``BASE`` written while enabled takes effect only
+       at the next enable rise.
        ``BASE``, ``SIZE`` and ``CTRL`` are then written back to back and the
        first block must land at the new ``BASE``. Finally, with no idle
        cycle between the accesses, ``BASE_LO``, ``CTRL`` = 0 and ``CTRL`` = 1,
        and then ``BASE_LO``, ``CTRL`` = 0, ``BASE_LO`` again and ``CTRL`` = 1.
-       Each time the next block must land at the last ``BASE``.
+       Each time the next block must land at the last ``BASE``. Last, the
+       region is set to end at the pointer, so that each lane's one-triangle
+       block waits in its packer while the lane fills its next block from six
+       indices. In the first round ``TRI64`` rises once lane 0's block holds
+       76 triangles, in the second it is 1 throughout. The lanes must stop
+       for room, and once ``SIZE`` is raised every block must match the model.
+       This is the case that the admission hold under ``TRI64`` exists for.
      - 11, 15, 22, 26
    * - ``axi_error``
-     - Every third burst is answered with SLVERR or DECERR in turn. Checks
+     - Every third burst is answered with SLVERR or DECERR in turn, with
+       ``IRQ_ENABLE`` at 0x1, so ``apb_irq`` must stay low. Then
+       ``IRQ_ENABLE`` steps through 0x3, 0x1, 0x2, 0x0 and 0x3 with
+       ``AXI_ERROR`` at 1, checked as in ``region``. Checks
        ``desc_error`` per block, ``STATUS.AXI_ERROR`` sticky across a clean
        phase, cleared by ``CTRL.CLEAR_ERROR`` without touching the enable.
        A ``STATUS`` read queued right behind the clear must read
@@ -182,6 +251,9 @@ Runs
        are offered from the first cycle after the reset, an APB read starts in
        the first ``pclk`` cycle after it, and every block after it must start
        at ``BASE``. A second, shorter reset hits with descriptors held back.
+       ``CTRL`` is 0x5 and ``IRQ_ENABLE`` 0x1 before the first reset and must
+       read so after it, and lane 1 then repeats six indices over 200
+       triangles, of which three blocks must close at the limit.
      - 6, 7, 10, 16
    * - ``apb_reset``
      - ``presetn`` alone for 100 ns in mid-traffic. An APB read offered
@@ -190,10 +262,15 @@ Runs
        from 20 ``pclk`` cycles after the reset. The lanes finish their draws
        with ``apb_irq`` low and ``STATUS.REGION_FULL`` reading 0, the core
        goes idle with its pointer kept, and a new configuration restarts the
-       streams.
+       streams. ``CTRL`` is 0x5 and ``IRQ_ENABLE`` 0 before the reset, so the
+       lanes' blocks close at 64 triangles until the core drops ``TRI64`` and
+       by slots after it. After the reset ``CTRL`` must read 0 and
+       ``IRQ_ENABLE`` 0x3.
      - 22
    * - ``reset_min``
-     - Both resets at 40 ns from the simulator's start state, then 40 ns
+     - Both resets at 40 ns from the simulator's start state, after which
+       every register must read its reset value and ``apb_irq`` must be 0,
+       then 40 ns
        pulses of ``rst_n`` alone swept over a ``SIZE`` write and over a
        ``STATUS`` read in steps of one and two ``clk`` periods, ``presetn``
        alone swept over a read and a write, and both together. After a
@@ -208,7 +285,10 @@ Runs
        in progress when the enable fell and has not yet taken the third
        corner with ``vtxN_last``, that every such lane finishes its draw, and
        that the idle lane takes nothing. The blocks are the model's as in every run.
-       The enable is then set again and the streams finish.
+       ``TRI64`` is set during the draws just before the enable falls, falls
+       with it, and is set again while the lanes finish their draws, at least
+       one of which must close a block at the limit. The enable is then set
+       again with ``CTRL`` = 0x5 and the streams finish.
      - 12
    * - ``random_seed2``
      - ``random`` with ``+seed=2``
@@ -221,6 +301,9 @@ Figures
 lanes per ``clk`` cycle. The window opens at the first cycle by which every
 lane has taken 300 corners of the sustained traffic and closes at the first
 cycle at which a lane has no corner left to send.
+
+``FIGURE indices_per_cycle_tri64`` is the same figure from
+``workload_tri64``.
 
 ``FIGURE drain_cycles`` is the number of ``clk`` cycles from the rising edge
 at which the corner that closes a full block (64 vertices, 128 triangles) is
@@ -405,8 +488,147 @@ the records taken, and the words left to the words still due from each
 section.
 
 Branch coverage shows the ``start`` branches of the vertex and triangle read
-counters, which need a full funnel at a start, as the only two branches that
-no run takes.
+counters, which need a full funnel at a start, as the only two packer
+branches that no run takes.
+
+Release 1.3
+===========
+
+Release 1.3 adds ``IRQ_ENABLE`` and ``CTRL.TRI64``. Every check of release
+1.2 stays. The new checks are those in the tables above, and the bench
+changes a release 1.2 line only where the new fields change what it
+expects, as listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - changed line
+     - reason
+   * - ``check_quiescent``: ``apb_irq`` equals ``AXI_ERROR`` and bit 1 of
+       ``IRQ_ENABLE``, no longer ``AXI_ERROR`` alone
+     - ``AXI_ERROR`` reaches ``apb_irq`` only through its enable. With the
+       reset value 0x3 the check is the same as before
+   * - ``CTRL`` reads ``{TRI64, 0, ENABLE}``, no longer ``{0, ENABLE}``
+     - ``CTRL`` reads ``TRI64`` back in bit 2
+   * - the software view takes ``ENABLE`` from ``CTRL_ENABLE`` and also
+       follows ``TRI64``
+     - the same bit under a name, beside the new one
+   * - ``configure`` takes the ``CTRL`` value, 1 unless given
+     - ``workload_tri64`` sets ``TRI64`` with the enable
+   * - ``workload`` prints ``indices_per_cycle`` and ``drain_cycles`` and
+       needs the drain figure only with ``TRI64`` at 0
+     - with ``TRI64`` the full block makes two blocks, and the run prints
+       its own figure. The 3.96 floor holds in both
+   * - ``random`` waits out each phase in two parts around a ``TRI64``
+       write
+     - the write falls at a random cycle of the phase. Each phase is still
+       400 cycles plus the write
+   * - ``enable_drop`` sets the enable again with ``CTRL`` = 0x5, not 0x1
+     - the enable rises with ``TRI64``, which was written while disabled,
+       kept
+   * - ``take_corner`` passes the corner through ``model_step``, or holds
+       it while a close is in doubt, counts new vertices there, and follows
+       the corner count and draw of the port itself
+     - the model may be behind the port by the held corners, so the enable
+       rule reads the bench's own count, which is the model's whenever no
+       corner is held
+   * - ``start_enable_rule`` takes the draw in progress from the port count
+     - as above
+   * - the model's ``accept`` takes the limit rule, and its close moves into
+       ``close_block``
+     - the same close, now also reached from the limit and from ``resolve``
+   * - the self-check's message names the triangle limit
+     - the self-check now covers it
+
+Coverage and mutants of the new logic
+-------------------------------------
+
+The sign-off's coverage, with all twelve runs, reaches 98.9% of the lines
+(968 of 979) and 98.3% of the branches (524 of 533). Every line and branch of
+the new logic is reached. The points not reached are the two packer branches
+named above and seven branches of the slot port's skid buffer
+(``vtc_slot_out``), which the release 1.2 bench did not reach either.
+
+The sign-off's own draw of 50 mutants holds none in the new logic. It
+catches 29 of 30 over all modules and 17 of 20 in control logic, and the
+survivors are the four packer mutants above. A second draw (``--seed 2``)
+has three in the new logic, all caught: ``limit64_wait`` inverted (by
+``workload``), the second stage of the ``AXI_ERROR`` synchroniser inverted
+(by ``enable_drop``) and the ``IRQ_ENABLE`` write stuck at 1 (by
+``axi_error``). Its one survivor is in the APB read path of release 1.2.
+
+We also ran mutants of our own, one edit each to the patched RTL, against
+all twelve runs. The first set left six survivors, all in the timing
+between the lane's admission and the close at 64. They showed up only when
+the other staging bank is busy as a block reaches the limit, which no run
+had arranged. The ``region`` run's last phase now does, with the region full
+so that each lane's previous block waits in its packer. That catches four
+of them. Of the 31 mutants in the table, 29 are caught. Two remain, and
+neither changes what the ports may see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - mutant
+     - result
+     - first run to fail, or why none can
+   * - ``IRQ_ENABLE`` reset to 0x2 or 0x1
+     - caught
+     - ``apb_reset``, ``reset_min``: the register reads back wrong
+   * - an enable bit stuck at 1, or the two bits swapped
+     - caught
+     - ``region``, ``axi_error``: ``apb_irq`` rises with its source masked
+   * - ``AXI_ERROR`` lost on its way to ``apb_irq``, in the core or on the
+       APB side, or merged into the ``REGION_FULL`` source
+     - caught
+     - ``axi_error``
+   * - the ``IRQ_ENABLE`` write lost, or the register read as 0
+     - caught
+     - ``region``, ``axi_error``, ``core_reset``, ``apb_reset``,
+       ``reset_min``
+   * - the mask applied one ``pclk`` cycle late
+     - caught
+     - ``region``: ``apb_irq`` at the edge after the write
+   * - ``TRI64`` taken from bit 1, reset to 1, read as 0, or left out of the
+       bundle
+     - caught
+     - ``random``, ``close``, ``region``, ``core_reset``, ``apb_reset``,
+       ``reset_min`` and others
+   * - ``TRI64`` kept in the core while it sees ``presetn``
+     - caught
+     - ``apb_reset``: blocks close at 64 after the window
+   * - close from 63 triangles, from 65, only at exactly 64, or never
+     - caught
+     - ``random``, ``close``, ``region``, ``core_reset``
+   * - the close rule without its wait of four cycles, with two, or with
+       the lane's copy of it not registered
+     - caught
+     - ``region``: a close while the next triangle is already in, written
+       into the busy bank
+   * - the lane's admission copy one cycle late
+     - caught
+     - ``region``, as above
+   * - the admission hold removed, starting from 63 triangles, holding the
+       first corner only, or holding whatever ``TRI64`` is
+     - caught
+     - ``region``
+   * - the admission hold without its busy-bank condition
+     - caught
+     - ``region``, ``core_reset``, ``enable_drop`` (lanes stop for good),
+       ``workload_tri64`` (3.922 indices per cycle)
+   * - the close rule ending with the delayed copies alone, not with the
+       core's ``TRI64``
+     - survives
+     - on a fall the close rule lasts one more cycle. It then judges only
+       third corners that admission took while it still applied the hold for
+       the limit, so the other bank is ready for a close, and the fall still
+       arrives within the interface document's window
+   * - the admission hold starting from 61 triangles
+     - survives
+     - the lane lowers ``vtxN_ready`` one triangle sooner while the other
+       bank is busy, which the interface allows
 
 Reading of the specification
 ============================
@@ -436,3 +658,10 @@ Some points needed a reading, which the bench follows:
   the FIFO or the writer, so ``IDLE`` must read 0.
 * After ``presetn`` the core keeps the ``SIZE`` it had, so open blocks can
   still be granted.
+* ``TRI64`` is judged at each third corner by the value that holds when the
+  corner is accepted, and the window in which either value may hold is
+  taken from the interface document's crossing table with margin, as
+  described under Triangle limit.
+* The edge at which a new ``IRQ_ENABLE`` takes effect is checked exactly,
+  since the interface document gives one ``pclk`` cycle as both the earliest
+  and the latest.

@@ -191,6 +191,9 @@ module nechako_tb;
     bench_state sb = new();
 
     task automatic finish_run();
+        if (sb.limit_blocks != 0 || sb.either_closed + sb.either_open != 0)
+            $display("- triangle limit: %0d blocks closed at it, the longest of %0d triangles; %0d closes in doubt taken, %0d passed",
+                     sb.limit_blocks, sb.longest_limit_block, sb.either_closed, sb.either_open);
         if (sb.errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -410,6 +413,27 @@ module nechako_tb;
         end
     end
 
+    // apb_irq against the enables and the sources that the run holds steady,
+    // once the enables have been steady for two cycles. irq_enable_step
+    // checks the edge at which a new enable takes effect.
+    bit [1:0] irq_enable_last = 2'b11;
+    int       irq_enable_steady = 0;
+
+    always @(negedge pclk) begin
+        bit region_known;
+        bit error_known;
+        bit expected;
+        if (sb.irq_enable_reg == irq_enable_last) irq_enable_steady++;
+        else irq_enable_steady = 0;
+        irq_enable_last = sb.irq_enable_reg;
+        region_known = sb.irq_region_known >= 0 || !sb.irq_enable_reg[0];
+        error_known = sb.irq_error_known >= 0 || !sb.irq_enable_reg[1];
+        expected = (sb.irq_region_known == 1 && sb.irq_enable_reg[0]) || (sb.irq_error_known == 1 && sb.irq_enable_reg[1]);
+        if (presetn && rst_n && irq_enable_steady >= 2 && region_known && error_known && apb_irq !== expected)
+            sb.fail($sformatf("apb_irq %b with IRQ_ENABLE %b, REGION_FULL %0d and AXI_ERROR %0d", apb_irq,
+                              sb.irq_enable_reg, sb.irq_region_known, sb.irq_error_known));
+    end
+
     // ------------------------------------------------------------------
     // APB master: one process serves the requests of the runs in order
 
@@ -576,7 +600,7 @@ module nechako_tb;
         apb_read(STATUS, value);
         if (value != {28'd0, 1'b1, axi_error_expected, 2'b00})
             sb.fail($sformatf("STATUS %h when drained, expected IDLE%s", value, axi_error_expected ? " and AXI_ERROR" : ""));
-        if (apb_irq !== axi_error_expected) sb.fail($sformatf("apb_irq %b when drained", apb_irq));
+        if (apb_irq !== (axi_error_expected & sb.irq_enable_reg[1])) sb.fail($sformatf("apb_irq %b when drained", apb_irq));
         apb_read(BLOCKS, value);
         if (value != sb.blocks_total[31:0]) sb.fail($sformatf("BLOCKS %0d, descriptors seen %0d", value, sb.blocks_total));
         apb_read(CORNERS, value);
@@ -591,11 +615,61 @@ module nechako_tb;
         end
     endtask
 
-    task automatic configure(bit [39:0] base, bit [31:0] size);
+    task automatic configure(bit [39:0] base, bit [31:0] size, bit [31:0] ctrl = 32'd1);
         apb_write(BASE_LO, base[31:0]);
         apb_write(BASE_HI, {24'd0, base[39:32]});
         apb_write(SIZE, size);
-        apb_write(CTRL, 32'd1);
+        apb_write(CTRL, ctrl);
+    endtask
+
+    // Neither interrupt source can rise in the run's traffic
+    function automatic void irq_sources_quiet();
+        sb.irq_region_known = 0;
+        sb.irq_error_known = 0;
+    endfunction
+
+    // One IRQ_ENABLE write with both sources steady: apb_irq keeps its value
+    // at the edge that completes the write and takes the new one at the next
+    task automatic irq_enable_step(bit [1:0] value, bit expected);
+        bit earlier = apb_irq;
+        apb_write(IRQ_ENABLE, {30'd0, value});
+        if (apb_irq !== earlier) sb.fail($sformatf("apb_irq moved at the edge of the IRQ_ENABLE write of %b", value));
+        @(negedge pclk);
+        if (apb_irq !== expected)
+            sb.fail($sformatf("apb_irq %b one pclk edge after IRQ_ENABLE became %b, expected %b", apb_irq, value, expected));
+    endtask
+
+    // Every register after both resets, with nothing sent yet
+    task automatic check_reset_values();
+        bit [31:0] value;
+        bit [7:0]  local_address [6] = '{CTRL, BASE_LO, BASE_HI, SIZE, IRQ_ENABLE, 8'h2C};
+        bit [7:0]  core_address [5] = '{POINTER_LO, POINTER_HI, BLOCKS, CORNERS, VERTICES};
+        if (apb_irq !== 1'b0) sb.fail($sformatf("apb_irq %b after reset", apb_irq));
+        foreach (local_address[i]) begin
+            apb_read(local_address[i], value);
+            if (value != (local_address[i] == IRQ_ENABLE ? 32'h3 : 32'h0))
+                sb.fail($sformatf("register %h reads %h after reset", local_address[i], value));
+        end
+        apb_read(STATUS, value);
+        if (value[2:0] != 3'b000) sb.fail($sformatf("STATUS %h after reset", value));
+        foreach (core_address[i]) begin
+            apb_read(core_address[i], value);
+            if (value != 0) sb.fail($sformatf("register %h reads %h after reset", core_address[i], value));
+        end
+    endtask
+
+    // Waits until a lane's open block in the model holds a given number of
+    // triangles
+    task automatic wait_triangles(int lane, int count, int limit);
+        int waited = 0;
+        while (sb.model[lane].open_block == null || sb.model[lane].open_block.tcount < count) begin
+            @(negedge clk);
+            waited++;
+            if (waited > limit) begin
+                sb.fail($sformatf("lane %0d never held %0d triangles in a block", lane, count));
+                return;
+            end
+        end
     endtask
 
     // Both resets from whatever state the simulator starts in
@@ -621,15 +695,19 @@ module nechako_tb;
         bit     any_empty;
         bit     all_started;
         real    rate;
+        int     limit;
 
+        if (!$value$plusargs("tri64=%d", limit)) limit = 0;
         power_on(50.0);
-        configure(40'h00_8000_0000, 32'h0100_0000);
+        configure(40'h00_8000_0000, 32'h0100_0000, limit != 0 ? 32'd5 : 32'd1);
+        irq_sources_quiet();
         sb.set_readies(100, 100, 100, 100, 0, 0);
 
         // Drain figure: cycles from the handshake edge of the corner that
         // closes a full block to the edge of the block's last W beat, with
         // lane 0 alone and every AXI ready and the descriptor ready high.
-        sb.drain_measure_lane = 0;
+        // With TRI64 the same stream makes two blocks, and no figure.
+        sb.drain_measure_lane = limit != 0 ? -1 : 0;
         sb.push_full_block(0, 32'h0001_0000);
         wait_drained(3000);
         sb.drain_measure_lane = -1;
@@ -663,9 +741,14 @@ module nechako_tb;
         end_cycle = sb.cycle;
         end_total = sb.corners_total;
         rate = real'(end_total - start_total) / real'(end_cycle - start_cycle);
-        $display("FIGURE indices_per_cycle %0.3f", rate);
-        $display("FIGURE drain_cycles %0d", sb.drain_cycles);
-        if (sb.drain_cycles < 0) sb.fail("drain figure not measured");
+        if (limit == 0) begin
+            $display("FIGURE indices_per_cycle %0.3f", rate);
+            $display("FIGURE drain_cycles %0d", sb.drain_cycles);
+            if (sb.drain_cycles < 0) sb.fail("drain figure not measured");
+        end else begin
+            $display("FIGURE indices_per_cycle_tri64 %0.3f", rate);
+            if (sb.limit_blocks == 0) sb.fail("no block closed at the triangle limit");
+        end
         if (rate < 3.96) sb.fail($sformatf("throughput %0.3f indices per cycle, target 3.96", rate));
 
         wait_drained(20000);
@@ -676,8 +759,10 @@ module nechako_tb;
     task automatic run_random();
         power_on(50.0);
         configure(40'h3a_0010_0000, 32'h0400_0000);
+        irq_sources_quiet();
         sb.error_every = 0;
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 500, 32'h0200_0000 * lane + sb.rand32() % 32'h0100_0000);
+        for (int lane = 0; lane < 4; lane++) sb.push_dense_draws(lane, 400, 32'h0200_0000 * lane + 32'h0100_0000);
         for (int phase = 0; phase < 24; phase++) begin
             for (int lane = 0; lane < 4; lane++) begin
                 sb.slot_ready_pct[lane] = sb.rand_range(0, 3) == 0 ? 100 : sb.rand_range(10, 95);
@@ -689,8 +774,18 @@ module nechako_tb;
             sb.b_delay_max = sb.rand_range(0, 30);
             sb.aw_after_w = phase % 4 == 1;
             sb.w_after_aw = phase % 4 == 3;
-            wait_cycles(400);
+            // TRI64 set or cleared at a random point of the phase
+            if (sb.chance(60)) begin
+                int at = sb.rand_range(0, 399);
+                wait_cycles(at);
+                apb_write(CTRL, {29'd0, !sb.tri64_reg, 2'b01});
+                wait_cycles(400 - at);
+            end else begin
+                wait_cycles(400);
+            end
         end
+        if (sb.tri64_reg) apb_write(CTRL, 32'd1);
+        if (sb.limit_blocks == 0) sb.fail("no block closed at the triangle limit");
         sb.aw_after_w = 0;
         sb.w_after_aw = 0;
         sb.set_readies(100, 100, 100, 100, 3, 0);
@@ -708,6 +803,7 @@ module nechako_tb;
         int        raises = 0;
 
         size = 32'(sb.expect_pointer - sb.region_base) + 32'h400;
+        sb.irq_region_known = -1;
         apb_write(SIZE, size);
         for (int k = 0; k < 3; k++) sb.push_longest_block(0, 32'h0f00_0000 + 32'h100 * k);
         for (int lane = 1; lane < 4; lane++) begin
@@ -740,6 +836,7 @@ module nechako_tb;
     task automatic run_remap();
         power_on(50.0);
         configure(40'h00_0200_0000, 32'h0100_0000);
+        irq_sources_quiet();
         sb.set_readies(100, 100, 100, 100, 0, 0);
         for (int lane = 0; lane < 4; lane++) sb.push_remap_patterns(lane, 0);
         wait_drained(20000);
@@ -788,6 +885,7 @@ module nechako_tb;
 
         power_on(50.0);
         configure(40'h00_1000_0000, 32'h0100_0000);
+        irq_sources_quiet();
         sb.set_readies(100, 100, 100, 100, 0, 0);
         sb.push_close_causes();
         wait_drained(20000);
@@ -828,6 +926,29 @@ module nechako_tb;
         end
         sb.set_readies(100, 100, 100, 100, 0, 0);
         check_quiescent();
+        close_at_limit();
+    endtask
+
+    // Lane 1 repeats six indices, so only the triangle count closes its
+    // blocks. TRI64 is set while its block holds more than 64 triangles,
+    // which closes that block at a later boundary and the next ones at 64,
+    // and cleared in the middle of a block, which then runs on to 128. The
+    // enable stays 1 all through, so the pointer must carry on.
+    task automatic close_at_limit();
+        int limit_before = sb.limit_blocks;
+        for (int t = 0; t < 600; t++)
+            sb.push_triangle(1, 32'h0700_0020 + t % 6, 32'h0700_0020 + (t + 1) % 6, 32'h0700_0020 + (t + 3) % 6, t == 599, 3);
+        for (int lane = 0; lane < 4; lane += 2) sb.push_random_draws(lane, 150, 32'h0710_0000 + 32'h0010_0000 * lane);
+        sb.push_mesh(3, 32'h0740_0000, 8, 12, 1);
+        wait_triangles(1, 72, 3000);
+        apb_write(CTRL, 32'd5);
+        while (sb.limit_blocks < limit_before + 3 && sb.stream[1].size() != 0) wait_cycles(1);
+        wait_triangles(1, 20, 3000);
+        apb_write(CTRL, 32'd1);
+        wait_drained(20000);
+        if (sb.longest_limit_block <= 64) sb.fail("no block held more than 64 triangles when TRI64 rose");
+        if (sb.limit_blocks < limit_before + 3) sb.fail($sformatf("%0d blocks closed at the limit", sb.limit_blocks - limit_before));
+        check_quiescent();
     endtask
 
     // region running out, SIZE raised, BASE changes at the next enable rise
@@ -855,11 +976,29 @@ module nechako_tb;
         power_on(50.0);
         // starts 256 bytes below a 4 KB boundary, room for a few blocks
         configure(40'h05_0000_0f00, 32'h0000_0600);
+        // REGION_FULL masked while the region runs out
+        apb_write(IRQ_ENABLE, 32'h2);
+        sb.irq_error_known = 0;
         sb.set_readies(100, 100, 100, 100, 4, 0);
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 150, 32'h0100_0000 * lane);
         wait_stopped(400, 30000);
         apb_read(STATUS, value);
         if (!value[STATUS_REGION_FULL]) sb.fail($sformatf("STATUS %h with the region full", value));
+        if (apb_irq !== 1'b0) sb.fail("apb_irq high with the region full and its enable at 0");
+
+        // enable set and cleared while REGION_FULL is 1, and IRQ_ENABLE
+        // written right behind a CTRL write that is still crossing
+        sb.irq_region_known = 1;
+        irq_enable_step(2'b11, 1);
+        irq_enable_step(2'b10, 0);
+        irq_enable_step(2'b00, 0);
+        irq_enable_step(2'b01, 1);
+        apb_back_to_back('{'{1, CTRL, 32'd1, 0}, '{1, IRQ_ENABLE, 32'hffff_fffe, 0}}, value);
+        @(negedge pclk);
+        if (apb_irq !== 1'b0) sb.fail("apb_irq high after IRQ_ENABLE was written 0xfffffffe");
+        apb_read(IRQ_ENABLE, value);
+        irq_enable_step(2'b11, 1);
+        sb.irq_region_known = -1;
         if (!apb_irq) sb.fail("apb_irq low with the region full");
         if (sb.stream[0].size() + sb.stream[1].size() + sb.stream[2].size() + sb.stream[3].size() == 0)
             sb.fail("region never ran out");
@@ -903,6 +1042,39 @@ module nechako_tb;
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 8, 32'h0900_0000 * lane);
         wait_drained(20000);
         check_quiescent();
+        limit_against_full_region();
+    endtask
+
+    // The triangle limit against a staging bank that stays busy. With no
+    // room left in the region, each lane's one-triangle block waits in its
+    // packer while the lane fills the next block from six indices. In the
+    // first round TRI64 rises once those blocks hold more than 64
+    // triangles, in the second it is 1 throughout. A lane that let the next
+    // triangle in before such a close would write it into the busy bank.
+    task automatic limit_against_full_region();
+        bit [31:0] size;
+        for (int lane = 0; lane < 4; lane++) sb.gap_pct[lane] = 4 * lane;
+        for (int round = 0; round < 2; round++) begin
+            size = 32'(sb.expect_pointer - sb.region_base);
+            apb_write(SIZE, size);
+            for (int lane = 0; lane < 4; lane++) begin
+                bit [31:0] v = 32'h0b00_0000 + 32'h0010_0000 * lane + 32'h1000 * round;
+                sb.push_triangle(lane, v + 32'h100, v + 32'h101, v + 32'h102, 1, 1);
+                for (int t = 0; t < 160; t++) sb.push_triangle(lane, v + t % 6, v + (t + 1) % 6, v + (t + 3) % 6, t == 159, 3);
+            end
+            if (round == 0) begin
+                wait_triangles(0, 76, 5000);
+                apb_write(CTRL, 32'd5);
+            end
+            wait_stopped(300, 20000);
+            if (sb.streams_left() == 0) sb.fail("the lanes finished without waiting for room");
+            apb_write(SIZE, size + 32'h0001_0000);
+            wait_drained(20000);
+        end
+        if (sb.longest_limit_block <= 64) sb.fail("no block held more than 64 triangles when TRI64 rose");
+        apb_write(CTRL, 32'd1);
+        sb.set_readies(100, 100, 100, 100, 0, 0);
+        check_quiescent();
     endtask
 
     // SLVERR and DECERR responses
@@ -911,12 +1083,25 @@ module nechako_tb;
 
         power_on(50.0);
         configure(40'h00_3000_0000, 32'h0100_0000);
+        // AXI_ERROR masked while the errors come in
+        apb_write(IRQ_ENABLE, 32'h1);
+        sb.irq_region_known = 0;
         sb.set_readies(100, 80, 80, 90, 8, 10);
         sb.error_every = 3;
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 60, 32'h0100_0000 * lane);
         wait_drained(20000);
         sb.error_every = 0;
         check_quiescent(1);
+
+        // enable set and cleared while AXI_ERROR is 1
+        sb.irq_error_known = 1;
+        irq_enable_step(2'b11, 1);
+        irq_enable_step(2'b01, 0);
+        irq_enable_step(2'b10, 1);
+        irq_enable_step(2'b00, 0);
+        irq_enable_step(2'b11, 1);
+        wait_cycles(40);
+        sb.irq_error_known = -1;
 
         // sticky until cleared; the clear leaves the enable alone
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 20, 32'h0800_0000 + 32'h0100_0000 * lane);
@@ -991,9 +1176,13 @@ module nechako_tb;
 
     task automatic run_core_reset();
         bit [31:0] value;
+        int        limit_before;
 
         power_on(50.0);
         configure(40'h00_4000_0000, 32'h0010_0000);
+        // TRI64 and an interrupt enable that rst_n must leave alone
+        apb_write(CTRL, 32'd5);
+        apb_write(IRQ_ENABLE, 32'h1);
         sb.set_readies(80, 70, 80, 80, 6, 20);
         for (int lane = 0; lane < 4; lane++) sb.push_random_draws(lane, 200, 32'h0100_0000 * lane);
         wait_cycles(1500);
@@ -1009,7 +1198,17 @@ module nechako_tb;
             end
         join
         apb_read(STATUS, value);
+        apb_read(CTRL, value);
+        if (value != 32'h5) sb.fail($sformatf("CTRL %h after rst_n, written 5", value));
+        apb_read(IRQ_ENABLE, value);
+        if (value != 32'h1) sb.fail($sformatf("IRQ_ENABLE %h after rst_n, written 1", value));
+
+        // TRI64 still holds in the core: lane 1 repeats six indices
+        limit_before = sb.limit_blocks;
+        for (int t = 0; t < 200; t++)
+            sb.push_triangle(1, 32'h0d00_0020 + t % 6, 32'h0d00_0020 + (t + 1) % 6, 32'h0d00_0020 + (t + 3) % 6, t == 199, 3);
         wait_drained(30000);
+        if (sb.limit_blocks < limit_before + 3) sb.fail($sformatf("%0d blocks closed at the limit after rst_n", sb.limit_blocks - limit_before));
         check_quiescent();
 
         // a second reset with descriptors held back, the enable still 1
@@ -1037,6 +1236,9 @@ module nechako_tb;
 
         power_on(50.0);
         configure(40'h00_5000_0000, 32'h0100_0000);
+        // TRI64 and interrupt enables that presetn must reset
+        apb_write(CTRL, 32'd5);
+        apb_write(IRQ_ENABLE, 32'h0);
         sb.set_readies(100, 90, 100, 100, 3, 5);
         for (int lane = 0; lane < 4; lane++) begin
             sb.push_mesh(lane, 32'h0100_0000 * (lane + 1), 12, 12, 1);
@@ -1068,6 +1270,8 @@ module nechako_tb;
         apb_read(BASE_LO, value);
         apb_read(STATUS, value);
         if (value[STATUS_REGION_FULL]) sb.fail($sformatf("STATUS %h while the lanes finish after presetn", value));
+        apb_read(IRQ_ENABLE, value);
+        if (value != 32'h3) sb.fail($sformatf("IRQ_ENABLE %h after presetn", value));
         repeat (20) @(negedge pclk);
         sb.start_enable_rule();
         wait_drained(20000, 0);
@@ -1113,6 +1317,7 @@ module nechako_tb;
 
         // both resets at 40 ns from the start state
         power_on(RESET_MIN_NS);
+        check_reset_values();
         configure(40'h00_6000_0000, 32'h0100_0000);
         sb.set_readies(100, 100, 100, 100, 0, 0);
         push_small(0);
@@ -1174,8 +1379,11 @@ module nechako_tb;
         bit [31:0] value;
         int        left [4];
 
+        int        limit_before;
+
         power_on(50.0);
         configure(40'h00_9000_0000, 32'h0100_0000);
+        irq_sources_quiet();
         sb.set_readies(100, 100, 100, 100, 2, 10);
         sb.push_mesh(0, 32'h0100_0000, 16, 16, 1);
         sb.push_mesh(0, 32'h0110_0000, 8, 8, 1);
@@ -1189,18 +1397,24 @@ module nechako_tb;
         wait_cycles(500 + sb.rand_range(0, 60));
         if (sb.stream[3].size() != 0) sb.fail("lane 3 should have finished its short draw");
 
+        // TRI64 set during the draws, cleared with the enable, and set
+        // again while the lanes finish their draws
+        apb_write(CTRL, 32'd5);
         apb_write(CTRL, 32'd0);
         wait_cycles(40);
         sb.start_enable_rule();
+        apb_write(CTRL, 32'd4);
+        limit_before = sb.limit_blocks;
         sb.push_mesh(3, 32'h0410_0000, 4, 2, 1);
         wait_drained(30000, 0);
+        if (sb.limit_blocks == limit_before) sb.fail("no block closed at the limit with the enable at 0");
         wait_cycles(300);
         for (int lane = 0; lane < 4; lane++) left[lane] = sb.stream[lane].size();
         if (left[3] == 0) sb.fail("lane 3 took a draw with the enable at 0");
         if (left[0] == 0 && left[1] == 0 && left[2] == 0) sb.fail("the enable fell too late to stop any lane");
         check_quiescent();
 
-        apb_write(CTRL, 32'd1);
+        apb_write(CTRL, 32'd5);
         wait_drained(30000);
         check_quiescent();
     endtask
@@ -1218,7 +1432,7 @@ module nechako_tb;
         if (!$value$plusargs("test=%s", sb.test_name)) sb.test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         sb.random_state = mix(32'(seed) ^ 32'h5eed_0000) | 32'h1;
-        if (!model_self_check()) sb.fail("reference model self-check (packed-format example, remap order)");
+        if (!model_self_check()) sb.fail("reference model self-check (packed-format example, remap order, triangle limit)");
         case (sb.test_name)
             "workload": run_workload();
             "random": run_random();

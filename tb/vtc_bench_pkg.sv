@@ -15,6 +15,10 @@ package vtc_bench_pkg;
     localparam bit [7:0] BLOCKS = 8'h1C;
     localparam bit [7:0] CORNERS = 8'h20;
     localparam bit [7:0] VERTICES = 8'h24;
+    localparam bit [7:0] IRQ_ENABLE = 8'h28;
+
+    localparam int CTRL_ENABLE = 0;
+    localparam int CTRL_TRI64 = 2;
 
     localparam int STATUS_CORE_RESET = 0;
     localparam int STATUS_REGION_FULL = 1;
@@ -27,6 +31,23 @@ package vtc_bench_pkg;
         bit [1:0]  resp;
         longint    due;
     } burst_t;
+
+    // A change of TRI64 and the clk cycles in which a third corner may see
+    // either value
+    typedef struct {
+        longint start;
+        longint finish;
+        bit     value;
+    } limit_change_t;
+
+    // A third corner accepted in the window may see either value. The
+    // interface document puts the window's end one pclk cycle and six clk
+    // cycles after the edge that completes a CTRL write, 16 ns at most. The
+    // bench learns of the write half a pclk cycle after that edge, and takes
+    // 16 clk cycles from then. After presetn falls, the lanes drop TRI64
+    // within 4 pclk and 5 clk cycles, 45 ns, and the bench takes 56.
+    localparam int LIMIT_WINDOW_WRITE = 16;
+    localparam int LIMIT_WINDOW_RESET = 56;
 
     function automatic bit [31:0] mix(bit [31:0] value);
         value ^= value >> 16;
@@ -50,6 +71,8 @@ package vtc_bench_pkg;
 
         // software view of the registers
         bit          enable_reg = 0;
+        bit          tri64_reg = 0;
+        bit [1:0]    irq_enable_reg = 2'b11;
         bit [39:0]   base_reg = '0;
         bit [31:0]   size_reg = '0;
         bit [31:0]   core_size = '0;
@@ -59,6 +82,22 @@ package vtc_bench_pkg;
         bit          enable_rule = 0;
         bit          draining [4];
         int          apb_max_waits = 0;
+
+        // the triangle limit and corners held behind a close in doubt
+        limit_change_t limit_changes [$];
+        corner_t     held [4][$];
+        longint      held_cycle [4][$];
+        longint      undecided_cycle [4];
+        int          port_corner [4];
+        bit          port_in_draw [4];
+        int          limit_blocks = 0;
+        int          either_closed = 0;
+        int          either_open = 0;
+        int          longest_limit_block = 0;
+
+        // interrupt sources that a run holds steady: -1 unknown, else the level
+        int          irq_region_known = -1;
+        int          irq_error_known = -1;
 
         // lanes
         corner_t     stream [4][$];
@@ -112,6 +151,8 @@ package vtc_bench_pkg;
                 slot_ready_pct[lane] = 100;
                 lane_accepted[lane] = 0;
                 draining[lane] = 0;
+                port_corner[lane] = 0;
+                port_in_draw[lane] = 0;
             end
         endfunction
 
@@ -172,6 +213,10 @@ package vtc_bench_pkg;
                 slot_accepted[lane].delete();
                 block_expect[lane].delete();
                 slot_last_transfer[lane] = 0;
+                held[lane].delete();
+                held_cycle[lane].delete();
+                port_corner[lane] = 0;
+                port_in_draw[lane] = 0;
             end
             aw_addr_q.delete();
             aw_len_q.delete();
@@ -191,9 +236,74 @@ package vtc_bench_pkg;
         endfunction
 
         function void apb_reset();
+            if (tri64_reg) limit_change(0, LIMIT_WINDOW_RESET);
             enable_reg = 0;
+            tri64_reg = 0;
+            irq_enable_reg = 2'b11;
             base_reg = '0;
             size_reg = '0;
+        endfunction
+
+        // --------------------------------------------------------------
+        // triangle limit
+
+        function void limit_change(bit value, int window);
+            limit_changes.push_back('{cycle, cycle + window, value});
+        endfunction
+
+        // The rule for a third corner accepted in a given cycle
+        function limit_t limit_at(longint at);
+            bit value = 0;
+            bit either = 0;
+            foreach (limit_changes[i]) begin
+                if (at < limit_changes[i].start) break;
+                if (at <= limit_changes[i].finish && limit_changes[i].value != value) either = 1;
+                value = limit_changes[i].value;
+            end
+            if (either) return LIMIT_EITHER;
+            return value ? LIMIT_ON : LIMIT_OFF;
+        endfunction
+
+        // One corner through the model, in acceptance order
+        function assignment_t model_step(int lane, corner_t taken, longint at);
+            assignment_t result;
+            block_c      closed;
+            result = model[lane].accept(taken, closed, limit_at(at));
+            if (closed != null) close_expected(lane, closed, at);
+            if (model[lane].undecided) undecided_cycle[lane] = at;
+            if (result.is_new) vertices_total++;
+            return result;
+        endfunction
+
+        function void close_expected(int lane, block_c closed, longint at);
+            closed.close_cycle = at;
+            block_expect[lane].push_back(closed);
+            if (closed.by_limit) begin
+                limit_blocks++;
+                if (closed.tcount > longest_limit_block) longest_limit_block = closed.tcount;
+            end
+        endfunction
+
+        // The lane's own outputs settle a close in doubt: the first flag of
+        // the next assignment, or a descriptor that only that close explains.
+        // The held corners then go through the model in order.
+        function void settle(int lane, bit close);
+            block_c closed;
+            int     position;
+            model[lane].resolve(close, closed);
+            if (closed != null) begin
+                close_expected(lane, closed, undecided_cycle[lane]);
+                either_closed++;
+            end else begin
+                either_open++;
+            end
+            position = slot_expect[lane].size() - held[lane].size();
+            while (held[lane].size() != 0 && !model[lane].undecided) begin
+                corner_t taken = held[lane].pop_front();
+                longint  at = held_cycle[lane].pop_front();
+                slot_expect[lane][position] = model_step(lane, taken, at);
+                position++;
+            end
         endfunction
 
         function void apb_completed(bit write, bit [7:0] address, bit [31:0] data, bit [31:0] read_data, int waits, bit in_window);
@@ -203,6 +313,7 @@ package vtc_bench_pkg;
                 if (waits > 16) fail($sformatf("APB access to %h offered at the end of presetn took %0d wait cycles", address, waits));
             end else if (write) begin
                 if (waits > 11) fail($sformatf("APB write of %h took %0d wait cycles, limit 12 cycles", address, waits));
+                if (address == IRQ_ENABLE && waits != 0) fail($sformatf("APB write of IRQ_ENABLE took %0d wait cycles, expected none", waits));
             end else if (!core_register(address)) begin
                 if (waits != 0) fail($sformatf("APB read of %h took %0d wait cycles, expected none", address, waits));
             end else if (waits > 23) begin
@@ -222,8 +333,11 @@ package vtc_bench_pkg;
                             enable_rule = 0;
                             for (int lane = 0; lane < 4; lane++) draining[lane] = 0;
                         end
-                        enable_reg = data[0];
+                        enable_reg = data[CTRL_ENABLE];
+                        if (data[CTRL_TRI64] != tri64_reg) limit_change(data[CTRL_TRI64], LIMIT_WINDOW_WRITE);
+                        tri64_reg = data[CTRL_TRI64];
                     end
+                    IRQ_ENABLE: irq_enable_reg = data[1:0];
                     BASE_LO: base_reg[31:4] = data[31:4];
                     BASE_HI: base_reg[39:32] = data[7:0];
                     // a new SIZE moves the region end at once only while enabled
@@ -236,7 +350,8 @@ package vtc_bench_pkg;
             end else if (!core_register(address)) begin
                 bit [31:0] wanted;
                 case (address)
-                    CTRL: wanted = {31'd0, enable_reg};
+                    CTRL: wanted = {29'd0, tri64_reg, 1'b0, enable_reg};
+                    IRQ_ENABLE: wanted = {30'd0, irq_enable_reg};
                     BASE_LO: wanted = {base_reg[31:4], 4'b0000};
                     BASE_HI: wanted = {24'd0, base_reg[39:32]};
                     SIZE: wanted = size_reg;
@@ -256,6 +371,7 @@ package vtc_bench_pkg;
                 fail($sformatf("slot %0d: assignment with no accepted corner waiting", lane));
                 return;
             end
+            if (slot_expect[lane][0].unknown) settle(lane, first);
             wanted = slot_expect[lane].pop_front();
             accepted = slot_accepted[lane].pop_front();
             if (id != wanted.slot || is_new != wanted.is_new || first != wanted.first)
@@ -284,7 +400,6 @@ package vtc_bench_pkg;
         function void take_corner(int lane);
             corner_t     taken;
             assignment_t result;
-            block_c      closed;
             if (stream[lane].size() == 0) begin
                 fail($sformatf("lane %0d: handshake with nothing offered", lane));
                 return;
@@ -292,18 +407,21 @@ package vtc_bench_pkg;
             taken = stream[lane].pop_front();
             if (enable_rule && !draining[lane])
                 fail($sformatf("lane %0d accepted a corner with the enable at 0 and no draw to finish", lane));
-            if (draining[lane] && model[lane].corner == 2 && taken.last) draining[lane] = 0;
-            result = model[lane].accept(taken, closed);
+            if (draining[lane] && port_corner[lane] == 2 && taken.last) draining[lane] = 0;
+            port_in_draw[lane] = !(port_corner[lane] == 2 && taken.last);
+            port_corner[lane] = (port_corner[lane] + 1) % 3;
+            if (model[lane].undecided) begin
+                held[lane].push_back(taken);
+                held_cycle[lane].push_back(cycle);
+                result.unknown = 1;
+            end else begin
+                result = model_step(lane, taken, cycle);
+            end
             slot_expect[lane].push_back(result);
             slot_accepted[lane].push_back(cycle);
             if (slot_expect[lane].size() == 1)
                 slot_deadline[lane] = (cycle + 7 > slot_last_transfer[lane] + 1) ? cycle + 7 : slot_last_transfer[lane] + 1;
-            if (closed != null) begin
-                closed.close_cycle = cycle;
-                block_expect[lane].push_back(closed);
-            end
             corners_total++;
-            if (result.is_new) vertices_total++;
             lane_accepted[lane]++;
         endfunction
 
@@ -385,6 +503,7 @@ package vtc_bench_pkg;
             if (addr[3:0] != 0) fail($sformatf("descriptor address %h not 16-byte aligned", addr));
             if (!pointer_known) fail($sformatf("descriptor at %h with no pointer loaded", addr));
             else if (addr != expect_pointer) fail($sformatf("descriptor address %h, expected %h (next in address order)", addr, expect_pointer));
+            if (block_expect[lane].size() == 0 && model[lane].undecided) settle(lane, 1);
             if (block_expect[lane].size() == 0) begin
                 fail($sformatf("descriptor for lane %0d at %h with no closed block", lane, addr));
                 return;
@@ -436,7 +555,7 @@ package vtc_bench_pkg;
         // through the third corner with last; any other lane takes nothing.
         function void start_enable_rule();
             enable_rule = 1;
-            for (int lane = 0; lane < 4; lane++) draining[lane] = model[lane].in_draw;
+            for (int lane = 0; lane < 4; lane++) draining[lane] = port_in_draw[lane];
         endfunction
 
         function bit drained(bit streams_too);
@@ -617,6 +736,28 @@ package vtc_bench_pkg;
                     bit [31:0] i2 = window + rand_range(0, spread);
                     push_triangle(lane, i0, i1, i2, t == length - 1, mode);
                     window += rand_range(0, 3);
+                end
+                window += 1000;
+                left -= length;
+            end
+        endfunction
+
+        // Draws over a small window of indices that moves slowly, so blocks
+        // fill with triangles before they run out of slots
+        function void push_dense_draws(int lane, int triangles, bit [31:0] first_index);
+            int        left = triangles;
+            bit [31:0] window = first_index;
+            while (left > 0) begin
+                int length = rand_range(20, 200);
+                int mode = rand_range(0, 4);
+                int spread = rand_range(3, 24);
+                if (length > left) length = left;
+                for (int t = 0; t < length; t++) begin
+                    bit [31:0] i0 = window + rand_range(0, spread);
+                    bit [31:0] i1 = window + rand_range(0, spread);
+                    bit [31:0] i2 = window + rand_range(0, spread);
+                    push_triangle(lane, i0, i1, i2, t == length - 1, mode);
+                    if (chance(25)) window++;
                 end
                 window += 1000;
                 left -= length;

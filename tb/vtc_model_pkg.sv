@@ -16,7 +16,11 @@ package vtc_model_pkg;
         bit [5:0] slot;
         bit       is_new;
         bit       first;
+        bit       unknown;
     } assignment_t;
+
+    // The 64-triangle limit as a third corner meets it
+    typedef enum int {LIMIT_OFF, LIMIT_ON, LIMIT_EITHER} limit_t;
 
     function automatic bit [5:0] remap_set(bit [31:0] index);
         return index[5:0] ^ index[11:6] ^ index[17:12] ^ index[23:18]
@@ -55,6 +59,7 @@ package vtc_model_pkg;
         int        ww;
         bit [127:0] words[$];
         longint     close_cycle;
+        bit         by_limit;
 
         function new(int lane);
             this.lane = lane;
@@ -165,6 +170,7 @@ package vtc_model_pkg;
         block_c    open_block;
         int        corners_in_block;
         bit        in_draw;
+        bit        undecided;
 
         function new(int lane);
             this.lane = lane;
@@ -180,6 +186,7 @@ package vtc_model_pkg;
             open_block = null;
             corners_in_block = 0;
             in_draw = 0;
+            undecided = 0;
         endfunction
 
         // A lane is open while its block holds a corner; blocks close only
@@ -188,16 +195,20 @@ package vtc_model_pkg;
             return corners_in_block != 0;
         endfunction
 
-        function assignment_t accept(corner_t c, output block_c closed);
+        // With the limit in doubt at a third corner that could close at it,
+        // the block stays open and undecided until resolve() is called.
+        function assignment_t accept(corner_t c, output block_c closed, input limit_t limit = LIMIT_OFF);
             assignment_t result;
             bit [5:0]  set_index;
             bit [25:0] key;
             int        way;
 
             closed = null;
+            if (undecided) $fatal(1, "model: corner accepted before the limit was resolved");
             set_index = remap_set(c.index);
             key = c.index[31:6];
             result.first = (open_block == null);
+            result.unknown = 0;
             if (open_block == null) open_block = new(lane);
             corners_in_block++;
 
@@ -230,18 +241,48 @@ package vtc_model_pkg;
             if (corner == 2) begin
                 open_block.add_triangle(tri_slots[0], tri_slots[1], tri_slots[2]);
                 if (used2 > 60 || open_block.tcount == 128 || c.last) begin
-                    open_block.pack();
-                    closed = open_block;
-                    open_block = null;
-                    corners_in_block = 0;
-                    used = 0;
-                    foreach (valid[s, w]) valid[s][w] = 0;
+                    close_block(closed);
+                end else if (open_block.tcount >= 64 && limit == LIMIT_ON) begin
+                    open_block.by_limit = 1;
+                    close_block(closed);
+                end else if (open_block.tcount >= 64 && limit == LIMIT_EITHER) begin
+                    undecided = 1;
                 end
             end
             corner = (corner + 1) % 3;
             return result;
         endfunction
+
+        function void resolve(bit close, output block_c closed);
+            closed = null;
+            if (!undecided) return;
+            undecided = 0;
+            if (close) begin
+                open_block.by_limit = 1;
+                close_block(closed);
+            end
+        endfunction
+
+        local function void close_block(output block_c closed);
+            open_block.pack();
+            closed = open_block;
+            open_block = null;
+            corners_in_block = 0;
+            used = 0;
+            foreach (valid[s, w]) valid[s][w] = 0;
+        endfunction
     endclass
+
+    function automatic corner_t make_test_corner(bit [31:0] index);
+        corner_t c;
+        c.index = index;
+        c.x = index[23:0];
+        c.y = 0;
+        c.z = 0;
+        c.w = 0;
+        c.last = 0;
+        return c;
+    endfunction
 
     // Worked example of the packed format: one triangle (10, 11, 12) with
     // X = 0, 1, 2, everything else equal, gives 4 words.
@@ -289,6 +330,34 @@ package vtc_model_pkg;
                 if (a.slot != expect_slot[i]) ok = 0;
             end
         end
+
+        // Six indices over and over: 64 triangles with the limit on, and
+        // 66 when it is in doubt at the 64th and 65th and on at the 66th
+        model = new(1);
+        for (int t = 0; t < 70; t++) begin
+            for (int i = 0; i < 3; i++) begin
+                c = make_test_corner(32'h20 + (t + 2 * i) % 6);
+                a = model.accept(c, closed, LIMIT_ON);
+                if ((closed != null) != (i == 2 && t == 63)) ok = 0;
+            end
+        end
+        if (model.open_block == null || model.open_block.tcount != 6) ok = 0;
+        model = new(1);
+        for (int t = 0; t < 66; t++) begin
+            limit_t limit = t < 63 ? LIMIT_OFF : (t < 65 ? LIMIT_EITHER : LIMIT_ON);
+            for (int i = 0; i < 3; i++) begin
+                c = make_test_corner(32'h20 + (t + 2 * i) % 6);
+                a = model.accept(c, closed, limit);
+                if (i < 2 && closed != null) ok = 0;
+            end
+            if ((closed != null) != (t == 65)) ok = 0;
+            if (model.undecided != (t == 63 || t == 64)) ok = 0;
+            if (model.undecided) begin
+                model.resolve(0, closed);
+                if (closed != null) ok = 0;
+            end
+        end
+        if (model.open_block != null) ok = 0;
         return ok;
     endfunction
 
