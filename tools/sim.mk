@@ -8,7 +8,7 @@ BENCH_FILES = tb/vtc_model_pkg.sv tb/vtc_bench_pkg.sv tb/nechako_tb.sv
 BENCH_RTL = $(RTL_1_3_FILES) $(wildcard macros/*.v)
 BENCH_PERIOD = +period_ns=0.909
 
-BENCH_RUNS = workload random remap close region axi_error core_reset apb_reset reset_min enable_drop random_seed2
+BENCH_RUNS = workload random remap close region axi_error core_reset apb_reset reset_min enable_drop random_seed2 workload_tri64
 BENCH_ARGS_workload = +test=workload
 BENCH_ARGS_random = +test=random +seed=1
 BENCH_ARGS_remap = +test=remap
@@ -20,6 +20,7 @@ BENCH_ARGS_apb_reset = +test=apb_reset
 BENCH_ARGS_reset_min = +test=reset_min
 BENCH_ARGS_enable_drop = +test=enable_drop
 BENCH_ARGS_random_seed2 = +test=random +seed=2
+BENCH_ARGS_workload_tri64 = +test=workload +tri64=1
 
 # Verilator, from a random start state in every flop and memory
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
