@@ -559,7 +559,8 @@ has three in the new logic, all caught: ``limit64_wait`` inverted (by
 ``axi_error``). Its one survivor is in the APB read path of release 1.2.
 
 We also ran mutants of our own, one edit each to the patched RTL, against
-all twelve runs. The first set left six survivors, all in the timing
+all twelve runs (``make mutants-1-3``, ``scripts/mutants_1_3.py``, about eight
+minutes; it exits 1 while any mutant survives). The first set left six survivors, all in the timing
 between the lane's admission and the close at 64. They showed up only when
 the other staging bank is busy as a block reaches the limit, which no run
 had arranged. The ``region`` run's last phase now does, with the region full
