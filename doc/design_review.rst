@@ -406,3 +406,38 @@ Findings of the release 1.1 review
        also wrong and is corrected in the verification notes.
      - ``mutant-proofs`` (about 20 s), ``mutant-proofs-fails`` on mutant
        23, which the testbench catches
+   * - 38
+     - ``apb_irq`` is a level with no enable. ``REGION_FULL`` stays 1 until
+       software raises ``SIZE``, so a handler that must wait for memory
+       before it can raise ``SIZE`` returns into the same interrupt at once,
+       and while it is ignored an AXI error can't be seen either.
+     - medium
+     - Release 1.3 adds ``IRQ_ENABLE`` (0x28, reset 0x3) in the ``pclk``
+       half, one bit for each source, with each source crossing through its
+       own synchroniser, so clearing an enable takes ``apb_irq`` down at the
+       next ``pclk`` edge. Built in metal from spares on release 1.2's base.
+     - ``axi_error``, ``region`` and ``reset_min`` runs (``apb_irq`` against
+       the model for each enable, enable cleared and set while its source is
+       1), ``equiv-1-3``, sign-off of release 1.3
+   * - 39
+     - ``spare-cells`` can't tell a used spare from a broken one, so it fails
+       by design after any metal-only change.
+     - low
+     - The check reads the patch file. It passes when exactly the listed
+       spares are used and every other spare is still tied, unloaded and
+       fixed, and it reports the spares left by type and the reach of the
+       complete islands left, as a figure.
+     - ``spare-cells`` and ``spare-cells-revb`` on the release 1.3 layouts,
+       ``spare-cells-fails`` (a spare used that the patch doesn't list, a
+       listed spare still tied)
+   * - 40
+     - The metal-only steps in the integration notes were written from the
+       flow's commands and never run.
+     - low
+     - Release 1.3 ran them: the change was written for the spares, applied
+       by ``eco/metal_1_3.tcl`` to release 1.2's routed rev A and carried to
+       rev B by rev B's unchanged ECO. The notes now give the steps as they
+       worked and what differed from the untried ones.
+     - ``make metal``, ``make mask-layers`` (only V1 and M2 to M7 with their
+       vias differ from release 1.2), release 1.3's sign-off of both
+       revisions
