@@ -212,8 +212,10 @@ proc report_through {label nets} {
     }
 }
 foreach lane {0 1 2 3} {
-    report_through "tri64 to lane $lane" r13_lane${lane}_near_limit
-    report_through "tri64_close to lane $lane" r13_lane${lane}_limit64_n
+    report_through "tri64 from the core to lane $lane" r13_tri64_lane$lane
+    report_through "tri64_close from the core to lane $lane" r13_tri64_close_lane$lane
+    report_through "lane $lane admission wait" r13_lane${lane}_near_limit
+    report_through "lane $lane close at 64" r13_lane${lane}_limit64_n
 }
 report_through "irq enables to apb_irq" r13_irq_masked_n
 
