@@ -156,8 +156,11 @@ excerpts:
 	done
 	python3 scripts/eco_count.py $(A)/final.def $(R)/final.def > $(REVB_OWN)/eco_count.log \
 		|| grep -qx "ECO COUNT FAIL" $(REVB_OWN)/eco_count.log
+	@mkdir -p $(OWN_BUILD)
+	python3 scripts/eco_count.py $(B)/final.def $(A)/final.def > $(OWN_BUILD)/eco_count.log \
+		|| grep -qx "ECO COUNT FAIL" $(OWN_BUILD)/eco_count.log
 	python3 scripts/signoff_excerpts.py --revision "rev A" --run $(SIGNOFF_RUN) --commit $(SIGNOFF_COMMIT) \
-		--report-dir $(SIGNOFF_OUT) --out runs/signoff_rev_a.rst
+		--report-dir $(SIGNOFF_OUT) --eco-count $(OWN_BUILD)/eco_count.log --out runs/signoff_rev_a.rst
 	python3 scripts/signoff_excerpts.py --revision "rev B" --run $(REVB_SIGNOFF_RUN) --commit $(SIGNOFF_COMMIT) \
 		--report-dir $(REVB_SIGNOFF_OUT) --eco-count $(REVB_OWN)/eco_count.log --out runs/signoff_rev_b.rst
 
