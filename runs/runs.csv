@@ -64,3 +64,10 @@ signoff-13,1ebb996ac4d3,SIGNOFF PASS (29 checks); make release from a clean chec
 signoff-revb-10,1ebb996ac4d3,SIGNOFF PASS (rev B; 30 checks; base layers frozen; ECO 0 added or moved); same release run,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
 release-6,1ebb996ac4d3,SIGNOFF PASS (release bars); same release run,56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
 release-revb-6,1ebb996ac4d3,SIGNOFF PASS (rev B; release bars); same release run,48.5,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_2.rst
+metal-1,6ef839555e50,spare patch on release 1.2 rev A (no lane registers for TRI64),-159.1,-33168.4,9.5,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+metal-2,6ef839555e50,spare patch on release 1.2 rev A (TRI64 registered in each lane); stage report,44.7,0.0,9.5,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+so-a1,6ef839555e50,SIGNOFF FAIL (layout and logic groups; crossings of two spare flops unlisted),56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+so-a1x,6ef839555e50,crossings PASS after listing the spare flops by output net,not timed,not timed,not timed,not run,not run,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+so-b1,6ef839555e50,SIGNOFF PARTIAL (rev B; layout and logic groups all pass),49.7,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+signoff-14,6ef839555e50,SIGNOFF PASS (29 checks; frozen against release 1.2; --record),56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+signoff-revb-11,6ef839555e50,SIGNOFF PASS (rev B; 29 checks; --record),49.7,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
