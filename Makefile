@@ -246,7 +246,7 @@ SIGNOFF_FLAGS ?=
 POST_LAYOUT_CHECKS ?=
 
 # The checks are called as plain make, since a recipe that names $(MAKE) runs even under make -n.
-signoff: base-1-2 metal revb
+signoff: base-1-2 metal revb rtl-1-3 synth-1-3
 	@status=0; \
 	signoff run signoff/nechako.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/nechako_revb.toml --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
