@@ -32,7 +32,7 @@ $(A)/final.gds: $(A)/14_gds.key | $(A)/final.odb
 # Release 1.2's base, rebuilt
 # Rev A's flow and rev B's unchanged ECO on it must give release 1.2's routed DEFs exactly, so
 # that the base layers of release 1.3 are the masks already made.
-base-1-2: $(B)/final.def
+base-1-2: $(B)/final.def $(B)/final.gds
 	@make --no-print-directory revb REVB_BUILD=$(BASE_REVB_BUILD) REVB_START=$(B)
 	@status=0; \
 	for item in "A $(B)/final.def" "B $(BASE_REVB_BUILD)/final.def"; do set -- $$item; \
