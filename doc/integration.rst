@@ -17,20 +17,21 @@ A has the slot stream pins on the east edge. Rev B, for the GPU floorplan
 that puts the attribute packer beside the tiler, has them in the east third
 of the north edge and asks the top for tighter budgets on the vertex and slot
 streams. Rev B is an ECO on rev A's routed database, described at the end of
-this note. Both revisions pass sign-off in the release runs of release 1.2,
-release-6 (rev A) and release-revb-6 (rev B), whose layouts are
-byte-identical to those of the earlier runs signoff-11 and signoff-revb-8.
+this note. Both revisions pass sign-off in the release runs of release 1.3,
+release-7 (rev A) and release-revb-7 (rev B), whose layouts are
+byte-identical to those of the earlier runs signoff-14 and signoff-revb-11.
 The figures below come from the release runs unless another run is named.
-Release 1.2 added spare cell islands to the base (section Metal-only
-changes), and release 1.1 changed only the layout flow, so ports, outline
-and supply straps are as release 1.0 had them, and so are the pins but for
+Release 1.3 added two register fields in metal alone on release 1.2's base
+(section Metal-only changes), release 1.2 added spare cell islands to the
+base, and release 1.1 changed only the layout flow, so ports, outline and
+supply straps are as release 1.0 had them, and so are the pins but for
 three of rev B's (see below).
 
 Outline and pins
 ================
 
 The die is 376.92 x 78.84 um (29,716 um2), with a core of 372.60 x 74.52 um
-set 2.16 um inside it (release-6). The block routes its signals and supplies
+set 2.16 um inside it (release-7). The block routes its signals and supplies
 on M1 to M7, and sign-off found no wire above M7, so the chip can cross the
 block on M8 and M9.
 
@@ -38,8 +39,8 @@ Signal pins sit on the die boundary, as 0.084 x 0.024 um shapes on M4 on the
 west and east edges and 0.024 x 0.084 um shapes on M5 on the south and north
 edges. The table gives the extent of each group's shapes in um from the die's
 lower-left corner (x along the south and north edges, y along the west and
-east edges), read from the routed DEFs of release-6 (rev A) and
-release-revb-6 (rev B). Only the slot streams differ between the revisions.
+east edges), read from the routed DEFs of release-7 (rev A) and
+release-revb-7 (rev B). Only the slot streams differ between the revisions.
 The groups on the west edge interleave, and so do the four lanes' slot pins,
 which follow the west-to-east order of the cells behind them. The place of
 each pin is in the LEF abstract. Rev A's pins are where release 1.0 put them.
@@ -226,17 +227,17 @@ outputs as loading 5 fF. The table gives the margins left inside.
    :header-rows: 1
 
    * - worst slack
-     - rev A (release-6)
-     - rev B (release-revb-6)
+     - rev A (release-7)
+     - rev B (release-revb-7)
    * - setup, functional, SS
      - +56.8 ps
-     - +48.5 ps
+     - +49.7 ps
    * - setup of the vertex inputs, SS
-     - +85.7 ps
-     - +84.8 ps
+     - +56.9 ps
+     - +58.1 ps
    * - setup of the slot inputs, SS
-     - +66.3 ps
-     - +48.5 ps
+     - +65.3 ps
+     - +49.7 ps
    * - hold, FF, both modes
      - +9.3 ps
      - +9.3 ps
@@ -247,8 +248,10 @@ outputs as loading 5 fF. The table gives the margins left inside.
 In rev B the worst setup path runs from ``slot2_ready`` into the skid count
 of lane 2's slot port (``g_lane[2].u_slot_out.skid_count``), so the slot
 inputs are where rev B's margin is thinnest. In rev A it runs from lane 2's
-XY staging macro into its packer. The vertex inputs' worst path ends on the
-handshake's debt counter. The worst hold path at FF is a scan shift path
+XY staging macro into its packer. The vertex inputs' worst path runs from
+``vtx3_last`` to lane 3's ready flop, through the spare ``AND2x2`` that
+release 1.3 put after its multiplexer for the ``TRI64`` wait, which took
+28.8 ps of that margin (+85.7 ps in release 1.2). The worst hold path at FF is a scan shift path
 from lane 2's staging unit into lane 1's packer, and the worst at the ports
 runs from ``vtx1_index[28]`` into its port register (+10.6 ps). The sign-off
 excerpts (section Port budgets) give every port class.
@@ -276,14 +279,17 @@ Clocks
      - west, M4, y 15.372
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 67.3, 48.9, 38.8 ps
-     - 0.8 ps
+     - 67.8, 49.2, 39.0 ps
+     - 2.6 ps
 
 The arrival is the mean insertion delay from the clock pin to the clock pins
-of the port registers (1226 on ``clk`` and 107 on ``pclk`` in functional
-mode), on the block's extracted wires, in release-6. It is the same in both
-modes, and rev B's figures in release-revb-6 agree to 0.01 ps, since the ECO
-left the clock tree alone. The top should balance its registers on these
+of the port registers (1226 on ``clk`` and 110 on ``pclk`` in functional
+mode), on the block's extracted wires, in release-7. It is the same in both
+modes, and rev B's figures in release-revb-7 agree to 0.01 ps, since the ECO
+left the clock tree alone. Release 1.3 added three ``pclk`` port registers
+(``IRQ_ENABLE`` and ``CTRL.TRI64``, spare flops on the leaf
+``clknet_leaf_7_pclk``), which moved the ``pclk`` figures by 0.5 ps and less;
+the ``clk`` figures are release 1.2's. The top should balance its registers on these
 interfaces to the same arrival. Where its registers see the edge earlier or
 later, the difference comes out of, or adds to, the shares above. The skew
 column is the furthest port register from that mean. It is larger than in
@@ -403,8 +409,8 @@ between them.
 The static IR drop inside the block was computed with ideal supplies on all
 18 straps of each net, at 0.7 V, for the 95.1 mW that the sustained workload
 draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.75% (12.2 mV) on ``VSS``
-in release-6, worst at lane 3's remap macro (x 340.492, y 62.592), and the
-same in release-revb-6. Both figures are estimates, because they rest on the
+in release-7, worst at lane 3's remap macro (x 340.492, y 62.592), and the
+same in release-revb-7. Both figures are estimates, because they rest on the
 register files' power (see below). The specification allows 2% per rail,
 and the chip's drop down to the straps adds to the block's. The top must
 therefore feed every strap and keep its drop at the straps within what
@@ -429,7 +435,7 @@ Liberty view, and no layout. This has three consequences for the chip:
 * Power. Their power is what their Liberty view and the specification's
   estimated loads (2.0 mW per 128x64 macro, 1.2 mW per 64x64 macro) give.
   Of the block's 95.1 mW, 71.9 mW is counted in the register files
-  (release-6), which makes the power and the IR drop estimates.
+  (release-7), which makes the power and the IR drop estimates.
 
 Scan
 ====
@@ -466,9 +472,15 @@ gates open on ``scan_en``, and may be written.
      - true
 
 That makes 13,493 scan flops, 13,307 on ``clk`` and 186 on ``pclk``, and no
-chain mixes clocks. The 212 spare flops of the islands are on no chain. The
+chain mixes clocks. The 212 spare flops of the islands are on no chain, and
+that includes the 19 that release 1.3 uses as registers (the new register
+bits of the register file and two copies of ``TRI64`` in each lane). Scan can't
+load or observe those 19, so faults in them, and on spare gates whose effect
+reaches a chained flop only through them, are tested by the functional tests
+alone. The spare gates in front of chained flops (the ready, close and read
+data terms) are observed through those flops. The
 lengths are those of the clock tree stage's report in the build of
-release-6, and we counted them again in the routed netlist of
+release-7, and we counted them again in the routed netlist of
 both revisions by following each chain back from its scan output. The chain
 paths carry hold buffers and 96 inverters (up to 14 on one chain). Setup
 repair rebuilt some flops' output nets as two inverters in a row, and the next
@@ -582,8 +594,8 @@ GDS with one more empty cell, are described with the test cases.
 
 Some of the sign-off checks of the GDS were partial. The DRC deck ran on 61
 of the die's 304 windows, and since the kit has no LVS deck, LVS traced the
-metal to the cells' pins and extracted no devices (release-6,
-release-revb-6). The chip's DRC and LVS of the merged layout will be the
+metal to the cells' pins and extracted no devices (release-7,
+release-revb-7). The chip's DRC and LVS of the merged layout will be the
 first full ones.
 
 Rev B on rev A's database
@@ -619,35 +631,35 @@ touch are unchanged.
    :header-rows: 1
 
    * - figure
-     - rev A (release-6)
-     - rev B (release-revb-6)
+     - rev A (release-7)
+     - rev B (release-revb-7)
    * - cells added, moved, removed, resized
-     -
-     - 0, 0, 0, 0
+     - 0, 0, 0, 0 against release 1.2
+     - 0, 0, 0, 0 against rev A
    * - nets routed again
-     -
+     - 233
      - 40
    * - ports, clock tree, logic, outline, base layers
      -
      - unchanged
    * - setup slack, functional, SS
      - +56.8 ps
-     - +48.5 ps
+     - +49.7 ps
    * - hold slack, FF
      - +9.3 ps
      - +9.3 ps
    * - wire length
-     - 466,706 um
-     - 468,132 um
+     - 469,228 um
+     - 470,650 um
    * - IR drop, power (estimates)
      - 1.75%, 95.1 mW
      - 1.75%, 95.1 mW
 
 The ECO's count, against the 67,721 instances of rev A without fill, found 0
-added and 0 moved in the rebuild of release-revb-6, against the limit of 2%.
+added and 0 moved in the rebuild of release-revb-7, against the limit of 2%.
 The routed netlists of the two revisions are the same file in the builds of
-release-6 and release-revb-6, and equivalence
-proves rev B's netlist equal to the RTL with ``scan_en`` at 0.
+release-7 and release-revb-7, and equivalence
+proves rev B's netlist equal to the release 1.3 RTL with ``scan_en`` at 0.
 
 Metal-only changes
 ==================
@@ -709,31 +721,98 @@ B's.
 Making a change
 ---------------
 
-No tool computes a functional patch, so the steps are these:
+Release 1.3 made the first change this way (Release 1.3 below), and these
+are the steps as they worked:
 
 1. Write the RTL change as a patch in ``eco/`` that make applies to a copy of
-   the RTL, and synthesise the copy. The changed registers' fan-in cones in
-   the new netlist show the logic that must be built from spares.
-2. On a copy of the routed database, pick the nearest island with the cells
-   needed, take each chosen spare's inputs off its tie net and connect them
-   to the functional nets, and connect its output. A spare flop's ``CLK``
-   goes to the nearest leaf net of the clock tree, and its ``SE`` stays tied
-   low, so the flop stays off the scan chains.
-3. Lock every instance. No repair that adds, sizes or moves a cell may run,
-   and fill stays in place. Timing is mended only by the choice of spares
-   (a spare ``BUFx4`` or ``INVx2`` pair on a long net, say).
-4. Route incrementally: ``global_route -start_incremental``,
-   ``odb::dbWire_destroy`` on each touched net, ``global_route
-   -end_incremental``, then ``detailed_route``. Antennas are mended by layer
-   changes alone, since a diode is a base cell.
-5. Extract, time both modes at both corners, prove the new netlist equal to
-   the patched RTL, and stream the GDS.
-6. Sign the change off with a configuration whose ``[frozen]`` table keeps
-   ``base_layers`` against the released layout, and whose ``files.synth`` is
-   the patched RTL's netlist.
-7. Repeat steps 2 to 6 on rev B's database with rev B's constraints, using
-   the same spares.
+   the RTL (``make rtl-1-3``), so that ``rtl/`` still rebuilds the base, and
+   synthesise the copy (``make synth-1-3``). The new and changed registers'
+   fan-in cones show the logic to build. Write the change for the spares: a
+   new term joins the old logic at one pin, every new register is one spare
+   flop in the RTL register's polarity with its reset through ``D``, and a
+   register stage goes in only where the timing asks for it.
+2. Find the nets to join in the routed netlist. Register outputs keep their
+   names, and the other nets were found by tracing the cones gate by gate and
+   by a random simulation of the netlist that compared candidate nets with the
+   terms needed (a working aid, not kept in the repository).
+3. Write the patch file (``eco/spare_patch_1_3.txt``), one ``use`` line per
+   spare with its island, cell, function and nets, and one ``reconnect`` line
+   per input of an existing cell that moves to a new net. Take the spares from
+   the islands next to the nets that they join. A spare flop's ``CLK`` goes to
+   the nearest leaf of an ungated branch of its clock, and its ``SE`` and
+   ``SI`` stay on the tie net, so it stays off the chains.
+4. Run the stage (``make metal``, ``eco/metal_1_3.tcl``) on release 1.2's
+   routed database. It lifts ``dont_touch`` from each spare and tie net that
+   it changes and sets it again, rewires the pins, destroys the wires of every
+   net that gained or lost a pin (tie nets and clock leaves included), routes
+   them again with ``global_route -start_incremental`` and
+   ``-end_incremental`` and ``detailed_route`` on M2 to M7, and stops if any
+   cell was added, removed, moved, turned or resized. No repair runs, and fill
+   stays as it is, so timing is mended only by the choice of spares.
+5. Extract and time, prove the new netlist equal to the patched RTL
+   (``make equiv-1-3``, on a copy in which the used spare flops carry their
+   registers' names, since the equivalence checker pairs registers by name),
+   and stream the GDS.
+6. Run rev B's unchanged ECO (``make revb``) on the changed rev A, which
+   carries the same spares into rev B.
+7. Sign both revisions off. Rev A's configuration holds ``base_layers``,
+   ``placement``, ``ports``, ``pins`` and ``outline`` against release 1.2's
+   rev A, and its ``files.synth`` is the patched RTL's netlist. ``make
+   mask-layers`` compares each revision's GDS with release 1.2's layer by
+   layer, and ``make spare-cells`` with the patch file checks that exactly the
+   listed spares are used.
 
-The ``spare-cells`` check tells which spares are still free: a spare that a
-change has used shows as an input off its tie net or a loaded output, so the
-check's failures after a change should list exactly the spares used.
+Three things differed from the steps written for release 1.2. Existing cells
+had inputs moved (13 of them), which those steps did not foresee. The first
+trial, with the ``TRI64`` window wired straight from the register file into the
+lanes' close logic, missed setup by 159 ps at lane 3, so the RTL gained a
+register stage in each lane and the patch two spare flops per lane. And rev B
+was not patched separately: its own ECO script ran on rev A's changed
+database, because rev B is defined as that script on rev A's layout, and its
+limits are held against rev A of the same release.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``IRQ_ENABLE`` and ``CTRL.TRI64`` in metal on release 1.2's
+base. The chip team needs these register changes, and existing software needs
+none:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - offset
+     - field
+     - reset
+     - change
+   * - 0x00
+     - ``CTRL.TRI64`` (bit 2)
+     - 0
+     - new, RW. At 1 a lane closes its block once it holds 64 triangles.
+       Bit 2 read 0 and ignored writes before.
+   * - 0x28
+     - ``IRQ_ENABLE`` (bits 1:0)
+     - 0x3
+     - new register, RW. Bit 0 lets ``STATUS.REGION_FULL`` raise ``apb_irq``,
+       bit 1 ``STATUS.AXI_ERROR``. The offset read 0 and ignored writes before.
+
+With both reset values the block behaves as release 1.2 did, cycle for cycle,
+for software that never writes them. Nechako-VTC interface gives the fields,
+their crossing latency and how they meet other requests.
+
+The patch uses 112 of the 1,537 spares, in 13 of the 53 islands (islands 0,
+1, 3, 6 and 9 beside the register file, and two islands beside each lane), and
+moves 13 inputs of existing cells. No cell was added, removed, moved or
+resized, fill included. The layers made again are V1, M2, V2, M3, V3, M4, V4,
+M5, V5, M6, V6 and M7 (GDS layers 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65
+and 70), on both revisions, and every other layer is unchanged (``make
+mask-layers``). The record of release 1.3 in runs/ gives the spares used by
+type and island, the spares left and the timing of the new paths.
+
+After the change 1,425 spares are left, 1,160 of them in the 40 islands that
+are still complete and 265 in the 13 used ones. A later change that needs a
+whole island's mix must go to a complete island, and the farthest placed cell
+is then 52.7 um from one (against 19.4 um before; ``spare-cells`` in the
+release run of release 1.3). A second change near the register file or
+a lane's close logic would find fewer cells at hand than the first.

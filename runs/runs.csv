@@ -71,3 +71,8 @@ so-a1x,6ef839555e50,crossings PASS after listing the spare flops by output net,n
 so-b1,6ef839555e50,SIGNOFF PARTIAL (rev B; layout and logic groups all pass),49.7,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
 signoff-14,6ef839555e50,SIGNOFF PASS (29 checks; frozen against release 1.2; --record),56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
 signoff-revb-11,6ef839555e50,SIGNOFF PASS (rev B; 29 checks; --record),49.7,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+signoff-15,6ef839555e50,SIGNOFF PASS (30 checks); make release from a clean checkout of 797b2f5 (exit 2 at the hold census only),56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+signoff-revb-12,6ef839555e50,SIGNOFF PASS (rev B; 30 checks); same release run,49.7,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+release-7,6ef839555e50,SIGNOFF PASS (release bars); same release run,56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+release-revb-7,6ef839555e50,SIGNOFF PASS (rev B; release bars); same release run,49.7,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+drc-seeds-7,6ef839555e50,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
