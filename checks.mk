@@ -121,7 +121,7 @@ revb-margin: $(B)/8_repair.odb
 # Sign-off groups that need no layout, and the early check of the placed design
 SIGNOFF_CONFIG = signoff/nechako.toml
 
-ci-function: rtl-1-3
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: $(B)/8_repair.odb

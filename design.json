@@ -1,6 +1,6 @@
 {
   "top": "nechako_vtc",
-  "files": ["build/rtl_1_3/rtl/*.v", "build/rtl_1_3/rtl/lib/*.v"],
+  "files": ["rtl/*.v", "rtl/lib/*.v"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},

@@ -130,6 +130,8 @@ module nechako_vtc #(
     wire [39:0] cfg_base;
     wire [31:0] cfg_size;
     wire        cfg_clear_error;
+    wire        cfg_tri64;
+    wire        cfg_tri64_close;
     wire        region_full;
     wire        axi_error;
     wire        writer_idle;
@@ -223,6 +225,8 @@ module nechako_vtc #(
                 .vtx_w           (vtx_w[lane*32 +: 32]),
                 .vtx_last        (vtx_last[lane]),
                 .enable          (cfg_enable),
+                .tri64           (cfg_tri64),
+                .tri64_close     (cfg_tri64_close),
                 .region_full     (region_full),
                 .slot_valid      (lane_slot_valid[lane]),
                 .slot_data       (lane_slot_data[lane*8 +: 8]),
@@ -334,6 +338,8 @@ module nechako_vtc #(
         .cfg_base        (cfg_base),
         .cfg_size        (cfg_size),
         .cfg_clear_error (cfg_clear_error),
+        .cfg_tri64       (cfg_tri64),
+        .cfg_tri64_close (cfg_tri64_close),
         .st_region_full  (region_full),
         .st_axi_error    (axi_error),
         .st_idle         (writer_idle & (&lane_idle)),

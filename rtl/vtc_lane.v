@@ -20,6 +20,8 @@ module vtc_lane #(
     input  wire         vtx_last,
 
     input  wire         enable,
+    input  wire         tri64,
+    input  wire         tri64_close,
     // The writer's region stall reaches admission through the busy packer.
     // verilator lint_off UNUSEDSIGNAL
     input  wire         region_full,
@@ -52,6 +54,18 @@ module vtc_lane #(
     output wire         count_corner,
     output wire         count_vertex
 );
+
+    // Triangle limit from the register file
+    // Both bits are registered here, one cycle after the core's copies, because
+    // the wires from the register file are long. The delay is the same for
+    // both, so the close window still covers every admission that it needs.
+    reg tri64_lane;
+    reg tri64_close_lane;
+
+    always @(posedge clk) begin
+        tri64_lane <= tri64;
+        tri64_close_lane <= tri64_close;
+    end
 
     // input stage
     wire        in_valid;
@@ -146,6 +160,7 @@ module vtc_lane #(
         .vtx_w         (vtx_w),
         .vtx_last      (vtx_last),
         .enable        (enable),
+        .tri64         (tri64_lane),
         .slot_credit   (slot_credit),
         .r0_valid      (r0_valid),
         .r0_third      (r0_third),
@@ -178,6 +193,7 @@ module vtc_lane #(
         .in_index    (in_index),
         .in_corner   (in_corner),
         .in_last     (in_last),
+        .tri64_close (tri64_close_lane),
         .map_rd_en   (map_rd_en),
         .map_rd_addr (map_rd_addr),
         .map_rd_data (map_rd_data),

@@ -18,6 +18,7 @@ module vtc_lane_input (
     input  wire        vtx_last,
 
     input  wire        enable,
+    input  wire        tri64,
     input  wire        slot_credit,
 
     input  wire        r0_valid,
@@ -178,11 +179,16 @@ module vtc_lane_input (
     wire ready_draw_end = ready_for(1'b1, 1'b1);
     wire ready_next = accept ? (vtx_last ? ready_draw_end : ready_corner) : ready_idle;
 
+    // With TRI64 set, a block of 62 triangles or more may close at any
+    // triangle boundary. Until the other bank is free, the lane then takes
+    // neither a first corner, which may open a triangle, nor a third one.
+    wire limit64_wait = tri64 & (tris >= 7'd62) & !corner[0] & !other_free;
+
     always @(posedge clk) begin
         if (rst) begin
             vtx_ready <= 1'b0;
         end else begin
-            vtx_ready <= ready_next;
+            vtx_ready <= ready_next & !limit64_wait;
         end
     end
 

@@ -13,6 +13,7 @@ module vtc_lane_remap (
     input  wire [31:0] in_index,
     input  wire [1:0]  in_corner,
     input  wire        in_last,
+    input  wire        tri64_close,
 
     output wire        map_rd_en,
     output wire [5:0]  map_rd_addr,
@@ -89,7 +90,9 @@ module vtc_lane_remap (
 
     // Close decision of the corner in R1. It needs only flops, so R0 can use
     // it to drop bypass copies and valid bits of a block that is closing.
-    assign r1_close = r1_valid & r1_third & ((used > 7'd60) | (tris == 7'd127) | r1_last);
+    wire limit64 = tri64_close & (tris >= 7'd63);
+
+    assign r1_close = r1_valid & r1_third & ((used > 7'd60) | (tris == 7'd127) | r1_last | limit64);
 
     wire far_live = r2_valid & r2_write & !r2_close & !r1_close & (r2_set == r0_set);
 

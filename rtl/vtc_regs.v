@@ -17,6 +17,8 @@ module vtc_regs (
     output wire [39:0] cfg_base,
     output wire [31:0] cfg_size,
     output wire        cfg_clear_error,
+    output wire        cfg_tri64,
+    output wire        cfg_tri64_close,
     input  wire        st_region_full,
     input  wire        st_axi_error,
     input  wire        st_idle,
@@ -34,6 +36,7 @@ module vtc_regs (
     wire [39:4] bundle_base;
     wire [31:4] bundle_size;
     wire        bundle_clear;
+    wire        bundle_tri64;
     wire        read_req;
     wire [3:0]  read_select;
 
@@ -44,6 +47,7 @@ module vtc_regs (
     wire        read_ack;
     wire [31:0] read_data;
     wire        irq_source;
+    wire        irq_error_source;
 
     // core counters
     wire [31:0] blocks;
@@ -68,6 +72,7 @@ module vtc_regs (
         .bundle_base   (bundle_base),
         .bundle_size   (bundle_size),
         .bundle_clear  (bundle_clear),
+        .bundle_tri64  (bundle_tri64),
         .read_req      (read_req),
         .read_select   (read_select),
         .core_hold     (core_hold),
@@ -75,7 +80,8 @@ module vtc_regs (
         .cfg_ack       (cfg_ack),
         .read_ack      (read_ack),
         .read_data     (read_data),
-        .irq_source    (irq_source)
+        .irq_source       (irq_source),
+        .irq_error_source (irq_error_source)
     );
 
     vtc_regs_core u_core (
@@ -85,6 +91,8 @@ module vtc_regs (
         .cfg_base        (cfg_base),
         .cfg_size        (cfg_size),
         .cfg_clear_error (cfg_clear_error),
+        .cfg_tri64       (cfg_tri64),
+        .cfg_tri64_close (cfg_tri64_close),
         .st_region_full  (st_region_full),
         .st_axi_error    (st_axi_error),
         .st_idle         (st_idle),
@@ -99,6 +107,7 @@ module vtc_regs (
         .bundle_base     (bundle_base),
         .bundle_size     (bundle_size),
         .bundle_clear    (bundle_clear),
+        .bundle_tri64    (bundle_tri64),
         .read_req        (read_req),
         .read_select     (read_select),
         .core_hold       (core_hold),
@@ -106,7 +115,8 @@ module vtc_regs (
         .cfg_ack         (cfg_ack),
         .read_ack        (read_ack),
         .read_data       (read_data),
-        .irq_source      (irq_source)
+        .irq_source       (irq_source),
+        .irq_error_source (irq_error_source)
     );
 
     vtc_regs_counters u_counters (

@@ -28,6 +28,7 @@ module vtc_regs_apb (
     output reg  [39:4] bundle_base,
     output reg  [31:4] bundle_size,
     output reg         bundle_clear,
+    output reg         bundle_tri64,
     output reg         read_req,
     output reg  [3:0]  read_select,
 
@@ -37,7 +38,8 @@ module vtc_regs_apb (
     input  wire        cfg_ack,
     input  wire        read_ack,
     input  wire [31:0] read_data,
-    input  wire        irq_source
+    input  wire        irq_source,
+    input  wire        irq_error_source
 );
 
     localparam [5:0] WORD_CTRL = 6'd0;
@@ -47,6 +49,7 @@ module vtc_regs_apb (
     localparam [5:0] WORD_SIZE = 6'd4;
     localparam [5:0] WORD_POINTER_LO = 6'd5;
     localparam [5:0] WORD_VERTICES = 6'd9;
+    localparam [5:0] WORD_IRQ_ENABLE = 6'd10;
 
     // synchronisers
     wire core_hold_sync;
@@ -54,6 +57,7 @@ module vtc_regs_apb (
     wire cfg_ack_sync;
     wire read_ack_sync;
     wire irq_sync;
+    wire irq_error_sync;
 
     vtc_sync u_sync_core_hold (
         .clk (pclk),
@@ -85,6 +89,12 @@ module vtc_regs_apb (
         .q   (irq_sync)
     );
 
+    vtc_sync u_sync_irq_error (
+        .clk (pclk),
+        .d   (irq_error_source),
+        .q   (irq_error_sync)
+    );
+
     // reset flags in both directions
     wire acks_idle = !cfg_ack_sync && !read_ack_sync;
 
@@ -114,6 +124,7 @@ module vtc_regs_apb (
     wire write_base_lo = write_done && word == WORD_BASE_LO;
     wire write_base_hi = write_done && word == WORD_BASE_HI;
     wire write_size = write_done && word == WORD_SIZE;
+    wire write_irq_enable = write_done && word == WORD_IRQ_ENABLE;
     wire write_config = write_ctrl || write_base_lo || write_base_hi || write_size;
     wire write_clear = write_ctrl && apb_pwdata[1];
     wire config_word = (word == WORD_CTRL) || (word == WORD_BASE_LO)
@@ -121,17 +132,25 @@ module vtc_regs_apb (
 
     // configuration registers
     reg        ctrl_enable;
+    reg        ctrl_tri64;
     reg [39:4] base;
     reg [31:4] size;
+    reg [1:0]  irq_enable;
 
     always @(posedge pclk) begin
         if (apb_rst) begin
             ctrl_enable <= 1'b0;
+            ctrl_tri64 <= 1'b0;
             base <= 36'd0;
             size <= 28'd0;
+            irq_enable <= 2'b11;
         end else begin
             if (write_ctrl) begin
                 ctrl_enable <= apb_pwdata[0];
+                ctrl_tri64 <= apb_pwdata[2];
+            end
+            if (write_irq_enable) begin
+                irq_enable <= apb_pwdata[1:0];
             end
             if (write_base_lo) begin
                 base[31:4] <= apb_pwdata[31:4];
@@ -188,6 +207,7 @@ module vtc_regs_apb (
             bundle_base <= base;
             bundle_size <= size;
             bundle_clear <= clear_pending;
+            bundle_tri64 <= ctrl_tri64;
         end
     end
 
@@ -196,10 +216,11 @@ module vtc_regs_apb (
 
     always @(*) begin
         case (word)
-            WORD_CTRL: local_data = {31'd0, ctrl_enable};
+            WORD_CTRL: local_data = {29'd0, ctrl_tri64, 1'b0, ctrl_enable};
             WORD_BASE_LO: local_data = {base[31:4], 4'd0};
             WORD_BASE_HI: local_data = {24'd0, base[39:32]};
             WORD_SIZE: local_data = {size, 4'd0};
+            WORD_IRQ_ENABLE: local_data = {30'd0, irq_enable};
             default: local_data = 32'd0;
         endcase
     end
@@ -264,11 +285,15 @@ module vtc_regs_apb (
     end
 
     // interrupt
+    // Each source is masked here, on the pclk side, so that clearing its
+    // enable takes the interrupt down at the next pclk edge.
+    wire irq_masked = (irq_sync && irq_enable[0]) || (irq_error_sync && irq_enable[1]);
+
     always @(posedge pclk) begin
         if (apb_rst) begin
             apb_irq <= 1'b0;
         end else begin
-            apb_irq <= irq_sync && !core_hold_sync;
+            apb_irq <= irq_masked && !core_hold_sync;
         end
     end
 

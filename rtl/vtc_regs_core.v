@@ -11,6 +11,8 @@ module vtc_regs_core (
     output wire [39:0] cfg_base,
     output wire [31:0] cfg_size,
     output reg         cfg_clear_error,
+    output reg         cfg_tri64,
+    output wire        cfg_tri64_close,
     input  wire        st_region_full,
     input  wire        st_axi_error,
     input  wire        st_idle,
@@ -27,6 +29,7 @@ module vtc_regs_core (
     input  wire [39:4] bundle_base,
     input  wire [31:4] bundle_size,
     input  wire        bundle_clear,
+    input  wire        bundle_tri64,
     input  wire        read_req,
     input  wire [3:0]  read_select,
 
@@ -36,7 +39,8 @@ module vtc_regs_core (
     output reg         cfg_ack,
     output reg         read_ack,
     output reg  [31:0] read_data,
-    output reg         irq_source
+    output reg         irq_source,
+    output reg         irq_error_source
 );
 
     // synchronisers
@@ -130,7 +134,30 @@ module vtc_regs_core (
         end
     end
 
-    // status flops and interrupt source
+    // Triangle limit
+    // Admission in the lanes sees cfg_tri64 at once, but a close at 64 needs
+    // it high for four cycles in a row, the time from a third corner at the
+    // port to its close in R1. So no block closes at 64 unless admission
+    // held the next triangle for the other bank.
+    reg [3:1] tri64_delay;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cfg_tri64 <= 1'b0;
+        end else if (apb_hold_sync) begin
+            cfg_tri64 <= 1'b0;
+        end else if (cfg_take) begin
+            cfg_tri64 <= bundle_tri64;
+        end
+    end
+
+    always @(posedge clk) begin
+        tri64_delay <= {tri64_delay[2:1], cfg_tri64};
+    end
+
+    assign cfg_tri64_close = cfg_tri64 && (&tri64_delay);
+
+    // status flops and interrupt sources
     reg region_full;
     reg axi_error;
     reg idle;
@@ -141,11 +168,13 @@ module vtc_regs_core (
             axi_error <= 1'b0;
             idle <= 1'b0;
             irq_source <= 1'b0;
+            irq_error_source <= 1'b0;
         end else begin
             region_full <= st_region_full;
             axi_error <= st_axi_error;
             idle <= st_idle;
-            irq_source <= region_full || axi_error;
+            irq_source <= region_full;
+            irq_error_source <= axi_error;
         end
     end
 
