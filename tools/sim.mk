@@ -5,7 +5,7 @@ SIM_TOOLS = verilator poppy
 SIM_JOBS ?= 4
 BENCH_TOP = nechako_tb
 BENCH_FILES = tb/vtc_model_pkg.sv tb/vtc_bench_pkg.sv tb/nechako_tb.sv
-BENCH_RTL = $(RTL_1_3_FILES) $(wildcard macros/*.v)
+BENCH_RTL = $(wildcard rtl/*.v rtl/lib/*.v) $(wildcard macros/*.v)
 BENCH_PERIOD = +period_ns=0.909
 
 BENCH_RUNS = workload random remap close region axi_error core_reset apb_reset reset_min enable_drop random_seed2 workload_tri64
