@@ -1,9 +1,7 @@
 # Nechako-VTC build
 
 NECHAKO_BUILD ?= build/nechako
-RELEASE_BUILD ?= build/nechako_1_3
-REVB_BUILD ?= build/nechako_1_3_revb
-BASE_REVB_BUILD ?= build/nechako_revb
+REVB_BUILD ?= build/nechako_revb
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(NECHAKO_BUILD)/1_synth.v
@@ -11,12 +9,14 @@ SDC_FUNC ?= constraints/nechako_func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 PLACED_NETLIST = $(NECHAKO_BUILD)/placed.v
 
-# Release 1.3 RTL
-# The frozen RTL of release 1.2 stays in rtl/ and rebuilds the base layout. The functional change
-# of release 1.3 is the patch in eco/, applied to a copy that the bench, the sign-off's functional
-# checks and the synthesis of the change read.
-RTL_1_3 = build/rtl_1_3
-RTL_1_3_FILES = $(addprefix $(RTL_1_3)/,$(wildcard rtl/*.v rtl/lib/*.v))
+# Release 1.3's RTL, for the proof that rtl/ holds its function
+# Release 1.3 kept release 1.2's RTL and carried its change as a patch, and both are taken from
+# its release commit (tag v1.3). Without the repository's history this fails.
+RELEASE_1_3_COMMIT = f9c5ee5
+FOLD_BUILD = build/fold
+RTL_1_3 = $(FOLD_BUILD)/rtl_1_3
+# The file list is a shell pattern, since the files exist only once extracted.
+RTL_1_3_FILES = $(RTL_1_3)/rtl/*.v $(RTL_1_3)/rtl/lib/*.v
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -25,7 +25,6 @@ include tools/sim.mk
 export NECHAKO_BUILD NETLIST SDC_FUNC THREADS FLOW_HOME
 
 B := $(NECHAKO_BUILD)
-A := $(RELEASE_BUILD)
 FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/pnr.mk
 
 .PHONY: all place floorplan check-floorplan check-floorplan-fails layout-image tool-check ci clean-layout FORCE
@@ -218,24 +217,20 @@ clock-image: $(B)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final.def IMAGE=$(B)/final_clock.png \
 		$(CHECK_RUN) scripts/clock_image.tcl
 
-include eco/metal.mk
 include eco/revb.mk
 
-# Release 1.3 RTL
+# Release 1.3's RTL, taken from its release commit, and the proof that rtl/ holds its function
 .PHONY: rtl-1-3
 
 rtl-1-3: $(RTL_1_3)/patched
 
-$(RTL_1_3)/patch.key: $(wildcard rtl/*.v rtl/lib/*.v) eco/release_1_3.patch FORCE
-	$(write_key)
-
-$(RTL_1_3)/patched: $(RTL_1_3)/patch.key
-	rm -rf $(RTL_1_3)/rtl
-	cp -r rtl $(RTL_1_3)/rtl
-	cd $(RTL_1_3) && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/release_1_3.patch
+$(RTL_1_3)/patched:
+	rm -rf $(RTL_1_3) && mkdir -p $(RTL_1_3)
+	git archive $(RELEASE_1_3_COMMIT) rtl eco/release_1_3.patch | tar -x -C $(RTL_1_3)
+	cd $(RTL_1_3) && patch -p1 -s --no-backup-if-mismatch < eco/release_1_3.patch
 	touch $@
 
-$(RTL_1_3_FILES): $(RTL_1_3)/patched
+POST_LAYOUT_CHECKS += equiv-fold equiv-fold-fails
 
 # Sign-off from a clean checkout: synthesis through rev A's GDS, rev B's ECO on it, the sign-off
 # command for each revision, and the project's own checks of both layouts, which other makefiles
@@ -246,7 +241,7 @@ SIGNOFF_FLAGS ?=
 POST_LAYOUT_CHECKS ?=
 
 # The checks are called as plain make, since a recipe that names $(MAKE) runs even under make -n.
-signoff: base-1-2 metal revb rtl-1-3 synth-1-3
+signoff: layout revb
 	@status=0; \
 	signoff run signoff/nechako.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/nechako_revb.toml --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -265,4 +260,5 @@ include wire.mk
 include spares.mk
 include mutants.mk
 include masks.mk
+include drc.mk
 

@@ -1,6 +1,6 @@
 # Post-layout checks: scan flush, control outputs after reset, SLVT share
 OWN_BUILD ?= build/own
-CHECK_NETLIST ?= $(A)/final.v
+CHECK_NETLIST ?= $(B)/final.v
 
 # Cell models from the slow-corner Liberty of every flavour
 CELL_MODEL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\

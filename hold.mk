@@ -1,6 +1,6 @@
 # Hold cell census of a routed layout, included by the top Makefile
-# The targets read finished layouts only, so none of them starts a flow stage. Release 1.3's
-# layouts add no cell to the base's, so the cells of both revisions are traced to the base's stages.
+# The targets read finished layouts only, so none of them starts a flow stage. Rev B is an ECO
+# on rev A's routed database, so its cells are traced to rev A's stages.
 HOLD_STAGES = 8_repair 9_cts 10_grt
 HOLD_BAD = tests/cases/hold_cells_bad/extra_hold_cell.tcl
 
@@ -20,9 +20,9 @@ endef
 
 hold-cells:
 	@start=$$(date +%s); \
-	$(call hold_census,$(A),$(B),$(SDC_FUNC),$(A)/hold_cells.txt,$(A)/hold_cells.log) \
-		|| { grep -E '^FAIL|Error' $(A)/hold_cells.log | head -40; exit 1; }; \
-	cat $(A)/hold_cells.txt; echo "hold cell census of $(A) in $$(( $$(date +%s) - start )) s"
+	$(call hold_census,$(B),$(B),$(SDC_FUNC),$(B)/hold_cells.txt,$(B)/hold_cells.log) \
+		|| { grep -E '^FAIL|Error' $(B)/hold_cells.log | head -40; exit 1; }; \
+	cat $(B)/hold_cells.txt; echo "hold cell census of $(B) in $$(( $$(date +%s) - start )) s"
 
 hold-cells-revb:
 	@start=$$(date +%s); \
@@ -33,11 +33,11 @@ hold-cells-revb:
 # The census on rev A with one more buffer, named as a hold cell, on the rst_n net; it must fail
 # on that cell alone.
 hold-cells-fails:
-	@if $(call hold_census,$(A),$(B),$(SDC_FUNC),$(A)/hold_cells_bad.txt,$(A)/hold_cells_bad.log,$(HOLD_BAD)); then \
+	@if $(call hold_census,$(B),$(B),$(SDC_FUNC),$(B)/hold_cells_bad.txt,$(B)/hold_cells_bad.log,$(HOLD_BAD)); then \
 		echo "hold cell census passed a layout with a buffer on rst_n named as a hold cell"; exit 1; \
 	fi
-	@grep -q '^FAIL hold99999: no timed hold path' $(A)/hold_cells_bad.log \
+	@grep -q '^FAIL hold99999: no timed hold path' $(B)/hold_cells_bad.log \
 		|| { echo "hold cell census failed, but not on the planted hold99999"; exit 1; }
-	@test "$$(grep -c '^FAIL' $(A)/hold_cells_bad.log)" = 1 \
+	@test "$$(grep -c '^FAIL' $(B)/hold_cells_bad.log)" = 1 \
 		|| { echo "hold cell census failed on more than the planted hold99999"; exit 1; }
 	@echo "hold cell census rejected the buffer hold99999 on rst_n, as it must"

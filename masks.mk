@@ -1,10 +1,16 @@
-# Mask layers of a metal-only change against the released GDS
-# Each revision's new GDS is compared with its released one, and the check fails if a base layer
-# (M1, V0 and everything below them) differs. A file left unnamed fails the check.
+# Mask layers of a metal-only change against its base release
+# The base release is the last one whose full mask set was made, and it is named here alone. A
+# metal-only change is laid out in METAL_BUILD and METAL_REVB_BUILD on the base that rtl/ rebuilds,
+# and each revision's new GDS is compared with the base's. The check fails if a base layer (M1, V0
+# and everything below them) differs, and a file left unnamed fails it too.
+RELEASE = 1.4
+BASE_RELEASE = 1.4
+METAL_BUILD ?= build/nechako_metal
+METAL_REVB_BUILD ?= build/nechako_metal_revb
 BASE_GDS_A ?= $(B)/final.gds
-BASE_GDS_B ?= $(BASE_REVB_BUILD)/final.gds
-NEW_GDS_A ?= $(A)/final.gds
-NEW_GDS_B ?= $(R)/final.gds
+BASE_GDS_B ?= $(R)/final.gds
+NEW_GDS_A ?= $(METAL_BUILD)/final.gds
+NEW_GDS_B ?= $(METAL_REVB_BUILD)/final.gds
 MASK_THREADS = 4
 MASK_LAYERS_BAD = $(OWN_BUILD)/mask_layers_bad
 
@@ -20,8 +26,13 @@ endef
 
 .PHONY: mask-layers mask-layers-fails
 
-# A report that the check could not write is made from its log, so a crash shows too.
+# A report that the check could not write is made from its log, so a crash shows too. A release
+# that is itself the base has no earlier base to compare with, and the check fails as not run.
 mask-layers:
+	@if [ "$(RELEASE)" = "$(BASE_RELEASE)" ]; then \
+		echo "mask-layers not run: release $(RELEASE) is the base release, a full mask set, and has no earlier base"; \
+		exit 1; \
+	fi
 	@status=0; \
 	for rev in A B; do \
 		case $$rev in A) base='$(BASE_GDS_A)'; new='$(NEW_GDS_A)';; B) base='$(BASE_GDS_B)'; new='$(NEW_GDS_B)';; esac; \
@@ -57,4 +68,4 @@ mask-layers-fails:
 	@echo "missing.gds: $$(grep '^FAIL' $(MASK_LAYERS_BAD)/missing.log)"
 	@echo "mask layer check passed the metal change and rejected the M1 change and the missing file, as it must"
 
-POST_LAYOUT_CHECKS += mask-layers mask-layers-fails
+POST_LAYOUT_CHECKS += mask-layers-fails

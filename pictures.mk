@@ -1,5 +1,5 @@
 # Floorplan and congestion pictures of both routed layouts, included by the top Makefile
-# They read the layouts in $(A) and $(R) as they are and never rebuild them, so a missing file
+# They read the layouts in $(B) and $(R) as they are and never rebuild them, so a missing file
 # stops the target. Point them at other layouts with NECHAKO_BUILD=... REVB_BUILD=...
 PICTURES = build/pictures
 PICTURE_LEFS = $(filter-out %_tech_1x_201209.lef,$(GDS_LEFS))
@@ -21,8 +21,8 @@ define floorplan_image
 endef
 
 floorplan-images:
-	$(call require,$(A)/final.def $(R)/final.def)
-	$(call floorplan_image,$(A),floorplan,Nechako-VTC rev A)
+	$(call require,$(B)/final.def $(R)/final.def)
+	$(call floorplan_image,$(B),floorplan,Nechako-VTC rev A)
 	$(call floorplan_image,$(R),revb_floorplan,Nechako-VTC rev B)
 
 # The router's global route of each final database, with its usage and capacity of every gcell
@@ -38,6 +38,6 @@ define congestion_image
 endef
 
 congestion-images:
-	$(call require,$(A)/final.odb $(A)/final.def $(R)/final.odb $(R)/final.def)
-	$(call congestion_image,$(A),congestion,$(SDC_FUNC),Nechako-VTC rev A)
+	$(call require,$(B)/final.odb $(B)/final.def $(R)/final.odb $(R)/final.def)
+	$(call congestion_image,$(B),congestion,$(SDC_FUNC),Nechako-VTC rev A)
 	$(call congestion_image,$(R),revb_congestion,$(REVB_SDC),Nechako-VTC rev B)

@@ -5,7 +5,7 @@
 SPARE_CASES = tests/cases/spare_cells_bad
 SPARE_BAD_LOGS = $(OWN_BUILD)/spare_cells_bad
 SPARE_PATCH ?=
-SPARE_LAYOUT_A ?= $(A)/final.def
+SPARE_LAYOUT_A ?= $(B)/final.def
 SPARE_LAYOUT_B ?= $(R)/final.def
 
 # $(call spare_run,DEF,LOG[,PATCH]) is true only when the check ran to its end and passed.
@@ -58,7 +58,7 @@ spare-cells-fails:
 		|| { echo "spare cells check failed the changed layout with its patch"; grep -E '^FAIL|rror' $(SPARE_BAD_LOGS)/good_patch.log; exit 1; }
 	@echo "good_patch.def: $$(tail -1 $(SPARE_BAD_LOGS)/good_patch.log)"
 	$(call spare_bad,unlisted_use,spare_0_9 (NAND2x1_ASAP7_75t_R) is not in the patch,$(SPARE_CASES)/spare_patch.txt)
-	$(call spare_bad,listed_tied,spare_0_27 (BUFx4_ASAP7_75t_R. patch line 5) is still on its tie net,$(SPARE_CASES)/spare_patch.txt)
+	$(call spare_bad,listed_tied,spare_0_26 (BUFx4_ASAP7_75t_R. patch line 5) is still on its tie net,$(SPARE_CASES)/spare_patch.txt)
 	@echo "spare cells check passed the good layouts and rejected the six bad ones, as it must"
 
 POST_LAYOUT_CHECKS += spare-cells spare-cells-revb spare-cells-fails

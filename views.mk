@@ -14,9 +14,9 @@ VIEW_REPORTS = report.json power/power.log ir/VDD.log ir/VSS.log ir/VDD.voltage.
 
 # The views are built by a second make, once for each revision, so that the sessions of one
 # revision run side by side at two threads each.
-views: metal revb
+views: layout revb
 	rm -rf $(VIEWS)
-	make --no-print-directory -j$(VIEW_JOBS) view-files THREADS=2 VIEW_OUT=$(VIEWS)/nechako VIEW_BUILD=$(A) \
+	make --no-print-directory -j$(VIEW_JOBS) view-files THREADS=2 VIEW_OUT=$(VIEWS)/nechako VIEW_BUILD=$(B) \
 		VIEW_SDC_func=$(SDC_FUNC) VIEW_SDC_shift=constraints/nechako_shift.sdc VIEW_SIGNOFF=$(SIGNOFF_OUT)
 	make --no-print-directory -j$(VIEW_JOBS) view-files THREADS=2 VIEW_OUT=$(VIEWS)/nechako_revb VIEW_BUILD=$(R) \
 		VIEW_SDC_func=$(REVB_SDC) VIEW_SDC_shift=$(REVB_SHIFT_SDC) VIEW_SIGNOFF=$(REVB_SIGNOFF_OUT)
@@ -150,17 +150,14 @@ excerpts:
 	@test -n "$(SIGNOFF_RUN)" && test -n "$(REVB_SIGNOFF_RUN)" \
 		|| { echo "name the runs: make excerpts SIGNOFF_RUN=... REVB_SIGNOFF_RUN=..."; exit 1; }
 	@mkdir -p $(REVB_OWN)
-	@for def in $(A)/final.def $(R)/final.def; do \
+	@for def in $(B)/final.def $(R)/final.def; do \
 		grep -q "\"$$def\": \"$$(sha256sum < $$def | cut -d' ' -f1)\"" $(REVB_SIGNOFF_OUT)/report.json \
 			|| { echo "$$def is not the layout that $(REVB_SIGNOFF_OUT) signed off"; exit 1; }; \
 	done
-	python3 scripts/eco_count.py $(A)/final.def $(R)/final.def > $(REVB_OWN)/eco_count.log \
+	python3 scripts/eco_count.py $(B)/final.def $(R)/final.def > $(REVB_OWN)/eco_count.log \
 		|| grep -qx "ECO COUNT FAIL" $(REVB_OWN)/eco_count.log
-	@mkdir -p $(OWN_BUILD)
-	python3 scripts/eco_count.py $(B)/final.def $(A)/final.def > $(OWN_BUILD)/eco_count.log \
-		|| grep -qx "ECO COUNT FAIL" $(OWN_BUILD)/eco_count.log
 	python3 scripts/signoff_excerpts.py --revision "rev A" --run $(SIGNOFF_RUN) --commit $(SIGNOFF_COMMIT) \
-		--report-dir $(SIGNOFF_OUT) --eco-count $(OWN_BUILD)/eco_count.log --out runs/signoff_rev_a.rst
+		--report-dir $(SIGNOFF_OUT) --out runs/signoff_rev_a.rst
 	python3 scripts/signoff_excerpts.py --revision "rev B" --run $(REVB_SIGNOFF_RUN) --commit $(SIGNOFF_COMMIT) \
 		--report-dir $(REVB_SIGNOFF_OUT) --eco-count $(REVB_OWN)/eco_count.log --out runs/signoff_rev_b.rst
 

@@ -1,7 +1,7 @@
 # Rev B: the ECO on a copy of rev A's routed database, its GDS and its own checks
 R := $(REVB_BUILD)
-# The ECO's start: release 1.3's rev A, or release 1.2's rev A when the base is rebuilt
-REVB_START ?= $(A)
+# The ECO starts from rev A's routed database.
+REVB_START ?= $(B)
 REVB_SDC = constraints/nechako_revb_func.sdc
 REVB_OWN = build/own_revb
 REVB_SHIFT_SDC = constraints/nechako_shift.sdc
@@ -40,18 +40,18 @@ $(R)/final.gds: $(R)/14_gds.key | $(R)/13_fill.odb
 
 # Pictures of both routed layouts, and of the north-east corner with the slot pins
 CORNER_AREA = 330 20 376.92 78.84
-layout-images: $(A)/final.def $(R)/final.def
-	for item in "$(A) routed" "$(R) revb_routed"; do set -- $$item; \
+layout-images: $(B)/final.def $(R)/final.def
+	for item in "$(B) routed" "$(R) revb_routed"; do set -- $$item; \
 		QT_QPA_PLATFORM=offscreen PLACED_DEF=$$1/final.def IMAGE=runs/$$2.png $(CHECK_RUN) scripts/layout_image.tcl || exit 1; \
 	done
-	for item in "$(A) reva_corner" "$(R) revb_corner"; do set -- $$item; \
+	for item in "$(B) reva_corner" "$(R) revb_corner"; do set -- $$item; \
 		QT_QPA_PLATFORM=offscreen PLACED_DEF=$$1/final.def IMAGE=runs/$$2.png AREA="$(CORNER_AREA)" \
 			$(CHECK_RUN) scripts/layout_image.tcl || exit 1; \
 	done
 
 # Instances added, moved or removed against rev A, at most 2%
-eco-count: $(R)/final.def $(A)/final.def
-	python3 scripts/eco_count.py $(A)/final.def $(R)/final.def
+eco-count: $(R)/final.def $(B)/final.def
+	python3 scripts/eco_count.py $(B)/final.def $(R)/final.def
 
 eco-count-fails:
 	@if python3 scripts/eco_count.py tests/cases/eco_count_bad/start.def tests/cases/eco_count_bad/eco.def; then \
@@ -65,9 +65,9 @@ check-floorplan-revb: $(R)/final.def
 		$(CHECK_RUN) scripts/check_floorplan.tcl
 
 # Rev A's layout, with its slot pins on the east edge, must fail that check.
-check-floorplan-revb-fails: $(A)/final.def
+check-floorplan-revb-fails: $(B)/final.def
 	@mkdir -p $(REVB_OWN)
-	@if SLOT_PINS=north PLACED_DEF=$(A)/final.def FLOORPLAN_DEF=$(B)/2_floorplan.def \
+	@if SLOT_PINS=north PLACED_DEF=$(B)/final.def FLOORPLAN_DEF=$(B)/2_floorplan.def \
 		$(CHECK_RUN) scripts/check_floorplan.tcl > $(REVB_OWN)/floorplan_bad.log 2>&1; then \
 		echo "rev B's floorplan check passed slot pins on the east edge"; exit 1; \
 	fi

@@ -2,23 +2,20 @@
 include = ["signoff/nechako.limits.toml", "signoff/nechako_common.toml"]
 design = "design.json"
 
-# Release 1.3: the release 1.3 RTL's netlist, and release 1.2's routed layout with the spare patch
-# in metal. The folders can be pointed elsewhere with -D build=FOLDER or -D base=FOLDER for a trial.
+# The build folder can be pointed elsewhere with -D build=FOLDER for a trial layout.
 [vars]
-build = "build/nechako_1_3"
-base = "build/nechako"
+build = "build/nechako"
 
 [files]
 synth = "$build/1_synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# The change uses spares that release 1.2 placed, and wires them in V1 and the metal above, so
-# every cell stays where release 1.2 has it and the base masks are not made again.
-[frozen]
-start = "$base/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "outline"]
-reason = "release 1.3 is a metal-only functional change on release 1.2's routed rev A, built from its spare cells"
+# Rev A has no frozen table. Release 1.3 held its base layers, placement, ports, pins and outline
+# to release 1.2's routed rev A, since it was a metal-only change on those masks. This release is a
+# new base: the change is synthesized into the logic, every flop is scanned and the spare islands
+# are placed again, so every cell and every layer differs from release 1.3, and only the outline,
+# pins, macro places and power grid are kept, by the floorplan scripts.
 
 [[mode]]
 name = "func"

@@ -40,14 +40,14 @@ scheme = "synchroniser"
 from = [
     "u_regs.u_apb.apb_hold*", "u_regs.u_apb.core_hold_ack*", "u_regs.u_apb.cfg_req*", "u_regs.u_apb.read_req*",
     "u_regs.u_core.core_hold*", "u_regs.u_core.apb_hold_ack*", "u_regs.u_core.cfg_ack*", "u_regs.u_core.read_ack*",
-    "u_regs.u_core.irq_source*", "r13_irq_error_source_n",
+    "u_regs.u_core.irq_source*", "u_regs.u_core.irq_error_source*",
 ]
-reason = "reset flags, requests, acknowledges and the two interrupt sources, each into a two-flop synchroniser; the AXI error source is a spare flop since release 1.3 and goes by its output net"
+reason = "reset flags, requests, acknowledges and the two interrupt sources, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_apb.bundle_*", "r13_bundle_tri64_n", "u_regs.u_apb.read_select*", "u_regs.u_core.read_data*"]
-reason = "the configuration bundle and read select are held while cfg_req or read_req is up, and read data while read_ack is up, so they are taken only after the synchronised request or acknowledge; the bundle's TRI64 bit is a spare flop since release 1.3 and goes by its output net"
+from = ["u_regs.u_apb.bundle_*", "u_regs.u_apb.read_select*", "u_regs.u_core.read_data*"]
+reason = "the configuration bundle and read select are held while cfg_req or read_req is up, and read data while read_ack is up, so they are taken only after the synchronised request or acknowledge"
 
 # Outputs that are constant by design
 [[allow]]

@@ -5,8 +5,8 @@ design = "design.json"
 # The RTL and its netlist are rev A's, and the layout is the ECO's. The build folders can be
 # pointed elsewhere with -D for a trial layout.
 [vars]
-build = "build/nechako_1_3"
-revb = "build/nechako_1_3_revb"
+build = "build/nechako"
+revb = "build/nechako_revb"
 
 [files]
 synth = "$build/1_synth.v"

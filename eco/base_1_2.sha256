@@ -1,2 +1,0 @@
-3e266fc9814c968b7abaf4ab1119e5afba6ef728457f45dc8105219f59a95053 A
-063cff106c929695f4276d8037ad65c2a1a3ee6feffdbb0c4c9e9916638b53f9 B
