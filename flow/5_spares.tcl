@@ -206,6 +206,46 @@ for {set line 0} {$line <= $lines} {incr line} {
 set grid_islands [llength $islands]
 puts "grid: $grid_points points, $grid_islands islands"
 
+# APB register islands
+# The APB registers stand by their pins on the west edge, and the one metal-only change so far
+# took most of its spares there. So the box from the core's west edge to the register reach, and
+# from half a line below the lowest APB pin to half a line above the highest, also gets points
+# halfway between the grid's lines, a quarter step from the points of the lines above and below.
+set pin_y0 $core_y1
+set pin_y1 $core_y0
+foreach bterm [$block getBTerms] {
+    if {![string match $spare_register_pins [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set pin_y0 [expr {min($pin_y0, [$box yMin])}]
+    set pin_y1 [expr {max($pin_y1, [$box yMax])}]
+}
+if {$pin_y0 > $pin_y1} {
+    error "no pin matches $spare_register_pins"
+}
+set register_x1 [expr {$core_x0 + [to_dbu $spare_register_reach]}]
+set register_y0 [expr {$pin_y0 - $pitch_y / 2}]
+set register_y1 [expr {$pin_y1 + $pitch_y / 2}]
+for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {round($core_y0 + ($line + 0.5) * $pitch_y)}]
+    if {$y < $register_y0 || $y > $register_y1} {
+        continue
+    }
+    for {set column 0} {$column <= 2 * $columns} {incr column} {
+        set x [expr {round($core_x0 + ($column + 0.5) * $pitch_x / 2)}]
+        if {$x > $register_x1} {
+            break
+        }
+        set spot [nearest_spot $x $y]
+        if {$spot ne {}} {
+            take_spot $spot
+        }
+    }
+}
+set register_islands [expr {[llength $islands] - $grid_islands}]
+puts "APB registers: [llength $islands] islands so far, $register_islands of them by the APB pins"
+
 # Reach
 # Each row's uncovered stretches are its free space less, for every island, the x span within
 # the reach at that row's distance from the island. Distances run from the row's centre line.
@@ -344,7 +384,8 @@ foreach inst [$block getInsts] {
         incr spare_cells
     }
 }
-puts "spare islands: [llength $islands] ($grid_islands on the grid, $gap_islands in gaps),\
+puts "spare islands: [llength $islands] ($grid_islands on the grid, $register_islands by the APB pins,\
+    $gap_islands in gaps),\
     $spare_cells cells with their ties, [format %.2f $spare_area] um2"
 
 write_stage 5_spares

@@ -103,17 +103,14 @@ set spare_mix {
     NAND2x1_ASAP7_75t_R 3
     NOR2x1_ASAP7_75t_R 3
     AND2x2_ASAP7_75t_R 2
-    OR2x2_ASAP7_75t_R 2
     AOI22x1_ASAP7_75t_R 2
-    AO22x1_ASAP7_75t_R 1
-    OAI22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 2
     AO21x1_ASAP7_75t_R 1
-    XOR2x2_ASAP7_75t_R 1
-    XNOR2x2_ASAP7_75t_R 1
-    NAND3x1_ASAP7_75t_R 1
+    NAND3x1_ASAP7_75t_R 2
     NOR3x1_ASAP7_75t_R 1
+    OR2x2_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
     BUFx4_ASAP7_75t_R 1
-    TIEHIx1_ASAP7_75t_R 1
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_rows 4
@@ -126,6 +123,9 @@ set spare_reach 20.0
 set spare_pitch_x 40.0
 set spare_pitch_y 20.0
 set spare_search 6.0
+# The APB registers' box by the west pins gets islands halfway between the grid's lines as well.
+set spare_register_pins apb_*
+set spare_register_reach 40.0
 # Islands keep this far from the pin edges of the register files and from the north edge, where
 # the register files' pin logic, clock gates and branch buffers stand.
 set spare_macro_clearance 5.0
