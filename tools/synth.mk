@@ -15,31 +15,22 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: synth synth-1-3 equiv-synth equiv-placed equiv-revb equiv-1-3
+.PHONY: synth equiv-synth equiv-placed equiv-revb equiv-fold equiv-fold-fails
 
 synth: $(SYNTH_NETLIST)
 
+# $(call run_synth,FOLDER,RTL FILES) writes FOLDER/1_synth.v and its stages.
+define run_synth
+	mkdir -p $(1)
+	rm -rf $(1)/1_synth.v $(1)/1_synth_stages
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+		gatesyn tools/synth.tcl $(1) $(2) > $(1)/1_synth.log 2>&1 \
+		|| { tail -20 $(1)/1_synth.log; exit 1; }
+	grep -h "FLOW-040" $(1)/1_synth.log
+endef
+
 $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
-	mkdir -p $(NECHAKO_BUILD)
-	rm -rf $@ $(SYNTH_STAGES)
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
-		gatesyn tools/synth.tcl $(NECHAKO_BUILD) $(RTL_FILES) > $(NECHAKO_BUILD)/1_synth.log 2>&1 \
-		|| { tail -20 $(NECHAKO_BUILD)/1_synth.log; exit 1; }
-	grep -h "FLOW-040" $(NECHAKO_BUILD)/1_synth.log
-
-# The release 1.3 RTL, synthesised on its own for the sign-off's comparison with the changed layout
-RELEASE_SYNTH = $(RELEASE_BUILD)/1_synth.v
-RELEASE_STAGES = $(RELEASE_BUILD)/1_synth_stages
-
-synth-1-3: $(RELEASE_SYNTH)
-
-$(RELEASE_SYNTH): $(RTL_1_3_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
-	mkdir -p $(RELEASE_BUILD)
-	rm -rf $@ $(RELEASE_STAGES)
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
-		gatesyn tools/synth.tcl $(RELEASE_BUILD) $(RTL_1_3_FILES) > $(RELEASE_BUILD)/1_synth.log 2>&1 \
-		|| { tail -20 $(RELEASE_BUILD)/1_synth.log; exit 1; }
-	grep -h "FLOW-040" $(RELEASE_BUILD)/1_synth.log
+	$(call run_synth,$(NECHAKO_BUILD),$(RTL_FILES))
 
 # Equivalence of a netlist with the RTL, in functional mode with scan held off
 # $(1): netlist, $(2): work folder, $(3): RTL files and $(4): synthesis hints, by default the base's
@@ -83,13 +74,37 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
 	$(call run_eqcheck,$(PLACED_NETLIST),$(NECHAKO_BUILD)/eqcheck_placed)
 
-# Both layouts of release 1.3 against its RTL
-# The checker pairs registers by name, so it reads a copy of each netlist in which the used spare
-# flops carry the names of the registers that they build.
-equiv-1-3 equiv-revb: equiv-%: | $(RELEASE_SYNTH)
-	python3 scripts/spare_registers.py $(EQUIV_LAYOUT_$*)/final.v $(SPARE_PATCH) \
-		$(RELEASE_BUILD)/1_synth_registers.tsv $(EQUIV_LAYOUT_$*)/final_registers.v
-	$(call run_eqcheck,$(EQUIV_LAYOUT_$*)/final_registers.v,$(EQUIV_LAYOUT_$*)/eqcheck,$(RTL_1_3_FILES),$(RELEASE_STAGES))
+equiv-revb: $(REVB_BUILD)/final.v | $(SYNTH_NETLIST)
+	$(call run_eqcheck,$(REVB_BUILD)/final.v,$(REVB_BUILD)/eqcheck)
 
-EQUIV_LAYOUT_1-3 = $(RELEASE_BUILD)
-EQUIV_LAYOUT_revb = $(REVB_BUILD)
+# The RTL against release 1.3's RTL, both ways: the synthesis of rtl/ against release 1.3's RTL,
+# and the synthesis of release 1.3's RTL against rtl/. Synthesis of each is proved against its own
+# RTL by equiv-synth and by release 1.3's own checks.
+FOLD_SYNTH_1_3 = $(FOLD_BUILD)/synth_1_3
+
+$(FOLD_SYNTH_1_3)/1_synth.v: $(RTL_1_3)/patched tools/synth.tcl $(wildcard constraints/*.sdc)
+	$(call run_synth,$(FOLD_SYNTH_1_3),$(RTL_1_3_FILES))
+
+equiv-fold: $(SYNTH_NETLIST) $(FOLD_SYNTH_1_3)/1_synth.v
+	$(call run_eqcheck,$(SYNTH_NETLIST),$(FOLD_BUILD)/eqcheck_rtl,$(RTL_1_3_FILES),$(SYNTH_STAGES))
+	$(call run_eqcheck,$(FOLD_SYNTH_1_3)/1_synth.v,$(FOLD_BUILD)/eqcheck_1_3,$(RTL_FILES),$(FOLD_SYNTH_1_3)/1_synth_stages)
+
+# The same proof on a copy of rtl/ with one gate of the change altered must end not equivalent.
+FOLD_BAD = $(FOLD_BUILD)/bad
+FOLD_BAD_PATCH = tests/cases/fold_bad/one_gate.patch
+
+equiv-fold-fails: $(RTL_1_3)/patched
+	rm -rf $(FOLD_BAD) && mkdir -p $(FOLD_BAD)
+	cp -r rtl $(FOLD_BAD)/rtl
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(FOLD_BAD) < $(FOLD_BAD_PATCH)
+	$(call run_synth,$(FOLD_BAD),$(FOLD_BAD)/rtl/*.v $(FOLD_BAD)/rtl/lib/*.v)
+	@if make --no-print-directory equiv-fold-bad > $(FOLD_BAD)/equiv.log 2>&1; then \
+		echo "equiv-fold passed the RTL with one gate altered"; exit 1; \
+	fi
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(FOLD_BAD)/eqcheck/eqcheck.out \
+		|| { echo "equiv-fold failed the altered RTL, but without a difference"; tail -5 $(FOLD_BAD)/equiv.log; exit 1; }
+	@echo "equiv-fold rejected the RTL with one gate altered, as it must: $$(grep -h Verdict $(FOLD_BAD)/eqcheck/eqcheck.out)"
+
+.PHONY: equiv-fold-bad
+equiv-fold-bad:
+	$(call run_eqcheck,$(FOLD_BAD)/1_synth.v,$(FOLD_BAD)/eqcheck,$(RTL_1_3_FILES),$(FOLD_BAD)/1_synth_stages)
