@@ -29,6 +29,10 @@ set clock_gates [get_cells -hierarchical *.u_icg]
 puts "clock gates kept: [llength $clock_gates]"
 set_dont_touch $clock_gates
 
+# The layout clocks the registers behind the vertex and slot inputs up to the port window (5% of
+# the period) ahead of the mean arrival, to keep their hold from the ports, and an ideal clock
+# can't show that. The constraints add this lead to those inputs' delays.
+set ::synthesis_port_lead 45
 read_sdc -read_dir /opt/signoff constraints/nechako_func.sdc
 
 # Sign-off counts port budgets from the mean clock arrival at the registers. A token latency
