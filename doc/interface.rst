@@ -82,7 +82,8 @@ when valid and ready are both high at a clock edge.
      - end of draw; read only with the third corner of a triangle
 
 Corners come in whole triangles. ``vtxN_ready`` may be low for any number of
-cycles; the reasons are listed under Admission in the specification. Once a
+cycles; the reasons are listed under Admission in the specification, and the
+triangle limit's own rule under Admission under the limit below. Once a
 lane has seen its enable at 1, it runs at one corner per cycle while its slot
 stream and the writer keep up.
 
@@ -349,8 +350,9 @@ the lane has already held back the next triangle for the other staging bank.
 While the core sees ``presetn`` its copy is 0, as the enable is. With
 ``TRI64`` at 0 the block behaves exactly as in release 1.2.
 
-The close rule is judged at each third corner, by the value that holds when
-the corner is accepted. With ``TRI64`` at 1, a block closes after a triangle
+The close rule is judged at each third corner, by the value that the lane's
+close rule holds two ``clk`` edges after the corner is accepted, as the corner
+reaches R1. With ``TRI64`` at 1, a block closes after a triangle
 that leaves it with 64 triangles or more. Every block opened while the value
 is settled at 1 therefore holds at most 64 triangles. A block that already
 holds more when ``TRI64`` rises closes at its first triangle boundary after
@@ -386,13 +388,70 @@ request passes a two-flop synchroniser, the core takes the value at the next
      - 4 ``pclk`` and 5 ``clk`` cycles
 
 The latest figures include one extra cycle for each synchroniser whose first
-flop resolves late. At the port, a third corner accepted up to one ``pclk``
-cycle after the completing edge is judged by the old value, and one accepted
-more than one ``pclk`` cycle and six ``clk`` cycles after it is judged by the
-new value. For a corner in between, either outcome is correct. A ``CTRL``
-write that changes ``TRI64`` waits like any configuration write while an
-earlier one is still crossing, and a ``CTRL`` write while the core is in
-reset reaches it with the bundle after the reset.
+flop resolves late. A ``CTRL`` write that changes ``TRI64`` waits like any
+configuration write while an earlier one is still crossing, and a ``CTRL``
+write while the core is in reset reaches it with the bundle after the reset.
+
+At the port the crossing shows as follows. All four lanes take a change into
+their admission at one ``clk`` edge, edge L below, within the admission row
+of the table. ``vtxN_ready`` after edge L + 1 is the first that follows the
+new value. The close rule takes a fall at edge L too, and a rise at edge
+L + 3, once the core's copy has been 1 for four cycles. After ``presetn``
+falls, both take the fall at one edge within the last row. A third corner
+accepted at edge A is judged by the value that the close rule holds after
+edge A + 2. So it is judged by the old value if it is accepted up to one
+``pclk`` cycle after the completing edge (before the fall of ``presetn``),
+and by the new value if edge A + 3 comes later than the latest figure of its
+row. For a corner in between, either outcome is correct on its own, but the
+offsets from edge L are exact. A lane whose ready shows edge L (see Admission
+under the limit) therefore fixes the outcome of every third corner of every
+lane.
+
+For example, with ``pclk`` at 10 ns and ``clk`` at 909 ps, a rise reaches the
+close rule by 10 + 8 x 0.909 = 17.27 ns after the completing edge. A third
+corner accepted at an edge more than 17.27 - 3 x 0.909 = 14.55 ns after the
+completing edge is judged by the new value. For a fall the same bound is
+10 + 2 x 0.909 = 11.82 ns. If lane 0 shows edge L at 13.6 ns, a fall closes
+no block at a third corner accepted at 11.8 ns (edge L - 2) or later, and a
+rise closes a block of 64 triangles or more at a third corner accepted at
+14.5 ns (edge L + 1) or later.
+
+Admission under the limit
+-------------------------
+
+With ``TRI64`` at 1 a block can close at any triangle boundary once it holds
+64 triangles, and the triangle after such a close needs the other staging
+bank. The lane therefore holds corners back near the limit while that bank is
+busy. ``vtxN_ready`` after edge k is low for the limit exactly when all of
+these hold:
+
+* the lane's admission holds ``TRI64`` at 1 after edge k - 1;
+* the open block holds 62 triangles or more. The count takes the triangles
+  whose third corner was accepted at edge k - 4 or earlier, and starts again
+  from 0 after a closing third corner accepted at edge k - 4 or earlier;
+* the corners accepted up to edge k - 1 leave the lane at the first or third
+  corner of a triangle, not at the second;
+* the other staging bank is busy after edge k - 1.
+
+When one of them fails, the limit does not hold ``vtxN_ready`` low, and only
+the reasons under Admission in the specification can (the staging bank, the
+slot queue and the enable).
+
+The other staging bank holds the lane's previous block. It is busy from the
+fourth edge after that block's closing corner is accepted until the packer
+has sent the block's last word, which no port shows. It is busy for certain
+while the region has had no room for the block since the block closed,
+because the packer then has no reservation, and free for certain from the
+edge of the block's last W beat. Both banks are free after ``rst_n``.
+
+The rule is judged on the state after the edge before the ready, so the lane
+can take one more corner at the edge where the rule comes true. For example,
+a lane that takes a corner every cycle into a block whose other bank is busy
+takes the first corner of its 64th triangle at edge k, where the 62nd
+triangle enters the count. It misses edge k + 1, takes the second and third
+corners at k + 2 and k + 3, and then holds the first corner of the next
+triangle. With ``TRI64`` settled at 1, that third corner closes the block at
+64 triangles, and the staging rule holds the next corner from then on.
 
 Where requests meet
 ===================

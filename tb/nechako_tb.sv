@@ -28,9 +28,11 @@ module nechako_tb;
     // At exactly 10 ns, pclk is within 0.1% of eleven clk periods, so a
     // crossing would see nearly the same phase all through a run. We run it
     // 0.2% slow to sweep every phase once in about 45 pclk cycles.
+    localparam real PCLK_HALF_NS = 5.01;
+
     initial begin : apb_clock
         #3.7;
-        forever #5.01 pclk = ~pclk;
+        forever #(PCLK_HALF_NS) pclk = ~pclk;
     end
 
     // ports
@@ -190,7 +192,15 @@ module nechako_tb;
 
     bench_state sb = new();
 
+    // the pclk edge that completes an APB access
+    longint pclk_edge_ps = 0;
+
+    always @(posedge pclk) pclk_edge_ps = sb.now_ps();
+
     task automatic finish_run();
+        if (sb.holds_checked + sb.exact_checked != 0)
+            $display("- admission: %0d cycles held by the triangle limit, %0d cycles exact, %0d of them at 60 or 61 triangles",
+                     sb.holds_checked, sb.exact_checked, sb.exact_near_limit);
         if (sb.limit_blocks != 0 || sb.either_closed + sb.either_open != 0)
             $display("- triangle limit: %0d blocks closed at it, the longest of %0d triangles; %0d closes in doubt taken, %0d passed",
                      sb.limit_blocks, sb.longest_limit_block, sb.either_closed, sb.either_open);
@@ -362,13 +372,14 @@ module nechako_tb;
         seen_wdata = axi_wdata;
         seen_wlast = axi_wlast;
         seen_bready = axi_bready;
+        sb.admission_step(vtx_ready);
 
         // drive; a valid stays up until its transfer
         for (int lane = 0; lane < 4; lane++) begin
             if (!rst_n) begin
                 vtx_valid[lane] = 1'b0;
             end else if (!vtx_valid[lane] || vtx_taken[lane]) begin
-                if (sb.stream[lane].size() != 0 && !sb.chance(sb.gap_pct[lane])) begin
+                if (sb.stream[lane].size() != 0 && sb.cycle >= sb.offer_from[lane] && !sb.chance(sb.gap_pct[lane])) begin
                     vtx_valid[lane] = 1'b1;
                     vtx_index[lane] = sb.stream[lane][0].index;
                     vtx_x[lane] = sb.stream[lane][0].x;
@@ -518,6 +529,7 @@ module nechako_tb;
                 apb_penable = 1'b0;
                 void'(apb_requests.pop_front());
                 if (done) begin
+                    sb.write_edge_ps = pclk_edge_ps;
                     sb.apb_completed(request.write, request.address, request.data, read_data, waits, in_window);
                     if (must_wait && waits == 0 && core_resets + apb_resets == resets_at_start)
                         sb.fail($sformatf("write of %h to %h completed at once while the previous configuration write was crossing",
@@ -1053,10 +1065,15 @@ module nechako_tb;
     // triangle in before such a close would write it into the busy bank.
     task automatic limit_against_full_region();
         bit [31:0] size;
-        for (int lane = 0; lane < 4; lane++) sb.gap_pct[lane] = 4 * lane;
+        for (int lane = 0; lane < 4; lane++) begin
+            sb.gap_pct[lane] = 4 * lane;
+            sb.admission_exact[lane] = 1;
+        end
         for (int round = 0; round < 2; round++) begin
             size = 32'(sb.expect_pointer - sb.region_base);
             apb_write(SIZE, size);
+            // the new SIZE is in the core before the first block closes
+            wait_cycles(30);
             for (int lane = 0; lane < 4; lane++) begin
                 bit [31:0] v = 32'h0b00_0000 + 32'h0010_0000 * lane + 32'h1000 * round;
                 sb.push_triangle(lane, v + 32'h100, v + 32'h101, v + 32'h102, 1, 1);
@@ -1072,9 +1089,110 @@ module nechako_tb;
             wait_drained(20000);
         end
         if (sb.longest_limit_block <= 64) sb.fail("no block held more than 64 triangles when TRI64 rose");
+        limit_change_probe(0);
+        limit_change_probe(1);
+        if (sb.exact_near_limit == 0) sb.fail("no lane was seen at 60 or 61 triangles against a busy bank");
+        for (int lane = 0; lane < 4; lane++) sb.admission_exact[lane] = 0;
         apb_write(CTRL, 32'd1);
         sb.set_readies(100, 100, 100, 100, 0, 0);
         check_quiescent();
+    endtask
+
+    // Each lane takes a change of TRI64 at one clk edge. Lane 0 shows that
+    // edge at its ready, since its block holds 63 triangles and its other
+    // bank waits for room. Lanes 1 to 3 hold 63 triangles and two corners,
+    // and their third corners are accepted at three edges in a row around
+    // the earliest arrival that the crossing table allows, so that one of
+    // them reaches R1 at the edge of the change itself. A fall reaches the
+    // close rule at that edge, and a rise three edges later.
+    task automatic limit_change_probe(bit value);
+        bit [31:0] size;
+        bit [31:0] v [4];
+        longint    written_ps;
+        longint    earliest;
+        longint    start;
+        longint    change_edge = -1;
+        longint    taken [4];
+        int        waited = 0;
+
+        size = 32'(sb.expect_pointer - sb.region_base);
+        apb_write(SIZE, size);
+        wait_cycles(30);
+        for (int lane = 0; lane < 4; lane++) begin
+            sb.gap_pct[lane] = 0;
+            v[lane] = 32'h0c00_0000 + 32'h0010_0000 * lane + 32'h1000 * value;
+            if (lane == 0) sb.push_triangle(0, v[0] + 32'h100, v[0] + 32'h101, v[0] + 32'h102, 1, 1);
+            for (int t = 0; t < 63; t++) sb.push_triangle(lane, v[lane] + t % 6, v[lane] + (t + 1) % 6, v[lane] + (t + 3) % 6, 0, 3);
+            if (lane != 0) begin
+                sb.stream[lane].push_back(sb.make_corner(lane, v[lane] + 3, 3, 0));
+                sb.stream[lane].push_back(sb.make_corner(lane, v[lane] + 4, 3, 0));
+            end
+        end
+        while (sb.streams_left() != 0 && waited < 3000) begin
+            wait_cycles(1);
+            waited++;
+        end
+        wait_cycles(20);
+        if (sb.streams_left() != 0 || vtx_ready[0] !== value)
+            sb.fail($sformatf("probe of TRI64 = %0d: lanes not in place (%0d corners left, lane 0 ready %b)", value, sb.streams_left(), vtx_ready[0]));
+
+        // third corners held back until the write is done
+        for (int lane = 1; lane < 4; lane++) begin
+            sb.offer_from[lane] = 64'h7fff_ffff_ffff;
+            sb.stream[lane].push_back(sb.make_corner(lane, v[lane], 3, 0));
+        end
+        start = sb.cycle;
+        apb_write(CTRL, {29'd0, value, 2'b01});
+        written_ps = sb.write_edge_ps;
+        earliest = sb.edge_from(written_ps + sb.pclk_ps + 3 * sb.clk_ps);
+        if (sb.cycle >= earliest - 4) sb.fail("probe of TRI64: the write ended too late to place the third corners");
+        for (int lane = 1; lane < 4; lane++) sb.offer_from[lane] = earliest + (value ? lane - 1 : lane - 4) - 1;
+        wait_cycles(40);
+        for (int lane = 1; lane < 4; lane++) taken[lane] = sb.last_accept[lane];
+
+        // the edge of the change, from lane 0's ready, against the crossing table
+        for (longint n = start; n < sb.cycle && change_edge < 0; n++)
+            if (sb.ready_seen[0].exists(n) && sb.ready_seen[0][n] == !value) change_edge = n - 1;
+        if (change_edge < 0) begin
+            sb.fail($sformatf("probe of TRI64 = %0d: lane 0's ready did not follow", value));
+        end else if (sb.edge_ps(change_edge) < written_ps + sb.pclk_ps + 3 * sb.clk_ps
+                     || sb.edge_ps(change_edge) > written_ps + sb.pclk_ps + 5 * sb.clk_ps) begin
+            sb.fail($sformatf("probe of TRI64 = %0d: lane 0's admission took it %0d ps after the write, outside 1 pclk and 3 to 5 clk cycles",
+                              value, sb.edge_ps(change_edge) - written_ps));
+        end
+
+        // the rest of each draw, so that the closes in doubt settle
+        for (int lane = 0; lane < 4; lane++) begin
+            sb.offer_from[lane] = 0;
+            for (int t = 64; t < 70; t++) sb.push_triangle(lane, v[lane] + t % 6, v[lane] + (t + 1) % 6, v[lane] + (t + 3) % 6, t == 69, 3);
+        end
+        waited = 0;
+        while ((sb.model[1].undecided || sb.model[2].undecided || sb.model[3].undecided) && waited < 2000) begin
+            wait_cycles(1);
+            waited++;
+        end
+
+        // each third corner against the edge of the change
+        if (change_edge >= 0)
+            $display("- probe of TRI64 = %0d: the lanes took it at edge %0d, %0d ps after the write, third corners at edges %0d to %0d",
+                     value, change_edge, sb.edge_ps(change_edge) - written_ps, earliest + (value ? 0 : -3), earliest + (value ? 2 : -1));
+        for (int lane = 1; lane < 4 && change_edge >= 0; lane++) begin
+            longint accepted = earliest + (value ? lane - 1 : lane - 4);
+            bit     closed = 0;
+            bit     expected = value ? (accepted + 2 >= change_edge + 3) : (accepted + 2 < change_edge);
+            for (int i = 0; i < sb.close_marks[lane].size(); i++) if (sb.close_marks[lane][i].accepted == accepted) closed = 1;
+            if (taken[lane] != accepted)
+                sb.fail($sformatf("probe of TRI64 = %0d: lane %0d's third corner accepted at edge %0d, not %0d", value, lane, taken[lane], accepted));
+            else if (closed && !expected)
+                sb.fail($sformatf("probe of TRI64 = %0d: lane %0d's block closed at the third corner of edge %0d, the lanes took the change at edge %0d",
+                                  value, lane, accepted, change_edge));
+            else if (!closed && expected)
+                sb.fail($sformatf("probe of TRI64 = %0d: lane %0d's block stayed open at the third corner of edge %0d, the lanes took the change at edge %0d",
+                                  value, lane, accepted, change_edge));
+        end
+
+        apb_write(SIZE, size + 32'h0001_0000);
+        wait_drained(20000);
     endtask
 
     // SLVERR and DECERR responses
@@ -1429,6 +1547,11 @@ module nechako_tb;
 
     initial begin : main
         int seed;
+        real period;
+        if (!$value$plusargs("period_ns=%f", period)) period = 0.909;
+        sb.clk_ps = longint'(period * 1000.0);
+        sb.clk_high_ps = longint'($floor(period * 500.0));
+        sb.pclk_ps = longint'(2000.0 * PCLK_HALF_NS);
         if (!$value$plusargs("test=%s", sb.test_name)) sb.test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         sb.random_state = mix(32'(seed) ^ 32'h5eed_0000) | 32'h1;

@@ -32,22 +32,38 @@ package vtc_bench_pkg;
         longint    due;
     } burst_t;
 
-    // A change of TRI64 and the clk cycles in which a third corner may see
-    // either value
+    // A change of TRI64 as the bench judges it, in clk edges. A third corner
+    // accepted at edge A is judged by the old value up to close_old_until and
+    // by the new one from close_new_from. The lanes' admission takes the value
+    // of the state after edge E, old up to admit_old_until and new from
+    // admit_new_from. In between, either value may apply.
     typedef struct {
-        longint start;
-        longint finish;
+        longint close_old_until;
+        longint close_new_from;
+        longint admit_old_until;
+        longint admit_new_from;
         bit     value;
     } limit_change_t;
 
-    // A third corner accepted in the window may see either value. The
-    // interface document puts the window's end one pclk cycle and six clk
-    // cycles after the edge that completes a CTRL write, 16 ns at most. The
-    // bench learns of the write half a pclk cycle after that edge, and takes
-    // 16 clk cycles from then. After presetn falls, the lanes drop TRI64
-    // within 4 pclk and 5 clk cycles, 45 ns, and the bench takes 56.
-    localparam int LIMIT_WINDOW_WRITE = 16;
-    localparam int LIMIT_WINDOW_RESET = 56;
+    // The lanes' other staging bank and the block in it, as the ports show it
+    class bank_use;
+        longint close_edge;
+        int     length;
+        longint fit_edge = -1;
+        longint free_edge = -1;
+    endclass
+
+    typedef enum int {BANK_FREE, BANK_BUSY, BANK_UNKNOWN} bank_state_t;
+
+    // A close, with the lane's count of third corners up to it (-1 unknown)
+    typedef struct {
+        longint accepted;
+        longint thirds;
+    } close_mark_t;
+
+    // The admission check looks this many cycles back, so that closes in
+    // doubt have been settled and descriptors have come in
+    localparam int ADMISSION_LAG = 80;
 
     function automatic bit [31:0] mix(bit [31:0] value);
         value ^= value >> 16;
@@ -94,6 +110,35 @@ package vtc_bench_pkg;
         int          either_closed = 0;
         int          either_open = 0;
         int          longest_limit_block = 0;
+
+        // clocks in ps, for the crossing of TRI64
+        longint      clk_ps = 909;
+        longint      clk_high_ps = 454;
+        longint      pclk_ps = 10020;
+        longint      write_edge_ps = 0;
+
+        // vtxN_ready against the admission hold of the limit, per lane and cycle
+        bit          ready_seen [4][longint];
+        bit          exact_seen [4][longint];
+        longint      thirds_seen [4][longint];
+        longint      lasts_seen [4][longint];
+        int          corner_seen [4][longint];
+        longint      thirds_total [4];
+        longint      lasts_total [4];
+        close_mark_t close_marks [4][$];
+        bank_use     banks [4][$];
+        int          banks_described [4];
+        bit          admission_exact [4];
+        longint      admission_from = 0;
+        longint      offer_from [4];
+        longint      last_accept [4];
+        longint      room_changed = 0;
+        longint      room_before = -1;
+        longint      room_grace_bytes = 0;
+        longint      room_grace_until = -1;
+        int          holds_checked = 0;
+        int          exact_checked = 0;
+        int          exact_near_limit = 0;
 
         // interrupt sources that a run holds steady: -1 unknown, else the level
         int          irq_region_known = -1;
@@ -153,6 +198,12 @@ package vtc_bench_pkg;
                 draining[lane] = 0;
                 port_corner[lane] = 0;
                 port_in_draw[lane] = 0;
+                thirds_total[lane] = 0;
+                lasts_total[lane] = 0;
+                banks_described[lane] = 0;
+                admission_exact[lane] = 0;
+                offer_from[lane] = 0;
+                last_accept[lane] = -1;
             end
         endfunction
 
@@ -217,7 +268,15 @@ package vtc_bench_pkg;
                 held_cycle[lane].delete();
                 port_corner[lane] = 0;
                 port_in_draw[lane] = 0;
+                thirds_total[lane] = 0;
+                lasts_total[lane] = 0;
+                close_marks[lane].delete();
+                banks[lane].delete();
+                banks_described[lane] = 0;
             end
+            // both banks are free after the reset, and the cycles before it
+            // are not checked
+            admission_from = cycle + 8;
             aw_addr_q.delete();
             aw_len_q.delete();
             w_data_q.delete();
@@ -236,7 +295,7 @@ package vtc_bench_pkg;
         endfunction
 
         function void apb_reset();
-            if (tri64_reg) limit_change(0, LIMIT_WINDOW_RESET);
+            if (tri64_reg) limit_change(0, now_ps(), 1);
             enable_reg = 0;
             tri64_reg = 0;
             irq_enable_reg = 2'b11;
@@ -247,17 +306,66 @@ package vtc_bench_pkg;
         // --------------------------------------------------------------
         // triangle limit
 
-        function void limit_change(bit value, int window);
-            limit_changes.push_back('{cycle, cycle + window, value});
+        // $realtime goes through a variable: Verilator 5.046 truncates it to
+        // whole ns when it is multiplied in place
+        function longint now_ps();
+            real now = $realtime;
+            return longint'(now * 1000.0);
         endfunction
 
-        // The rule for a third corner accepted in a given cycle
-        function limit_t limit_at(longint at);
+        function longint edge_ps(longint number);
+            return number * clk_ps - clk_high_ps;
+        endfunction
+
+        // the first clk edge at or after a time, and the first after it
+        function longint edge_from(longint time_ps);
+            return (time_ps + clk_high_ps + clk_ps - 1) / clk_ps;
+        endfunction
+
+        function longint edge_after(longint time_ps);
+            return (time_ps + clk_high_ps) / clk_ps + 1;
+        endfunction
+
+        // The window of one change, from the interface document's crossing
+        // table. The lanes take the new value at some edge up to the latest
+        // figure. A third corner is judged in R1, two edges after it is
+        // accepted, so it sees the new value for certain once the cycle after
+        // that edge ends past the latest figure. Up to one pclk cycle after
+        // the completing edge (after presetn, up to its fall) a third corner
+        // is judged by the old value.
+        function void limit_change(bit value, longint origin_ps, bit after_presetn);
+            limit_change_t change;
+            longint        earliest_ps = origin_ps + (after_presetn ? 2 : 1) * pclk_ps + 3 * clk_ps;
+            longint        latest_ps = origin_ps + (after_presetn ? 4 : 1) * pclk_ps;
+            int            close_clk = (value && !after_presetn) ? 8 : 5;
+            change.value = value;
+            change.close_old_until = edge_after(after_presetn ? origin_ps : origin_ps + pclk_ps) - 1;
+            change.close_new_from = edge_after(latest_ps + close_clk * clk_ps) - 3;
+            change.admit_old_until = edge_from(earliest_ps) - 1;
+            change.admit_new_from = edge_after(latest_ps + 5 * clk_ps) - 1;
+            limit_changes.push_back(change);
+        endfunction
+
+        // The close rule for a third corner accepted at a given edge
+        function limit_t limit_at(longint accepted);
             bit value = 0;
             bit either = 0;
             foreach (limit_changes[i]) begin
-                if (at < limit_changes[i].start) break;
-                if (at <= limit_changes[i].finish && limit_changes[i].value != value) either = 1;
+                if (accepted <= limit_changes[i].close_old_until) break;
+                if (accepted < limit_changes[i].close_new_from && limit_changes[i].value != value) either = 1;
+                value = limit_changes[i].value;
+            end
+            if (either) return LIMIT_EITHER;
+            return value ? LIMIT_ON : LIMIT_OFF;
+        endfunction
+
+        // The lanes' admission in the state after a given edge
+        function limit_t admission_at(longint state_edge);
+            bit value = 0;
+            bit either = 0;
+            foreach (limit_changes[i]) begin
+                if (state_edge <= limit_changes[i].admit_old_until) break;
+                if (state_edge < limit_changes[i].admit_new_from && limit_changes[i].value != value) either = 1;
                 value = limit_changes[i].value;
             end
             if (either) return LIMIT_EITHER;
@@ -276,8 +384,18 @@ package vtc_bench_pkg;
         endfunction
 
         function void close_expected(int lane, block_c closed, longint at);
+            bank_use bank = new();
             closed.close_cycle = at;
             block_expect[lane].push_back(closed);
+            if (at == cycle) close_marks[lane].push_back('{at, thirds_total[lane]});
+            else close_marks[lane].push_back('{at, thirds_seen[lane].exists(at) ? thirds_seen[lane][at] : -1});
+            if (close_marks[lane].size() > 64) void'(close_marks[lane].pop_front());
+
+            // A block settled late may have had room since its close
+            bank.close_edge = at;
+            bank.length = closed.length();
+            if (room_bytes() >= 16 * bank.length || room_changed >= at) bank.fit_edge = at;
+            banks[lane].push_back(bank);
             if (closed.by_limit) begin
                 limit_blocks++;
                 if (closed.tcount > longest_limit_block) longest_limit_block = closed.tcount;
@@ -320,6 +438,7 @@ package vtc_bench_pkg;
                 fail($sformatf("APB read of %h took %0d wait cycles, limit 24 cycles", address, waits));
             end
 
+            if (write && (address == SIZE || address == CTRL)) room_write();
             if (write) begin
                 case (address)
                     CTRL: begin
@@ -334,7 +453,7 @@ package vtc_bench_pkg;
                             for (int lane = 0; lane < 4; lane++) draining[lane] = 0;
                         end
                         enable_reg = data[CTRL_ENABLE];
-                        if (data[CTRL_TRI64] != tri64_reg) limit_change(data[CTRL_TRI64], LIMIT_WINDOW_WRITE);
+                        if (data[CTRL_TRI64] != tri64_reg) limit_change(data[CTRL_TRI64], write_edge_ps, 0);
                         tri64_reg = data[CTRL_TRI64];
                     end
                     IRQ_ENABLE: irq_enable_reg = data[1:0];
@@ -358,6 +477,115 @@ package vtc_bench_pkg;
                     default: wanted = '0;
                 endcase
                 if (read_data != wanted) fail($sformatf("APB read of %h gave %h, expected %h", address, read_data, wanted));
+            end
+        endfunction
+
+        // --------------------------------------------------------------
+        // admission under the triangle limit
+
+        // Room in the region as the core may see it. A write of SIZE or of
+        // the enable reaches the core a crossing later, so the room from
+        // before the write counts until then if it was larger.
+        function longint room_bytes();
+            longint room = longint'(region_base) + longint'(core_size) - longint'(expect_pointer);
+            if (!pointer_known) return 64'h7fff_ffff_ffff;
+            if (cycle <= room_grace_until && room_grace_bytes > room) return room_grace_bytes;
+            return room;
+        endfunction
+
+        function void room_write();
+            room_grace_bytes = room_bytes();
+            room_grace_until = edge_after(write_edge_ps + pclk_ps + 5 * clk_ps);
+        endfunction
+
+        // Once a cycle, after the transfers of the edge just passed: record
+        // each lane's ready and counts, follow the room for each block that
+        // waits in a bank, and check the cycle ADMISSION_LAG back.
+        function void admission_step(bit [3:0] ready);
+            longint room = room_bytes();
+            if (room != room_before) room_changed = cycle;
+            room_before = room;
+            for (int lane = 0; lane < 4; lane++) begin
+                ready_seen[lane][cycle] = ready[lane];
+                exact_seen[lane][cycle] = admission_exact[lane];
+                thirds_seen[lane][cycle] = thirds_total[lane];
+                lasts_seen[lane][cycle] = lasts_total[lane];
+                corner_seen[lane][cycle] = port_corner[lane];
+                for (int i = 0; i < banks[lane].size(); i++)
+                    if (banks[lane][i].fit_edge < 0 && room >= 16 * banks[lane][i].length) banks[lane][i].fit_edge = cycle;
+                while (banks[lane].size() > 64 && banks_described[lane] > 0) begin
+                    void'(banks[lane].pop_front());
+                    banks_described[lane]--;
+                end
+                check_admission(lane, cycle - ADMISSION_LAG);
+                ready_seen[lane].delete(cycle - 4096);
+                exact_seen[lane].delete(cycle - 4096);
+                thirds_seen[lane].delete(cycle - 4096);
+                lasts_seen[lane].delete(cycle - 4096);
+                corner_seen[lane].delete(cycle - 4096);
+            end
+        endfunction
+
+        // The other staging bank in the state after an edge. It holds the
+        // lane's last block from the fourth edge after the block's closing
+        // corner until the packer lets it go. That is busy for certain while
+        // the region has had no room for the block, and free for certain
+        // from the block's last W beat.
+        function bank_state_t other_bank(int lane, longint state_edge);
+            for (int i = banks[lane].size() - 1; i >= 0; i--) begin
+                if (banks[lane][i].close_edge + 4 <= state_edge) begin
+                    if (banks[lane][i].free_edge >= 0 && state_edge >= banks[lane][i].free_edge) return BANK_FREE;
+                    if (banks[lane][i].fit_edge < 0 || state_edge < banks[lane][i].fit_edge) return BANK_BUSY;
+                    return BANK_UNKNOWN;
+                end
+            end
+            return BANK_FREE;
+        endfunction
+
+        // vtxN_ready after edge m against the hold of the limit, which the
+        // state after edge m - 1 decides. The triangles are those whose third
+        // corner was accepted at edge m - 4 or before, since the last close
+        // up to then. In a phase that the run marks exact, nothing else may
+        // hold the ready away from a close or a draw end.
+        function void check_admission(int lane, longint m);
+            limit_t      rule;
+            bank_state_t bank;
+            longint      closed_thirds = 0;
+            longint      latest_close = -1;
+            longint      tris;
+            int          position;
+            bit          ready;
+            bit          hold_certain;
+            bit          hold_possible;
+
+            if (m - 9 < admission_from || !ready_seen[lane].exists(m - 9)) return;
+            if (model[lane].undecided && undecided_cycle[lane] <= m) return;
+            for (int i = 0; i < close_marks[lane].size(); i++) begin
+                if (close_marks[lane][i].accepted <= m - 4) closed_thirds = close_marks[lane][i].thirds;
+                if (close_marks[lane][i].accepted <= m) latest_close = close_marks[lane][i].accepted;
+            end
+            if (closed_thirds < 0) return;
+
+            tris = thirds_seen[lane][m - 4] - closed_thirds;
+            position = corner_seen[lane][m - 1];
+            bank = other_bank(lane, m - 1);
+            rule = admission_at(m - 1);
+            ready = ready_seen[lane][m];
+            hold_certain = rule == LIMIT_ON && tris >= 62 && position != 1 && bank == BANK_BUSY;
+            hold_possible = rule != LIMIT_OFF && tris >= 62 && position != 1 && bank != BANK_FREE;
+
+            if (hold_certain) begin
+                holds_checked++;
+                if (ready)
+                    fail($sformatf("lane %0d: vtx_ready high after edge %0d against the triangle limit (%0d triangles, corner %0d next, other bank busy)",
+                                   lane, m, tris, position));
+            end
+            if (exact_seen[lane][m] && !hold_possible && tris >= 2 && latest_close < m - 8 && lasts_seen[lane][m] == lasts_seen[lane][m - 9]) begin
+                exact_checked++;
+                if (tris >= 60 && tris < 62 && rule == LIMIT_ON && bank == BANK_BUSY) exact_near_limit++;
+                if (!ready)
+                    fail($sformatf("lane %0d: vtx_ready low after edge %0d with nothing to hold it (%0d triangles, corner %0d next, TRI64 %s, other bank %s)",
+                                   lane, m, tris, position, rule.name(), bank.name()));
             end
         endfunction
 
@@ -409,6 +637,9 @@ package vtc_bench_pkg;
                 fail($sformatf("lane %0d accepted a corner with the enable at 0 and no draw to finish", lane));
             if (draining[lane] && port_corner[lane] == 2 && taken.last) draining[lane] = 0;
             port_in_draw[lane] = !(port_corner[lane] == 2 && taken.last);
+            if (port_corner[lane] == 2) thirds_total[lane]++;
+            if (port_corner[lane] == 2 && taken.last) lasts_total[lane]++;
+            last_accept[lane] = cycle;
             port_corner[lane] = (port_corner[lane] + 1) % 3;
             if (model[lane].undecided) begin
                 held[lane].push_back(taken);
@@ -541,6 +772,13 @@ package vtc_bench_pkg;
             if (error != any_error) fail($sformatf("lane %0d block at %h: desc_error %0d, responses give %0d", lane, addr, error, any_error));
             if (41'(addr) + 41'(16 * length) > 41'(region_base) + 41'(core_size))
                 fail($sformatf("block at %h of %0d words passes the region end %h", addr, length, 41'(region_base) + 41'(core_size)));
+
+            // the packer has let the bank go by the block's last W beat
+            if (banks_described[lane] < banks[lane].size()) begin
+                bit [39:0] last_addr = addr + 40'(16 * (length - 1));
+                if (beat_cycle.exists(last_addr)) banks[lane][banks_described[lane]].free_edge = beat_cycle[last_addr];
+                banks_described[lane]++;
+            end
 
             if (lane == drain_measure_lane && drain_cycles < 0) begin
                 bit [39:0] last_addr = addr + 40'(16 * (length - 1));

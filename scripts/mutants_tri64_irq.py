@@ -1,11 +1,33 @@
 #!/usr/bin/env python3
-# Hand-written mutants of the release 1.3 change, each run through every bench run in Verilator.
-# Usage: scripts/mutants_1_3.py [NAME ...], from the repository's root after make rtl-1-3.
-# The exit code is 1 if any mutant survives or fails to build.
-import os, re, shutil, subprocess, sys, concurrent.futures as cf
+# Hand-written mutants of the TRI64 and IRQ_ENABLE logic, each through every bench run
+# Usage: scripts/mutants_tri64_irq.py [NAME ...] from the repository's root; exits 1 if any survives
+import os, shutil, subprocess, sys, concurrent.futures as cf
 root = os.getcwd()
-base = root + '/build/rtl_1_3/rtl'
-work = os.environ.get('MUTANT_BUILD', root + '/build/mutants_1_3')
+base = root + '/rtl'
+work = os.environ.get('MUTANT_BUILD', root + '/build/mutants_tri64_irq')
+jobs = int(os.environ.get('MUTANT_JOBS', '4'))
+
+# TRI64 reaches the lanes two cycles late: both lane copies, or only the core's admission copy
+late_lane = (
+    "    always @(posedge clk) begin\n        tri64_lane <= tri64;\n        tri64_close_lane <= tri64_close;\n    end\n",
+    "    reg [1:0] tri64_early;\n    reg [1:0] tri64_close_early;\n\n"
+    "    always @(posedge clk) begin\n        tri64_early <= {tri64_early[0], tri64};\n"
+    "        tri64_close_early <= {tri64_close_early[0], tri64_close};\n"
+    "        tri64_lane <= tri64_early[1];\n        tri64_close_lane <= tri64_close_early[1];\n    end\n")
+late_core = [
+    ("    output reg         cfg_tri64,\n", "    output wire        cfg_tri64,\n"),
+    ("    reg [3:1] tri64_delay;\n",
+     "    reg [3:1] tri64_delay;\n    reg       tri64_taken;\n    reg [2:1] tri64_late;\n\n"
+     "    always @(posedge clk) begin\n        tri64_late <= {tri64_late[1], tri64_taken};\n    end\n\n"
+     "    assign cfg_tri64 = tri64_late[2];\n"),
+    ("            cfg_tri64 <= 1'b0;\n        end else if (apb_hold_sync) begin\n            cfg_tri64 <= 1'b0;\n"
+     "        end else if (cfg_take) begin\n            cfg_tri64 <= bundle_tri64;",
+     "            tri64_taken <= 1'b0;\n        end else if (apb_hold_sync) begin\n            tri64_taken <= 1'b0;\n"
+     "        end else if (cfg_take) begin\n            tri64_taken <= bundle_tri64;"),
+    ("tri64_delay <= {tri64_delay[2:1], cfg_tri64};", "tri64_delay <= {tri64_delay[2:1], tri64_taken};"),
+    ("assign cfg_tri64_close = cfg_tri64 && (&tri64_delay);", "assign cfg_tri64_close = tri64_taken && (&tri64_delay);"),
+]
+
 mutants = {
  'irq_reset_10':   ('vtc_regs_apb.v', "irq_enable <= 2'b11;", "irq_enable <= 2'b10;"),
  'irq_reset_01':   ('vtc_regs_apb.v', "irq_enable <= 2'b11;", "irq_enable <= 2'b01;"),
@@ -35,9 +57,12 @@ mutants = {
  'wait_61':        ('vtc_lane_input.v', "(tris >= 7'd62)", "(tris >= 7'd61)"),
  'wait_free':      ('vtc_lane_input.v', "& !corner[0] & !other_free;", "& !corner[0];"),
  'wait_corner':    ('vtc_lane_input.v', "& !corner[0] & !other_free;", "& (corner == 2'd0) & !other_free;"),
+ 'wait_any_corner': ('vtc_lane_input.v', "& !corner[0] & !other_free;", "& !other_free;"),
  'lane_close_early': ('vtc_lane.v', ".tri64_close (tri64_close_lane),", ".tri64_close (tri64_close),"),
  'lane_tri64_late':  ('vtc_lane.v', "        tri64_lane <= tri64;\n", "        tri64_lane <= tri64 & tri64_close;\n"),
  'wait_tri64':     ('vtc_lane_input.v', "wire limit64_wait = tri64 &", "wire limit64_wait = 1'b1 &"),
+ 'lane_late2':     ('vtc_lane.v', *late_lane),
+ 'core_late2':     ('vtc_regs_core.v', late_core),
 }
 sel = sys.argv[1:] or list(mutants)
 runs = [l.split('=',1) for l in open(root+'/tools/sim.mk').read().splitlines() if l.startswith('BENCH_ARGS_')]
@@ -48,18 +73,26 @@ def build(name):
     d = f'{work}/{name}'
     shutil.rmtree(d, ignore_errors=True)
     shutil.copytree(base, d+'/rtl')
-    f, old, new = mutants[name]
+    f, *edits = mutants[name]
+    if len(edits) == 2: edits = [tuple(edits)]
+    else: edits = edits[0]
     p = d+'/rtl/'+f
     t = open(p).read()
-    assert t.count(old)==1, (name, t.count(old))
-    open(p,'w').write(t.replace(old,new))
+    for old, new in edits:
+        assert t.count(old)==1, (name, old, t.count(old))
+        t = t.replace(old, new)
+    open(p,'w').write(t)
     files = [d+'/rtl/'+x for x in sorted(os.listdir(d+'/rtl')) if x.endswith('.v')] + [d+'/rtl/lib/'+x for x in sorted(os.listdir(d+'/rtl/lib'))]
     cmd = ['verilator','--binary','--timing','-Wno-fatal','-Wno-lint','-Wno-style','-j','1','--x-initial','unique','--x-assign','unique','--top-module','nechako_tb','-Mdir',d+'/obj','-o','tb'] + tb + files + macros
     r = subprocess.run(cmd, cwd=root, capture_output=True, text=True)
     if r.returncode: return name, 'BUILD FAIL ' + r.stderr[-300:]
     res = []
     for rn, args in runs:
-        out = subprocess.run([d+'/obj/tb'] + args + ['+verilator+rand+reset+2','+verilator+seed+7','+period_ns=0.909'], cwd=root, capture_output=True, text=True, timeout=120).stdout
+        try:
+            out = subprocess.run([d+'/obj/tb'] + args + ['+verilator+rand+reset+2','+verilator+seed+7','+period_ns=0.909'], cwd=root, capture_output=True, text=True, timeout=120).stdout
+        except subprocess.TimeoutExpired:
+            res.append(rn + ': hung for 120 s')
+            continue
         last = [l for l in out.splitlines() if not l.startswith('- ')][-1:] 
         if last != ['BENCH PASS']:
             err = [l for l in out.splitlines() if l.startswith('ERROR')][:1]
@@ -67,7 +100,7 @@ def build(name):
     if os.environ.get('KEEP') is None: shutil.rmtree(d+'/obj', ignore_errors=True)
     return name, res
 bad = 0
-with cf.ThreadPoolExecutor(4) as ex:
+with cf.ThreadPoolExecutor(jobs) as ex:
     for name, res in ex.map(build, sel):
         if isinstance(res, str):
             print(name, res)
@@ -76,5 +109,5 @@ with cf.ThreadPoolExecutor(4) as ex:
         print(f'{name}: {"CAUGHT by " + str(len(res)) + " runs" if res else "SURVIVED"}')
         bad += not res
         for r in res[:4]: print('    ', r)
-print(f'mutants of the release 1.3 change: {len(sel) - bad} of {len(sel)} caught')
+print(f'mutants of the TRI64 and IRQ_ENABLE logic: {len(sel) - bad} of {len(sel)} caught')
 sys.exit(1 if bad else 0)
