@@ -664,14 +664,15 @@ proves rev B's netlist equal to the release 1.3 RTL with ``scan_en`` at 0.
 Metal-only changes
 ==================
 
-Since release 1.2 the base of both revisions holds 53 islands of spare
-cells, so that a functional fix found after the base masks are made can be
-done in metal alone. The islands stand on a staggered grid over every
-standard-cell region of the core, the pin channels between the register
-files included, and every placed standard cell lies within 20 um
+The base of both revisions holds 57 islands of spare cells, so that a
+functional fix found after the base masks are made can be done in metal
+alone. The islands stand on a staggered grid over every standard-cell region
+of the core, the pin channels between the register files included, with four
+more by the APB pins, and every placed standard cell lies within 20 um
 (Manhattan) of a complete island. The floorplan picture (runs/floorplan.png)
 shows them in red. Nechako-VTC specification, section Spare cells, gives the
-grid and the reason for each cell type.
+grid, the reason for each cell type and how release 1.3's use revised the
+mix.
 
 .. list-table::
    :header-rows: 1
@@ -684,10 +685,9 @@ grid and the reason for each cell type.
      - 4
    * - ``NAND2x1``, ``NOR2x1``
      - 3 each
-   * - ``AND2x2``, ``OR2x2``, ``AOI22x1``
+   * - ``AND2x2``, ``AOI22x1``, ``OAI22x1``, ``NAND3x1``
      - 2 each
-   * - ``AO22x1``, ``OAI22x1``, ``AO21x1``, ``XOR2x2``, ``XNOR2x2``,
-       ``NAND3x1``, ``NOR3x1``, ``BUFx4``, ``TIEHIx1``
+   * - ``AO21x1``, ``NOR3x1``, ``OR2x2``, ``XOR2x2``, ``BUFx4``
      - 1 each
    * - ``TIELOx1`` (ties the island's inputs, one per row)
      - 4
@@ -696,8 +696,9 @@ Island N's cells are named ``spare_N_K`` in the DEF and the netlist, with
 ``spare_N_tieR`` and ``spare_N_lowR`` for the tie cell and tie net of its row
 R. Islands are numbered from west to east. Every input of a spare, the flops'
 ``CLK``, ``SI`` and ``SE`` included, is on its row's tie-low net, and no
-output is connected. The spare flops are on no scan chain and no clock net.
-All island cells are fixed and ``dont_touch``.
+output is connected. A constant 1 is an ``INVx2`` left on its tie-low net. The
+spare flops are on no scan chain and no clock net. All island cells are
+fixed and ``dont_touch``.
 
 Layers
 ------
@@ -718,52 +719,59 @@ its sign-off holds its base layers to rev A's, so the two revisions share one
 set of base masks, and a fix is made once on rev A's database and again on rev
 B's.
 
+The base release is release 1.4, named once in ``masks.mk``. ``make
+mask-layers`` compares each revision's GDS of a metal-only change with the
+base that ``rtl/`` rebuilds, and fails if a base layer differs. Release 1.4
+is itself a new base, so in its own release the check has no earlier base to
+compare with and fails as not run.
+
 Making a change
 ---------------
 
-Release 1.3 made the first change this way (Release 1.3 below), and these
-are the steps as they worked:
+Release 1.3 made the one change so far this way, on release 1.2's base. Its
+scripts stay in its release commit (``f9c5ee5``, tag ``v1.3``): the RTL patch
+``eco/release_1_3.patch``, the spare patch ``eco/spare_patch_1_3.txt``, the
+metal stage ``eco/metal_1_3.tcl`` and its make rules in ``eco/metal.mk``. A
+later change starts from them, with these steps as they worked:
 
 1. Write the RTL change as a patch in ``eco/`` that make applies to a copy of
-   the RTL (``make rtl-1-3``), so that ``rtl/`` still rebuilds the base, and
-   synthesise the copy (``make synth-1-3``). The new and changed registers'
-   fan-in cones show the logic to build. Write the change for the spares: a
-   new term joins the old logic at one pin, every new register is one spare
-   flop in the RTL register's polarity with its reset through ``D``, and a
-   register stage goes in only where the timing asks for it.
+   the RTL, so that ``rtl/`` still rebuilds the base, and synthesise the
+   copy. The new and changed registers' fan-in cones show the logic to
+   build. Write the change for the spares: a new term joins the old logic at
+   one pin, every new register is one spare flop in the RTL register's
+   polarity with its reset through ``D``, and a register stage goes in only
+   where the timing asks for it.
 2. Find the nets to join in the routed netlist. Register outputs keep their
    names, and the other nets were found by tracing the cones gate by gate and
    by a random simulation of the netlist that compared candidate nets with the
    terms needed (a working aid, not kept in the repository).
-3. Write the patch file (``eco/spare_patch_1_3.txt``), one ``use`` line per
-   spare with its island, cell, function and nets, and one ``reconnect`` line
-   per input of an existing cell that moves to a new net. Take the spares from
-   the islands next to the nets that they join. A spare flop's ``CLK`` goes to
-   the nearest leaf of an ungated branch of its clock, and its ``SE`` and
-   ``SI`` stay on the tie net, so it stays off the chains.
-4. Run the stage (``make metal``, ``eco/metal_1_3.tcl``) on release 1.2's
-   routed database. It lifts ``dont_touch`` from each spare and tie net that
-   it changes and sets it again, rewires the pins, destroys the wires of every
-   net that gained or lost a pin (tie nets and clock leaves included), routes
-   them again with ``global_route -start_incremental`` and
-   ``-end_incremental`` and ``detailed_route`` on M2 to M7, and stops if any
-   cell was added, removed, moved, turned or resized. No repair runs, and fill
-   stays as it is, so timing is mended only by the choice of spares.
-5. Extract and time, prove the new netlist equal to the patched RTL
-   (``make equiv-1-3``, on a copy in which the used spare flops carry their
-   registers' names, since the equivalence checker pairs registers by name),
-   and stream the GDS.
+3. Write the patch file, one ``use`` line per spare with its island, cell,
+   function and nets, and one ``reconnect`` line per input of an existing
+   cell that moves to a new net. Take the spares from the islands next to the
+   nets that they join. A spare flop's ``CLK`` goes to the nearest leaf of an
+   ungated branch of its clock, and its ``SE`` and ``SI`` stay on the tie net,
+   so it stays off the chains.
+4. Run the metal stage on the base's routed database. It lifts ``dont_touch``
+   from each spare and tie net that it changes and sets it again, rewires the
+   pins, destroys the wires of every net that gained or lost a pin (tie nets
+   and clock leaves included), routes them again with ``global_route
+   -start_incremental`` and ``-end_incremental`` and ``detailed_route`` on M2
+   to M7, and stops if any cell was added, removed, moved, turned or resized.
+   No repair runs, and fill stays as it is, so timing is mended only by the
+   choice of spares.
+5. Extract and time, prove the new netlist equal to the patched RTL (on a
+   copy in which the used spare flops carry their registers' names, since the
+   equivalence checker pairs registers by name), and stream the GDS.
 6. Run rev B's unchanged ECO (``make revb``) on the changed rev A, which
    carries the same spares into rev B.
 7. Sign both revisions off. Rev A's configuration holds ``base_layers``,
-   ``placement``, ``ports``, ``pins`` and ``outline`` against release 1.2's
-   rev A, and its ``files.synth`` is the patched RTL's netlist. ``make
-   mask-layers`` compares each revision's GDS with release 1.2's layer by
+   ``placement``, ``ports``, ``pins`` and ``outline`` against the base's rev
+   A, and its ``files.synth`` is the patched RTL's netlist. ``make
+   mask-layers`` compares each revision's GDS with the base's, layer by
    layer, and ``make spare-cells`` with the patch file checks that exactly the
    listed spares are used.
 
-Three things differed from the steps written for release 1.2. Existing cells
-had inputs moved (13 of them), which those steps did not foresee. The first
+In release 1.3 existing cells had inputs moved (13 of them). The first
 trial, with the ``TRI64`` window wired straight from the register file into the
 lanes' close logic, missed setup by 159 ps at lane 3, so the RTL gained a
 register stage in each lane and the patch two spare flops per lane. And rev B
@@ -771,12 +779,16 @@ was not patched separately: its own ECO script ran on rev A's changed
 database, because rev B is defined as that script on rev A's layout, and its
 limits are held against rev A of the same release.
 
-Release 1.3
------------
+Releases 1.3 and 1.4
+--------------------
 
-Release 1.3 adds ``IRQ_ENABLE`` and ``CTRL.TRI64`` in metal on release 1.2's
-base. The chip team needs these register changes, and existing software needs
-none:
+Release 1.3 added ``IRQ_ENABLE`` and ``CTRL.TRI64`` in metal on release 1.2's
+base, from 112 spares in 13 islands. Release 1.4 is a new base with the same
+function at the ports, cycle for cycle: the change is part of the RTL, the
+19 flops that release 1.3 built from spares are on the scan chains, and the
+islands are placed again, all complete. Every layer differs from release
+1.3's. The register changes against release 1.2 are these, and existing
+software needs none:
 
 .. list-table::
    :header-rows: 1
@@ -789,30 +801,15 @@ none:
    * - 0x00
      - ``CTRL.TRI64`` (bit 2)
      - 0
-     - new, RW. At 1 a lane closes its block once it holds 64 triangles.
-       Bit 2 read 0 and ignored writes before.
+     - new in release 1.3, RW. At 1 a lane closes its block once it holds 64
+       triangles. Bit 2 read 0 and ignored writes before.
    * - 0x28
      - ``IRQ_ENABLE`` (bits 1:0)
      - 0x3
-     - new register, RW. Bit 0 lets ``STATUS.REGION_FULL`` raise ``apb_irq``,
-       bit 1 ``STATUS.AXI_ERROR``. The offset read 0 and ignored writes before.
+     - new register in release 1.3, RW. Bit 0 lets ``STATUS.REGION_FULL``
+       raise ``apb_irq``, bit 1 ``STATUS.AXI_ERROR``. The offset read 0 and
+       ignored writes before.
 
 With both reset values the block behaves as release 1.2 did, cycle for cycle,
 for software that never writes them. Nechako-VTC interface gives the fields,
 their crossing latency and how they meet other requests.
-
-The patch uses 112 of the 1,537 spares, in 13 of the 53 islands (islands 0,
-1, 3, 6 and 9 beside the register file, and two islands beside each lane), and
-moves 13 inputs of existing cells. No cell was added, removed, moved or
-resized, fill included. The layers made again are V1, M2, V2, M3, V3, M4, V4,
-M5, V5, M6, V6 and M7 (GDS layers 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65
-and 70), on both revisions, and every other layer is unchanged (``make
-mask-layers``). The record of release 1.3 in runs/ gives the spares used by
-type and island, the spares left and the timing of the new paths.
-
-After the change 1,425 spares are left, 1,160 of them in the 40 islands that
-are still complete and 265 in the 13 used ones. A later change that needs a
-whole island's mix must go to a complete island, and the farthest placed cell
-is then 52.7 um from one (against 19.4 um before; ``spare-cells`` in the
-release run of release 1.3). A second change near the register file or
-a lane's close logic would find fewer cells at hand than the first.

@@ -196,14 +196,19 @@ as already accepted, and its ``vtxN_last`` as seen.
 
 The ``TRI64`` rule adds a third, coarser reason (since release 1.3). While the
 lane's copy of ``TRI64`` is 1 and the block holds 62 triangles or more, the
-lane takes neither a first corner nor a third one unless the other bank is
-free. The count of 62 allows for the one triangle that may still be on its
-way to R1 when a third corner is at the port. The wait is pessimistic (a
-third corner waits although only a first corner opens a triangle), which costs
-a few cycles per block only with ``TRI64`` at 1. Because a close at 64 needs
-the copy at 1 for four cycles, the time from a third corner at the port to its
-close in R1, every such close was foreseen by the admission of every corner
-that could open the next triangle.
+ready flop is cleared at every corner position except the second corner of a
+triangle, unless the other bank is free. The count of 62 allows for the one
+triangle that may still be on its way to R1 when a third corner is at the
+port. The rule is judged on the state before the edge, so a lane that takes a
+corner every cycle still takes the third corner of the triangle in flight
+(one edge later) and then holds the next first corner. The wait is
+pessimistic (a third corner can wait although only a first corner opens a
+triangle), which costs a few cycles per block only with ``TRI64`` at 1.
+Because a close at 64 needs the copy at 1 for four cycles, the time from a
+third corner at the port to its close in R1, every such close was foreseen by
+the admission of every corner that could open the next triangle. Nechako-VTC
+interface, section Admission under the limit, gives the rule at the ports
+edge by edge.
 
 The parameter-buffer region running out stops a lane in the same way as a
 busy bank, because its packer then can't get a reservation and its bank stays
@@ -453,7 +458,7 @@ its region.
 Status and counter reads cross the other way by request and acknowledge while
 ``apb_pready`` is low.
 
-Release 1.3 adds two fields. ``CTRL.TRI64`` lives in the ``pclk`` half and
+Release 1.3 added two fields. ``CTRL.TRI64`` lives in the ``pclk`` half and
 travels in the bundle with the enable, so a write of ``CTRL`` that changes only
 ``TRI64`` sends a bundle whose enable is unchanged, and the pointer is not
 reloaded. The core's copy drops to 0 when the core sees the ``pclk`` domain in
@@ -548,28 +553,47 @@ than rev A's (40% and 45%), because rev B may add no pipeline stage. In the
 lane the handshake and ``vtxN_last`` only select one of three precomputed
 values of the ready flop, and in ``vtc_slot_out`` the live ``slotN_ready``
 only selects between two precomputed next states, so both inputs reach their
-flops through a single multiplexer level. Since release 1.3 the ready flop has
-one more gate after that level, the spare ``AND2x2`` of the ``TRI64`` wait.
+flops through a single multiplexer level. The ``TRI64`` wait of the lane's
+admission reads flops alone, so it joins the precomputed values and not the
+selection. In release 1.3 it was a spare ``AND2x2`` after the multiplexer,
+which took 28.8 ps of the vertex inputs' margin. Since release 1.4 the
+worst vertex input path ends at the lane's slot debt counter (``debt``), not at the ready
+flop.
 
-Every flop except those of the two reset synchronisers is replaced by the
-kit's scan flop after the floorplan. Sixteen chains are stitched by location
-after the first global placement, fifteen in the ``clk`` domain and one in the
-``pclk`` domain, so no chain mixes clocks. After the clock tree they are cut
-again in the order of its leaves, as the Clocks section explains. The kit's scan flop has only an
-inverted output, so a chain inverts at every flop. No chain ends on the first
-flop of a synchroniser. The clock gates take ``scan_en`` as their test enable,
-so every gated flop is clocked while shifting.
+Every flop except the eight of the two reset synchronisers is replaced by the
+kit's scan flop after the floorplan, 13,512 in all. Sixteen chains are
+stitched by location after the first global placement, fifteen of 888 flops
+in the ``clk`` domain and one of 192 in the ``pclk`` domain, so no chain mixes
+clocks. After the clock tree they are cut again in the order of its leaves,
+as the Clocks section explains. The kit's scan flop has only an inverted
+output, so a chain inverts at every flop. No chain ends on the first flop of
+a synchroniser. The clock gates take ``scan_en`` as their test enable, so
+every gated flop is clocked while shifting.
 
-Since release 1.3, 19 flops built from spare flops are on no chain: the
-eleven new register bits of the register file (``IRQ_ENABLE``, ``CTRL.TRI64``
-and its bundle bit, the core's copy and its three delays, the ``AXI_ERROR``
-interrupt source and its two synchroniser stages) and the two ``TRI64`` copies
-in each lane. Their ``SE`` and ``SI`` stay tied low, as the spare was placed.
-Shifting can neither load nor unload them, so a fault inside them, or on a
-spare gate whose effect reaches a chained flop only through them, is not
-tested by scan. Faults on the spare gates in front of chained flops (the
-ready, close and read-data terms) are still captured by those flops, but only
-for the states of the 19 flops that functional reset gives them.
+These flops are on no chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - flops
+     - count
+     - reason
+   * - the reset synchronisers' two stages with asynchronous set
+       (``u_core_reset_sync.hold1``, ``hold2`` and the same in
+       ``u_apb_reset_sync``)
+     - 4
+     - The kit's scan flop has no asynchronous set or reset, and these
+       must assert the reset while the clock is stopped.
+   * - the reset synchronisers' retiming stages (``retime1``, ``retime2``)
+     - 4
+     - A chain through them would pulse the internal resets while shifting.
+       They are left as plain flops (``scan_exclude`` in the flow settings).
+   * - the spare flops of the 57 islands
+     - 228
+     - Unused cells, tied off until a metal-only change takes one. A spare
+       flop that such a change uses stays off the chains, as release 1.3's
+       19 did.
 
 Clock gates
 ===========
@@ -667,6 +691,15 @@ set of regular-Vt cells, chosen for the logic that a late fix here would most
 likely touch: the remap's hit and allocate decisions, the packer's width and
 flush control, the writer's AXI handshakes and the APB registers.
 
+The mix was revised in release 1.4 from what release 1.3's change took
+(112 spares in 13 islands, listed under Release 1.3 change below). Wherever
+that change took an ``OAI22x1``, ``NAND3x1``, ``AO21x1`` or ``NOR3x1``, it took
+the only one that the island had. It also took all four flops of two islands
+and both ``AOI22x1`` of one, and never used an ``AO22x1``, ``XNOR2x2`` or
+``TIEHIx1``. So the
+types that ran out are doubled where the area allows, and the unused ones
+go.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 10 64
@@ -680,50 +713,54 @@ flush control, the writer's AXI handshakes and the APB registers.
        bit or a delayed flush. It is the design's own flop, a mux-D scan flop
        with no reset pin, so a spare flop resets through its D input as every
        other flop does, with a spare ``AND2x2`` or ``NOR2x1`` in front.
+       Release 1.3 used all four in two islands by the register file, which
+       the islands by the APB pins now back up.
    * - ``INVx2``
      - 4
-     - The polarity of any term below. The x2 drive also carries a net across
-       a lane slice.
+     - The polarity of any term below, and of the flop's inverted output.
+       The x2 drive also carries a net across a lane slice. An ``INVx2`` on
+       its row's tie-low net gives a constant 1 for a fix that forces an
+       enable.
    * - ``NAND2x1``, ``NOR2x1``
      - 3 each
      - Qualifying a term, such as a way's hit (valid and tag equal) or a
        replace that must wait for a busy flag.
-   * - ``AND2x2``, ``OR2x2``
-     - 2 each
+   * - ``AND2x2``
+     - 2
      - A valid-and-ready term of an AXI channel, or one more close or flush
        condition in the packer.
-   * - ``AOI22x1`` (2), ``AO22x1``, ``OAI22x1``
-     - 4
-     - A choice between two sources: the remap's way, or a register's hold or
-       load (``q = load ? wdata : q``).
-   * - ``AO21x1``
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - A register's hold or load (``q = load ? wdata : q``) or a choice
+       between two sources, such as the remap's way. Release 1.3 built each
+       new register bit from one of them.
+   * - ``NAND3x1``
+     - 2
+     - A three-input decode, such as an APB address. Release 1.3 took one in
+       each of seven islands.
+   * - ``AO21x1``, ``NOR3x1``, ``OR2x2``
+     - 1 each
+     - The set-and-hold term of a flag (``set | hold & q``), a three-input
+       close term and a plain OR.
+   * - ``XOR2x2``
      - 1
-     - The set-and-hold term of a flag (``set | hold & q``).
-   * - ``XOR2x2``, ``XNOR2x2``
-     - 1 each
      - One bit of a tag or width compare, or of a counter.
-   * - ``NAND3x1``, ``NOR3x1``
-     - 1 each
-     - A three-input decode, such as an APB address or a width code of 0.
    * - ``BUFx4``
      - 1
      - Drive for a long repaired net, such as a handshake to the west edge.
-   * - ``TIEHIx1``
-     - 1
-     - A constant 1 for a fix that forces an enable.
 
 The drives are those that most of the synthesised logic uses. Regular Vt keeps
 the cells out of the SLVT share and their leakage low, since all of them sit
 idle until a fix.
 
-An island stands in four rows, 4.0 um wide and 1.08 um tall, with its 29
-spares and one ``TIELOx1`` in each row. Every input of a spare (``D``, ``SI``,
-``SE`` and ``CLK`` of the flops included) is tied to its row's tie cell, so the
-flops never clock, and no spare output is connected. The spare flops are on no
-scan chain and on no clock net. A fix that uses a flop connects ``CLK`` to the
-nearest leaf of the clock tree and leaves ``SE`` tied low. The instances are
-named ``spare_N_K``, with ``spare_N_tieR`` and ``spare_N_lowR`` for island N's
-tie cells and nets.
+An island stands in four rows, 1.08 um tall, with its 27 spares and one
+``TIELOx1`` in each row. Every input of a spare (``D``, ``SI``, ``SE`` and
+``CLK`` of the flops included) is tied to its row's tie cell, so the flops
+never clock, and no spare output is connected. The spare flops are on no
+scan chain and on no clock net. A fix that uses a flop connects ``CLK`` to
+the nearest leaf of the clock tree and leaves ``SE`` tied low. The instances
+are named ``spare_N_K``, with ``spare_N_tieR`` and ``spare_N_lowR`` for island
+N's tie cells and nets.
 
 Islands stand on a staggered grid of lines 20 um apart with islands up to
 40 um apart along each line, every other line shifted by half a step. The
@@ -741,6 +778,16 @@ such stretch gets an island of its own. The slot port fence takes no island
 but is reached from those beside it. This gives every placed standard cell an
 island within 20 um, the pin channels between the register files included.
 
+The APB registers stand by their pins at the west end, where release 1.3
+took 32 of its 112 spares from three islands, one of them down to 14 of its
+29 cells. So the box from the core's west edge 40 um east, and from half a
+line below the lowest APB pin to half a line above the highest, also gets
+islands on the lines halfway between the grid's lines, a quarter step from
+the grid points above and below them. On this floorplan that adds four
+islands, for 57 in all (47 on the grid, 4 by the APB pins, 6 in gaps). The
+spares and their tie cells take 231.9 um2, 2.32% of the placed cell area,
+against 2.23% before the revision.
+
 Islands are placed in the ``5_spares`` stage, after the scan swap and before
 global placement. Their places depend only on the floorplan, so the placer
 spreads the logic around them and nothing has to be legalised away from
@@ -754,45 +801,36 @@ runs unchanged on this base and adds, moves or removes none of them.
 The ``spare-cells`` check judges both routed layouts: each island complete by
 type, every spare input tied, every spare output unloaded, every island cell
 fixed, no spare flop on a chain or a clock net, and every placed standard cell
-within 20 um of a complete island. After a metal-only change it reads the
-patch file, and the spares that the patch lists count as used instead.
+within 20 um of a complete island. A cell beyond that reach fails the check.
+After a metal-only change it reads the patch file, and the spares that the
+patch lists count as used instead.
 
 Release 1.3 change
 ------------------
 
-Release 1.3 adds ``IRQ_ENABLE`` and ``CTRL.TRI64`` after the base masks of
-release 1.2 were made, so the RTL change was written for the spares and not
-for the synthesis. The rules were these:
+Release 1.3 added ``IRQ_ENABLE`` and ``CTRL.TRI64`` after the base masks of
+release 1.2 were made, so it was built in metal from spares on release 1.2's
+routed layout. Its RTL was a patch on release 1.2's, written so that each
+new register was one spare flop and each new term joined existing logic at
+one pin. Register stages were added only where the timing asked for them.
+Without the two copies in each lane the close path from the core's window to
+the valid flops of lane 3 missed the clock by 159 ps (trial metal-1), which
+is why each lane registers both ``TRI64`` bits.
 
-* Every new register is one spare flop with its reset through ``D``, in the
-  polarity of the RTL register, so the equivalence checker can pair it with
-  the synthesised one. A reset value of 1 (``IRQ_ENABLE``) is an OR in front
-  of ``D``, a reset value of 0 an AND.
-* A new term joins existing logic at one pin: the ready flop's ``D`` (an
-  ``AND2x2`` after the existing next-state gate), the one gate of each lane
-  that takes ``r1_last`` into the close decision, the ``D`` pins of
-  ``apb_prdata[2:0]`` (an ``AO21x1`` each), and the ``apb_irq`` gate's input
-  from the interrupt synchroniser. The close term goes in beside ``r1_last``
-  because that gate feeds every use of the close decision in the lane, and
-  ``r1_last`` is a flop, so the term adds no gate to the remap's own paths.
-* The core's single interrupt source became ``REGION_FULL`` alone by moving
-  one input of its existing gate from the ``AXI_ERROR`` flop to the net that
-  already carried ``REGION_FULL``, and the second source is a new flop.
-* Register stages were added only where the timing asked for them. Without
-  the two copies in each lane the close path from the core's window to the
-  valid flops of lane 3 missed the clock by 159 ps (trial metal-1), and with
-  them the worst new path has 92.7 ps to spare (trial metal-2).
-* The lane's wait was written as ``!corner[0]`` rather than ``corner != 1``,
-  the same for every reachable state, since it costs no spare gate.
+The spare patch used 112 spares in 13 islands: 19 ``SDFHx1``, 25 ``INVx2``,
+14 ``AND2x2``, 13 ``NOR2x1``, 12 ``NAND2x1``, 7 ``NAND3x1``, 7 ``OAI22x1``, 4
+``NOR3x1``, 4 ``BUFx4``, 3 ``AO21x1``, 3 ``AOI22x1`` and 1 ``OR2x2``, and moved
+13 inputs of existing cells. Islands 0, 1 and 3 by the APB pins and 6 and 9
+in the core's part of the register file held the register logic, and two
+islands beside each lane held its close and admission terms.
 
-The patch (``eco/spare_patch_1_3.txt``) uses 112 spares in 13 islands: 19
-``SDFHx1``, 25 ``INVx2``, 14 ``AND2x2``, 13 ``NOR2x1``, 12 ``NAND2x1``, 7
-``NAND3x1``, 7 ``OAI22x1``, 4 ``NOR3x1``, 4 ``BUFx4``, 3 ``AO21x1``, 3
-``AOI22x1`` and 1 ``OR2x2``, and moves 13 inputs of existing cells. Islands 0,
-1, 3, 6 and 9 by the register file hold the register logic, and two islands
-beside each lane hold its close and admission terms. The ``TRI64`` copy and
-window reach the lanes through a ``BUFx4`` and an ``INVx2`` pair in each lane's
-close island.
+Release 1.4 is a new base. The change is part of ``rtl/``, with the
+registers and the cycle behaviour of release 1.3, which ``make equiv-fold``
+proves by the equivalence checker both ways against release 1.3's patched
+RTL. The 19 flops that release 1.3 built from spares are scanned like every
+other flop, and the islands are placed again with the revised mix above.
+Release 1.3's patch, spare patch and metal stage stay in its release commit
+(``f9c5ee5``, tag ``v1.3``).
 
 Rev B
 =====
