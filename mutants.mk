@@ -6,8 +6,9 @@ MUTANT_TIMEOUT ?= 300
 MUTANT_JOBS ?= 4
 MUTANT_PACK_WIDTH ?= 64
 
-MUTANT_SOURCES = scripts/mutant_proof.sv scripts/mutant_proof.tcl rtl/vtc_packer.v \
-	rtl/vtc_packer_funnel.v rtl/vtc_lane_stage.v rtl/lib/vtc_clock_gate.v \
+MUTANT_SOURCES = scripts/mutant_proof.sv scripts/mutant_proof.tcl scripts/mutant_environment.svh rtl/vtc_packer.v \
+	rtl/vtc_packer_funnel.v rtl/vtc_lane_stage.v rtl/vtc_lane_input.v rtl/vtc_lane_remap.v \
+	rtl/vtc_writer_arbiter.v rtl/lib/vtc_clock_gate.v \
 	macros/ICGx1_ASAP7_75t_R.v
 
 # Lane of each mutant, and the packer registers that it may change
@@ -18,8 +19,25 @@ width_y_lane2.differs = width_y
 caught_range_z_lane2.lane = 2
 caught_range_z_lane2.differs = *
 
-PROVED_MUTANTS = triangle_flush_lane1 width_y_lane2
-ARGUED_MUTANTS = vertex_delta_valid_lane1 vertex_delta_valid_lane2
+# The delta stage mutants need the lane's guarantees and the reset rule
+vertex_delta_valid_lane1.lane = 1
+vertex_delta_valid_lane2.lane = 2
+$(foreach name,vertex_delta_valid_lane1 vertex_delta_valid_lane2, \
+	$(eval $(name).differs = vertex_delta_valid vertex_record_valid) \
+	$(eval $(name).hints = vertex_delta_valid) \
+	$(eval $(name).environment = lane) \
+	$(eval $(name).reset = 44) \
+	$(eval $(name).depth = 1) \
+	$(eval $(name).groups = reset remap idle setup block grant words vertex triangle mutant))
+
+# The same mutant under a one-cycle reset, which the interface does not allow
+vertex_delta_valid_short_reset.lane = 1
+vertex_delta_valid_short_reset.differs = vertex_delta_valid vertex_record_valid
+vertex_delta_valid_short_reset.environment = lane
+vertex_delta_valid_short_reset.depth = 16
+
+PROVED_MUTANTS = triangle_flush_lane1 width_y_lane2 vertex_delta_valid_lane1 vertex_delta_valid_lane2
+FAILING_CASES = caught_range_z_lane2 vertex_delta_valid_short_reset
 
 # Proof of one mutant
 # The patch goes onto a copy of the RTL and may touch the packer alone, since
@@ -32,25 +50,38 @@ $(MUTANT_BUILD)/%/sby.log: $(MUTANT_CASES)/%.patch $(MUTANT_SOURCES) $(wildcard 
 	@changed=$$(diff -rq rtl $(MUTANT_BUILD)/$*/rtl | awk '{print $$2}'); \
 	test "$$changed" = rtl/vtc_packer.v || { echo "$*: the patch must change rtl/vtc_packer.v alone"; exit 1; }
 	@MUTANT_RTL=$(MUTANT_BUILD)/$*/rtl MUTANT_LANE='$($*.lane)' MUTANT_DIFFERS='$($*.differs)' \
-		MUTANT_HINTS='$(wildcard $(MUTANT_CASES)/$*.svh)' PACK_WIDTH=$(MUTANT_PACK_WIDTH) \
-		PROOF_DIR=$(MUTANT_BUILD)/$* PROOF_DEPTH=$(MUTANT_DEPTH) PROOF_TIMEOUT=$(MUTANT_TIMEOUT) TMPDIR=/tmp \
+		MUTANT_HINTS='$(wildcard $(MUTANT_CASES)/$(or $($*.hints),$*).svh)' PACK_WIDTH=$(MUTANT_PACK_WIDTH) \
+		MUTANT_ENVIRONMENT='$($*.environment)' MUTANT_RESET_CYCLES=$(or $($*.reset),1) \
+		MUTANT_GROUPS='$($*.groups)' \
+		PROOF_DIR=$(MUTANT_BUILD)/$* PROOF_DEPTH=$(or $($*.depth),$(MUTANT_DEPTH)) \
+		PROOF_TIMEOUT=$(or $($*.timeout),$(MUTANT_TIMEOUT)) TMPDIR=/tmp \
 		yosys -ql $(MUTANT_BUILD)/$*/prepare.log -c scripts/mutant_proof.tcl \
 		|| { tail -5 $(MUTANT_BUILD)/$*/prepare.log; exit 1; }
-	@cd $(MUTANT_BUILD)/$* && timeout $$(( $(MUTANT_TIMEOUT) + 120 )) sby -f proof.sby > sby.log.tmp 2>&1; \
-	echo "sby exit $$?" >> sby.log.tmp; mv sby.log.tmp sby.log
+	+@cd $(MUTANT_BUILD)/$* && start=$$(date +%s); \
+	timeout $$(( $(or $($*.timeout),$(MUTANT_TIMEOUT)) + 120 )) sby -f proof.sby > sby.log.tmp 2>&1; \
+	status=$$?; echo "sby exit $$status after $$(( $$(date +%s) - start )) s" >> sby.log.tmp; mv sby.log.tmp sby.log
 
-# One line per mutant: the verdict, the induction depth k, the hints and the time
+# One line per mutant: the verdict, the induction depth k, the hints and the time.
+# Every task must pass by induction, and in a proof split into tasks every
+# model must still hold the flops that delay the other tasks' assertions.
 define mutant_verdict
 log=$(MUTANT_BUILD)/$(1)/sby.log; \
-status=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $$log); \
-step=$$(grep -o 'Trying induction in step [0-9]*' $$log | tail -1 | grep -o '[0-9]*$$'); \
+tasks=$$(grep -c 'DONE (' $$log); \
+passed=$$(grep -c 'DONE (PASS, rc=0)' $$log); \
+inducted=$$(grep -c 'successful proof by k-induction' $$log); \
+status=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $$log | sort -u | tr '\n' ' '); \
+step=$$(grep -o 'Trying induction in step [0-9]*' $$log | grep -o '[0-9]*$$' | sort -n | head -1); \
 pairs=$$(grep -o '[0-9]* of them asserted equal' $(MUTANT_BUILD)/$(1)/prepare.log | grep -o '^[0-9]*'); \
 lemmas=$$(grep -c 'assert *(' $(MUTANT_BUILD)/$(1)/src/invariants.svh); \
-seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$log); \
-if [ "$$status" = PASS ] && grep -q 'successful proof by k-induction' $$log; then \
-	echo "$(1): proved, k-induction at k=$$(( $(MUTANT_DEPTH) - step )) on z3 with $$pairs register pairs and $$lemmas lemmas, base case to depth $(MUTANT_DEPTH), $$seconds s"; \
+seconds=$$(sed -n 's/^sby exit [0-9]* after \([0-9]*\) s$$/\1/p' $$log); \
+depth=$$(sed -n 's/^depth //p' $(MUTANT_BUILD)/$(1)/proof.sby); \
+bypassed=$$(for model in $(MUTANT_BUILD)/$(1)/proof_*/model/design_prep.il; do \
+	[ ! -e $$model ] || grep -q 'anyinit_auto_chformal' $$model || echo $$model; done); \
+if [ $$tasks -gt 0 ] && [ $$passed = $$tasks ] && [ $$inducted = $$tasks ] && [ -z "$$bypassed" ]; then \
+	echo "$(1): proved, k-induction at k=$$(( depth - step )) on z3 in $$tasks task(s) with $$pairs register pairs and $$lemmas lemmas, base case to depth $$depth, $$seconds s"; \
 else \
-	echo "$(1): NOT PROVED, SBY gave $${status:-no verdict} ($$(tail -1 $$log))"; \
+	echo "$(1): NOT PROVED, SBY gave $${status:-no verdict}($$(tail -1 $$log))"; \
+	for model in $$bypassed; do echo "  no delayed assumptions in $$model"; done; \
 	grep -E 'failed assertion|counterexample|TIMEOUT|ERROR' $$log | sed 's/^/  /'; \
 fi
 endef
@@ -70,24 +101,31 @@ mutant-proofs:
 		line=$$($(call mutant_verdict,$$name)); echo "$$line"; \
 		case "$$line" in *": proved,"*) ;; *) failed=1 ;; esac; \
 	done; \
-	for name in $(ARGUED_MUTANTS); do \
-		echo "$$name: not proved, argued only (Nechako-VTC verification, Mutants that no port can see)"; \
+	test $$failed = 0
+
+# The same proof on a mutant that the testbench catches, and on the delta
+# stage mutant under a reset shorter than the interface allows, must end in a
+# counterexample at an output port.
+mutant-proofs-fails:
+	@rm -f $(foreach name,$(FAILING_CASES),$(MUTANT_BUILD)/$(name)/sby.log)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(MUTANT_JOBS) \
+		$(foreach name,$(FAILING_CASES),$(MUTANT_BUILD)/$(name)/sby.log) || true
+	@failed=0; \
+	for name in $(FAILING_CASES); do \
+		log=$(MUTANT_BUILD)/$$name/sby.log; \
+		if [ ! -s $$log ]; then echo "$$name: the proof did not run"; failed=1; \
+		elif ! grep -q 'DONE (FAIL, rc=2)' $$log; then echo "$$name: the proof did not fail"; tail -3 $$log; failed=1; \
+		elif ! grep -q 'counterexample trace' $$log; then echo "$$name: the proof failed without a trace"; failed=1; \
+		elif ! grep 'failed assertion.*at mutant_proof.sv' $$log; then echo "$$name: the proof failed, but not at an output port"; failed=1; \
+		else echo "$$name: the proof fails with a counterexample, as it must"; fi; \
 	done; \
 	test $$failed = 0
 
-# The same proof on a mutant that the testbench catches must end in a
-# counterexample at an output port.
-mutant-proofs-fails:
-	@rm -f $(MUTANT_BUILD)/caught_range_z_lane2/sby.log
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(MUTANT_BUILD)/caught_range_z_lane2/sby.log
-	@log=$(MUTANT_BUILD)/caught_range_z_lane2/sby.log; \
-	grep -q 'DONE (FAIL, rc=2)' $$log || { echo "the proof of caught_range_z_lane2 did not fail"; tail -3 $$log; exit 1; }; \
-	grep -q 'counterexample trace' $$log || { echo "the proof of caught_range_z_lane2 failed without a trace"; exit 1; }; \
-	grep 'failed assertion.*at mutant_proof.sv' $$log \
-		|| { echo "caught_range_z_lane2 failed, but not at an output port"; exit 1; }
-	@echo "caught_range_z_lane2: the proof fails with a counterexample, as it must"
+# Hand-written mutants of the TRI64 and IRQ_ENABLE logic, each an edit of a copy of rtl/ run
+# through every bench run (about 9 minutes with four jobs)
+TRI64_MUTANT_BUILD ?= build/mutants_tri64_irq
+TRI64_MUTANT_JOBS ?= 4
 
-# Hand-written mutants of the release 1.3 change, each through every bench run (about 8 minutes)
-.PHONY: mutants-1-3
-mutants-1-3: rtl-1-3
-	MUTANT_BUILD=build/mutants_1_3 python3 scripts/mutants_1_3.py
+.PHONY: mutants-tri64-irq
+mutants-tri64-irq:
+	MUTANT_BUILD=$(TRI64_MUTANT_BUILD) MUTANT_JOBS=$(TRI64_MUTANT_JOBS) python3 scripts/mutants_tri64_irq.py

@@ -65,13 +65,28 @@ off, on, or either. With the limit on, a block closes once it holds 64
 triangles or more. The bench works out the rule from the corner's acceptance
 cycle and the history of ``TRI64``. Every ``CTRL`` write that changes it,
 and the fall of ``presetn`` while it is 1, opens a window in which either
-value may apply. The window starts when the bench sees the write complete
-(or ``presetn`` fall) and lasts 16 ``clk`` cycles (56 after ``presetn``).
-That covers the latest arrival that the interface document gives, one
-``pclk`` cycle and six ``clk`` cycles after the completing edge, with some
-margin. Outside a window the rule is exact, and so is every block opened
-after the change has arrived, since a block needs at least 190 cycles to
-reach 64 triangles. The bench reads no signal inside the design for this.
+value may apply. The bench notes the time of the ``pclk`` edge that completes
+the write and works in ``clk`` edges from there. A third corner accepted at
+edge A is judged by the old value if A comes at most one ``pclk`` cycle after
+the completing edge (before the fall of ``presetn``), and by the new value if
+edge A + 3 comes after the latest figure of the interface document's
+crossing table: one ``pclk`` and eight ``clk`` cycles for a rise, one
+``pclk`` and five ``clk`` cycles for a fall, four ``pclk`` and five ``clk``
+cycles after ``presetn`` falls. A rise leaves five edges in doubt, a fall
+two. The window has no margin of its own. In simulation no synchroniser
+resolves late, so the design sits one edge inside each latest figure. A
+design that takes the bit one cycle later still passes, as the table allows,
+and one that takes it two cycles later fails (the mutants ``lane_late2`` and
+``core_late2`` below). Outside a window the rule is exact, and so is every
+block opened after the change has arrived, since a block needs at least 190
+cycles to reach 64 triangles. The bench reads no signal inside the design for
+this.
+
+The admission check below uses the table's admission row in the same way.
+The lanes' admission holds the old value in the state after an edge that comes
+before one ``pclk`` and three ``clk`` cycles after the completing edge, and
+the new value once the next edge comes after one ``pclk`` and five ``clk``
+cycles.
 
 When the rule is "either" and the block has 64 triangles or more, the model
 leaves the block open and undecided, and the lane's later corners wait in the
@@ -83,6 +98,46 @@ their expected assignments. Only the close is taken from the design. Every
 assignment, block and count is still checked against the model. A run prints
 how many blocks closed at the limit and how many closes in doubt went each way
 (a line starting with ``-``).
+
+Admission under the limit
+-------------------------
+
+The bench checks ``vtxN_ready`` against the rule of the interface document's
+section Admission under the limit, from the ports alone. It records, for each
+lane and cycle, the ready, the corners and third corners accepted and the
+draw ends, and judges each cycle 80 cycles later, when every close in doubt
+has been settled and the descriptors have come in. The triangle count and the
+corner position follow from the record. The other staging bank is taken as
+busy for certain while the region has had no room for the lane's last closed
+block, and as free for certain from that block's last W beat. For the room
+the bench takes a new ``SIZE`` or enable when the write completes, and keeps
+the room from before the write until the crossing's latest figure if that was
+larger, so that its view is never behind the core's.
+
+Wherever the rule certainly holds, the ready must be low. This check runs in
+every run, but only ``region`` makes a bank certainly busy. The last phase of
+``region`` also marks each lane exact: it sends draws over six indices with
+every slot ready high, so no other admission rule can act away from a block's
+start, a close or a draw end. There the ready must be high in every cycle
+where the rule certainly does not hold it, except within eight cycles after a
+close or a draw end and while the block holds fewer than two triangles. The
+run fails unless a lane was checked at 60 or 61 triangles against a busy bank,
+and prints how many cycles each check judged (a line starting with
+``- admission``).
+
+``region`` also probes the crossing itself, once for a fall and once for a
+rise, with no room left in the region. Lane 0 closes a one-triangle block,
+which then waits for room, and takes 63 triangles over six indices, so its
+ready shows the edge L at which the lanes take the change. Lanes 1 to 3 each
+take 63 triangles and two corners, with their other banks free. Their third
+corners are offered so that they are accepted at three edges in a row: L - 3
+to L - 1 for a fall and L to L + 2 for a rise, where L is taken as the
+earliest edge that the admission row allows. The run fails if lane 0's ready
+changes outside the admission row, if a third corner is not accepted at its
+edge, or if a lane's block closes against the offsets of the interface
+document (for a fall, the block closes only if A + 2 < L; for a rise, only if
+A + 2 >= L + 3). Each probe prints the edge L and its time after the write
+(a line starting with ``- probe``).
 
 Checks in every run
 ===================
@@ -136,6 +191,10 @@ Checks in every run
      - ``CTRL`` reads ``TRI64`` back in bit 2, ``IRQ_ENABLE`` reads bits 1:0
        as written and 0x3 after ``presetn``, and a write to ``IRQ_ENABLE``
        completes in its first access cycle
+   * - admission under the limit
+     - ``vtxN_ready`` is low after every edge at which the interface
+       document's rule certainly holds it, as described under Admission under
+       the limit
    * - ``apb_irq``
      - while a run holds the sources steady (known, or masked by their enable)
        and the enables have not changed for two ``pclk`` cycles, ``apb_irq``
@@ -227,9 +286,13 @@ Runs
        region is set to end at the pointer, so that each lane's one-triangle
        block waits in its packer while the lane fills its next block from six
        indices. In the first round ``TRI64`` rises once lane 0's block holds
-       76 triangles, in the second it is 1 throughout. The lanes must stop
-       for room, and once ``SIZE`` is raised every block must match the model.
-       This is the case that the admission hold under ``TRI64`` exists for.
+       76 triangles, in the second it is 1 throughout. Each round waits 30
+       cycles after the ``SIZE`` write, so that the core has the new size
+       before the first block closes. The lanes must stop for room, and once
+       ``SIZE`` is raised every block must match the model. This is the case
+       that the admission hold under ``TRI64`` exists for, and the phase in
+       which ``vtxN_ready`` is checked exactly. The run ends with the two
+       probes of the crossing described under Admission under the limit.
      - 11, 15, 22, 26
    * - ``axi_error``
      - Every third burst is answered with SLVERR or DECERR in turn, with
@@ -388,9 +451,13 @@ so it has no bad input of ours.
 Mutants that no port can see
 ============================
 
-Four mutants in the packer, of three kinds, survive every run. Two of them
-are proved equal to the design from reset. The other two are the same change
-in two lanes, and they are argued below but not proved.
+Four mutants in the packer, of three kinds, survive every run. All four are
+proved equal to the design from reset, so no test at the ports can catch
+them. Two of them are the same change in two lanes, and their proof also
+takes what the lane and the writer guarantee at the packer's ports, as
+described below. The interface asks for resets of 44 cycles. In one run for
+lane 1 the proof also passed with resets of three cycles, and with a reset
+of one cycle the mutant differs at a port.
 
 The proofs run in ``make mutant-proofs``. Each mutant is a patch in
 ``tests/cases/mutants``, which make applies to a copy of the RTL. The miter
@@ -408,18 +475,20 @@ the gate's latch open, as it is before each rising edge, and the script
 stops if any other clock or any latch is left.
 
 The proof is a k-induction in SBY, on smtbmc with z3, with a base case of 8
-cycles and a limit of 300 s. Induction can't see on its own which state the
-mutation leaves alone, so every packer register is asserted equal in both
-copies, except those that the mutation changes. A file of lemmas beside each
+cycles (1 for the delta stage mutants) and a limit of 300 s. Induction can't
+see on its own which state the mutation leaves alone, so every packer
+register is asserted equal in both copies, except those that the mutation
+changes. A file of lemmas beside each
 patch covers those. The target fails on any verdict but a pass by induction,
 including a time-out and a proof that doesn't run. ``make
 mutant-proofs-fails`` runs the same proof on mutant 23 of the mutant list
-(``start_zmin[17]`` inverted in the Z range, caught by ``region``) and passes
-only when it ends in a counterexample at an output port (``out_data`` in
-cycle 5). The equivalence checker, in its mode for equality after a reset,
-gave no answer in 300 s on the Y width mutant, synthesized and compared
-with the design's RTL, since it found no relation between the registers. So
-the open model checker stands in for it here.
+(``start_zmin[17]`` inverted in the Z range, caught by ``region``), and on
+the delta stage mutant of lane 1 under a reset of one cycle. It passes only
+when both end in a counterexample at an output port (``out_data`` in cycle 5
+and ``xy_rd_en`` in cycle 11). The equivalence checker, in its mode for
+equality after a reset, gave no answer in 300 s on the Y width mutant,
+synthesized and compared with the design's RTL, since it found no relation
+between the registers. So the open model checker stands in for it here.
 
 .. list-table::
    :header-rows: 1
@@ -431,16 +500,17 @@ the open model checker stands in for it here.
    * - ``triangle_flush_lane1`` (92)
      - the triangle flush flag is set on every packer edge that neither
        clears nor reads a pair
-     - proved, k = 2, with 68 register pairs and 8 lemmas, in 4 s
+     - proved, k = 2, with 68 register pairs and 8 lemmas, in 5 s
    * - ``width_y_lane2`` (106)
      - the Y width is loaded on every packer clock
-     - proved, k = 1, with 70 register pairs and 3 lemmas, in 19 s
+     - proved, k = 1, with 70 register pairs and 3 lemmas, in 8 s
    * - ``vertex_delta_valid_lane1`` and ``_lane2`` (0 and 99)
      - the delta stage of the vertex tokens is set, not cleared, at a reset
        and as a block ends
-     - argued, not proved
+     - proved, k = 1, in 11 tasks with 69 register pairs and 99 lemmas, in
+       113 s and 89 s
 
-The times are from one run of the target with four jobs, which took 20 s.
+The times are from one run of the target with four jobs, which took 114 s.
 
 **Triangle flush.** The mutant list names the statement
 ``triangle_active <= 1'b1``, but the stuck point is the output of the whole
@@ -461,31 +531,85 @@ The lemmas say that both widths agree at the first setup step and while the
 first header word waits, and that the design's width then matches the held
 bounds.
 
-**Delta stage.** The stale token enters the funnel in the cycle after the
-next start, with the previous block's record length. It is a flush token
-unless that block ended while its vertex reads still ran, which happens only
-when every width is 0. Then its length is 0 and its data are deltas of equal
-vertices, which are 0, so it adds no bit. This rests on more than the
-packer's inputs promise, and the miter above shows it. With free read data
-and a reset of one cycle at power-up, this mutant is not equal to the
-design. The delta stage's flush flag keeps its power-up value, and the first
-start sends a data record into the vertex funnel (a counterexample at cycle
-4). The packer in the lane is safe for three reasons, which a proof would
-have to assume:
+**Delta stage.** The stale token enters the vertex funnel in the cycle
+after the next start, with the previous block's record length, while the
+funnel is empty. There a flush token changes nothing, and so does a record
+of length 0 and value 0. A reset of three cycles or more leaves a flush
+token in the delta stage. A block that ends leaves a data token there only
+if it ends before its last vertex record has reached the funnel. That needs
+every width to be 0, because the vertex funnel emits a word for every 128
+bits that it takes in, so a vertex word is still due while a record of
+nonzero length is. With every width 0 the block's vertices equal its minima,
+so the stale deltas are 0.
 
-* Every reset lasts 44 cycles or more, which sets the flag.
-* The vertices read from the staging macros lie within the block's bounds.
-* A block holds at least one vertex.
+The packer alone gives none of this. With free read data and a reset of one
+cycle at power-up, the delta stage keeps its power-up flush flag, and the
+first start sends a data record into the funnel. So the miter of these two
+mutants also holds the lane's input and remap stages in front of the
+staging logic, and the writer's arbiter, and takes the rules in the table
+below (``scripts/mutant_environment.svh``), and nothing more. The staging
+logic holds the counts and bounds of a block until ``busy`` falls, and it
+gives every block 1 to 128 triangles. The corners at the vertex port, the
+configuration, the slot credits, the remap macro's read data and the vertex
+data are free.
 
-With these assumed and no lemmas, the base case reached 14 cycles in 15
-minutes, too few for one block to end and the next to start, and the
-induction step failed. The induction needs a lemma that we have not
-written, that a block can end before its last vertex record has reached the
-funnel only when every width is 0. That is a count of words. The vertex
-funnel emits a word for every 128 bits that it takes in, so the lemma ties
-the funnel's fill and word count to the product of the record length and
-the records taken, and the words left to the words still due from each
-section.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - rule
+     - source
+     - in the proof
+   * - every reset lasts 44 cycles or more, the first one included
+     - ``rst_n`` is held for at least 40 ns (Nechako-VTC interface, section
+       Clocks and resets), which is 44 periods of ``clk``, and the reset
+       synchroniser adds two cycles
+     - assumed
+   * - the lane gets a grant only for its own request, and its FIFO base
+       with it
+     - the writer's arbiter (``vtc_writer_arbiter``) with the lane's reset,
+       whose other inputs are free
+     - the arbiter's RTL
+   * - a block holds 1 to 64 vertices
+     - the first corner after a reset or a close misses in the cleared remap
+       table, and a block closes at the triangle boundary once more than 60
+       slots are used
+     - the RTL of the input and remap stages
+   * - a word read at one of the block's slots, in the bank being packed,
+       lies within the block's bounds until the next read
+     - the staging macros hold the read word, the block's slots hold its
+       vertices, whose bounds the staging logic keeps, and admission writes
+       no bank that the packer reads
+     - assumed while ``busy`` is high
+
+The read rule is argued from the admission logic and the macros, not
+proved. Taking the staging macros into the miter would derive it, but it
+needs lemmas over the admission decisions of the input stage for the
+corners in R0 to R2, which keep new vertices out of a bank that waits for
+the packer or is being packed, and over the macro contents. While the
+lemmas were written, induction failed with the read rule left out, with the
+vertex count or the grant left free, and with the remap's vertex count cut
+off from the staging logic, so the proof uses each of them.
+
+The 99 lemmas (``vertex_delta_valid.svh``) follow the block from its start.
+The remap's lemmas say that the corners pass in order 0, 1, 2, that the used
+slots number at most 61, 62 or 63 at the first, second or third corner of a
+triangle, and that the table and its bypasses hold no entry while no slot is
+used. The others cover the setup steps, the vertex and triangle tokens in
+order, the bits that each funnel has taken against the records that have
+reached it, and the words still due from each section, whose sum must equal
+``words_left``. The arbiter's lemmas say that a grant follows a request. The
+bit counts hold products of the record length and the record count, and z3
+did not finish one induction step over all lemmas in 300 s. The proof is
+therefore split into eleven tasks, one per group of lemmas (the first word
+of each label) and one for the outputs and register pairs. Each task proves
+its own group in the last step and takes every other assertion as an
+assumption one cycle late, so in the earlier step only. Together the tasks
+give the same induction at k = 1, and the longest one, the word count, takes
+about 90 to 110 s. In the SBY script the delay's enable flop loses its
+initial value. SBY's preparation would otherwise bypass both delay flops and
+assume each assertion in the same cycle, which is not sound, and the verdict
+fails if a task's model no longer holds the flops.
 
 Branch coverage shows the ``start`` branches of the vertex and triangle read
 counters, which need a full funnel at a start, as the only two packer
@@ -540,15 +664,19 @@ expects, as listed here.
      - the same close, now also reached from the limit and from ``resolve``
    * - the self-check's message names the triangle limit
      - the self-check now covers it
+   * - the vertex driver offers a lane's next corner only from a cycle that
+       the run may set, 0 unless set
+     - the probes of the crossing place third corners at chosen edges
 
-Coverage and mutants of the new logic
--------------------------------------
+Coverage and mutants of the TRI64 and IRQ_ENABLE logic
+------------------------------------------------------
 
-The sign-off's coverage, with all twelve runs, reaches 98.9% of the lines
-(968 of 979) and 98.3% of the branches (524 of 533). Every line and branch of
-the new logic is reached. The points not reached are the two packer branches
-named above and seven branches of the slot port's skid buffer
-(``vtc_slot_out``), which the release 1.2 bench did not reach either.
+The sign-off's coverage, with all twelve runs, reached 98.9% of the lines (968
+of 979) and 98.3% of the branches (524 of 533) in the last sign-off run,
+before the admission check and the probes of the crossing were added. Every
+line and branch of the new logic was reached. The points not reached are the
+two packer branches named above and seven branches of the slot port's skid
+buffer (``vtc_slot_out``), which the release 1.2 bench did not reach either.
 
 The sign-off's own draw of 50 mutants holds none in the new logic. It
 catches 29 of 30 over all modules and 17 of 20 in control logic, and the
@@ -558,15 +686,22 @@ has three in the new logic, all caught: ``limit64_wait`` inverted (by
 (by ``enable_drop``) and the ``IRQ_ENABLE`` write stuck at 1 (by
 ``axi_error``). Its one survivor is in the APB read path of release 1.2.
 
-We also ran mutants of our own, one edit each to the patched RTL, against
-all twelve runs (``make mutants-1-3``, ``scripts/mutants_1_3.py``, about eight
-minutes; it exits 1 while any mutant survives). The first set left six survivors, all in the timing
-between the lane's admission and the close at 64. They showed up only when
-the other staging bank is busy as a block reaches the limit, which no run
-had arranged. The ``region`` run's last phase now does, with the region full
-so that each lane's previous block waits in its packer. That catches four
-of them. Of the 31 mutants in the table, 29 are caught. Two remain, and
-neither changes what the ports may see.
+We also run mutants of our own, one edit each to a copy of ``rtl/``, against
+all twelve runs (``make mutants-tri64-irq``, ``scripts/mutants_tri64_irq.py``).
+The target exits 1 while any mutant survives. The first set left six
+survivors, all in the timing between the lane's admission and the close at
+64. They showed up only when the other staging bank is busy as a block
+reaches the limit, which no run had arranged. The ``region`` run's last phase
+now does, with the region full so that each lane's previous block waits in
+its packer, and that caught four of them. The last two, the close rule
+ending with the delayed copies alone and the admission hold starting from 61
+triangles, stayed within what the interface document then allowed: a
+crossing window in which either outcome was correct, and an admission that
+could lower ``vtxN_ready`` for any reason. The document now gives the
+admission rule exactly and the close rule's offset from the lanes' admission,
+and the bench checks both (Admission under the limit). Three mutants came
+with those checks. The last run of the target, with four jobs, caught all 34
+in 8 min 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -608,28 +743,40 @@ neither changes what the ports may see.
      - caught
      - ``region``: a close while the next triangle is already in, written
        into the busy bank
-   * - the lane's admission copy one cycle late
+   * - the lane's admission copy waiting for the close window
      - caught
-     - ``region``, as above
-   * - the admission hold removed, starting from 63 triangles, holding the
-       first corner only, or holding whatever ``TRI64`` is
+     - ``region``: ``vtxN_ready`` high where the admission rule holds it
+   * - the admission hold removed, starting from 63 triangles, or holding
+       the first corner only
      - caught
-     - ``region``
+     - ``region``: ``vtxN_ready`` high where the admission rule holds it
+   * - the admission hold whatever ``TRI64`` is
+     - caught
+     - ``region``: ``vtxN_ready`` low with ``TRI64`` at 0
    * - the admission hold without its busy-bank condition
      - caught
-     - ``region``, ``core_reset``, ``enable_drop`` (lanes stop for good),
+     - ``region`` (``vtxN_ready`` low with the other bank free),
+       ``core_reset``, ``enable_drop`` (lanes stop for good),
        ``workload_tri64`` (3.922 indices per cycle)
    * - the close rule ending with the delayed copies alone, not with the
-       core's ``TRI64``
-     - survives
-     - on a fall the close rule lasts one more cycle. It then judges only
-       third corners that admission took while it still applied the hold for
-       the limit, so the other bank is ready for a close, and the fall still
-       arrives within the interface document's window
-   * - the admission hold starting from 61 triangles
-     - survives
-     - the lane lowers ``vtxN_ready`` one triangle sooner while the other
-       bank is busy, which the interface allows
+       core's ``TRI64`` (``close_no_now``)
+     - caught
+     - ``region``: in the probe of a fall, the lane whose third corner
+       reaches R1 at edge L closes its block at 64
+   * - the admission hold starting from 61 triangles (``wait_61``)
+     - caught
+     - ``region``: ``vtxN_ready`` low at 61 triangles in the exact phase
+   * - the admission hold at every corner of a triangle
+       (``wait_any_corner``)
+     - caught
+     - ``region``: ``vtxN_ready`` low before a second corner
+   * - both lane copies of ``TRI64`` two cycles late (``lane_late2``)
+     - caught
+     - ``region``: a third corner that must see the rise closes no block
+   * - the core's copy for the lanes' admission two cycles late, the close
+       window on time (``core_late2``)
+     - caught
+     - ``region``: ``vtxN_ready`` high where the admission rule holds it
 
 Reading of the specification
 ============================
@@ -659,10 +806,10 @@ Some points needed a reading, which the bench follows:
   the FIFO or the writer, so ``IDLE`` must read 0.
 * After ``presetn`` the core keeps the ``SIZE`` it had, so open blocks can
   still be granted.
-* ``TRI64`` is judged at each third corner by the value that holds when the
-  corner is accepted, and the window in which either value may hold is
-  taken from the interface document's crossing table with margin, as
-  described under Triangle limit.
+* ``TRI64`` is judged at each third corner by the value that the close rule
+  holds two edges after the corner is accepted, and the window in which
+  either value may hold is taken from the interface document's crossing table
+  without margin, as described under Triangle limit.
 * The edge at which a new ``IRQ_ENABLE`` takes effect is checked exactly,
   since the interface document gives one ``pclk`` cycle as both the earliest
   and the latest.

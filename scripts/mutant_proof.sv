@@ -1,7 +1,8 @@
 // Packer and its mutant side by side behind the lane's staging logic
 module mutant_proof #(
     parameter LANE = 0,
-    parameter PACK_WIDTH = 64
+    parameter PACK_WIDTH = 64,
+    parameter RESET_CYCLES = 1
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -33,7 +34,8 @@ module mutant_proof #(
 
     // Staging logic of the lane, driven by the design's busy. Both copies
     // see the same inputs for as long as their outputs agree, which is what
-    // the assertions below demand. The register files' read data are free.
+    // the assertions below demand. The register files' read data are free,
+    // unless the lane's guarantees are included below.
     wire        start;
     wire        start_bank;
     wire [6:0]  start_vcount;
@@ -227,18 +229,29 @@ module mutant_proof #(
         .out_ready    (out_ready)
     );
 
-    // A reset in the first cycle, then any reset pattern
-    reg reset_seen = 1'b0;
+    // A reset in the first cycle, and every reset held for at least
+    // RESET_CYCLES cycles
+    reg       reset_seen = 1'b0;
+    reg [5:0] reset_run = 6'd0;
 
     always @(posedge clk) begin
         reset_seen <= 1'b1;
+        if (!rst) begin
+            reset_run <= 6'd0;
+        end else if (reset_run < RESET_CYCLES) begin
+            reset_run <= reset_run + 6'd1;
+        end
     end
 
     always @(*) begin
-        if (!reset_seen) begin
+        if (!reset_seen || (reset_run != 6'd0 && reset_run < RESET_CYCLES)) begin
             assume (rst);
         end
     end
+
+`ifdef LANE_ENVIRONMENT
+    `include "environment.svh"
+`endif
 
     // Every output in every cycle
     always @(*) begin
