@@ -71,6 +71,9 @@ set macro_height [expr {[$tall_macro getHeight] / double($dbu)}]
 set lane_min_width [expr {4 * $macro_width + 2 * ($channel_min_row + 2 * $macro_halo) + 2 * $back_gap}]
 set lane_width [expr {$core_width * (1.0 - $shared_area / $total_area) / $lane_count}]
 set lane_width [expr {max($lane_width, $lane_min_width)}]
+puts [format "lane slices from this netlist %.2f um" $lane_width]
+# A new base keeps the macro places of the masks before it, so the width is the base floorplan's.
+set lane_width $base_lane_width
 set shared_width [expr {$core_width - $lane_count * $lane_width}]
 set slice_x [list $core_margin]
 lappend slice_x [expr {$core_margin + $shared_width}]
@@ -261,35 +264,31 @@ puts [format "slot port fence: %d registers and %d gates, %.1f um2, at x %.2f to
     $fence_left $fence_right $fence_bottom $fence_top]
 
 # Pins by interface
-# West and east pins stay below the macro row, whose M4 obstruction would cut them off.
-proc port_names {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[regexp $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
-        }
+# Vertex streams south in their lane's slice, clock and reset south at the centre, descriptor
+# north over the shared slice, AXI, APB, scan and pclk west, slot streams east, west and east pins
+# below the macro row, whose M4 obstruction would cut them off. Release 1.2 placed them so, and
+# a new base keeps its pins, so they are placed from its table.
+source [file join [file dirname [info script]] base_pins.tcl]
+set placed_pins 0
+foreach {name layer x y width height} $base_pins {
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "base pin $name is not a port"
     }
-    if {$names eq {}} {
-        error "no port matches $pattern"
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        $bpin setPlacementStatus PLACED
     }
-    return $names
+    incr placed_pins
 }
-
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set left [lindex $slice_x [expr {$lane + 1}]]
-    set right [lindex $slice_x [expr {$lane + 2}]]
-    set_io_pin_constraint -pin_names [port_names "^vtx${lane}_"] -region [format "bottom:%.2f-%.2f" $left $right]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+        error "port [$bterm getName] has no pin in the base table"
+    }
 }
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [port_names {^(clk|rst_n)$}] \
-    -region [format "bottom:%.2f-%.2f" [expr {$centre - $clock_pin_span / 2}] [expr {$centre + $clock_pin_span / 2}]]
-set_io_pin_constraint -pin_names [port_names {^desc_}] \
-    -region [format "top:%.2f-%.2f" $core_margin [lindex $slice_x 1]]
-set_io_pin_constraint -pin_names [port_names {^(axi_|apb_|scan_|pclk$|presetn$)}] \
-    -region [format "left:%.2f-%.2f" $core_margin $macro_bottom]
-set_io_pin_constraint -pin_names [port_names {^slot[0-9]_}] \
-    -region [format "right:%.2f-%.2f" [expr {$macro_bottom - $slot_pin_span}] $macro_bottom]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin
+puts "pins placed from the base table: $placed_pins"
 
 # Taps, with the rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

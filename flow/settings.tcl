@@ -45,6 +45,9 @@ set lane_macros {u_stage_xy u_stage_zw u_remap u_tri}
 set lane_orients {MY R0 MY R0}
 set fifo_macros {{^u_writer\.u_fifo_lo\.u_macro$} {^u_writer\.u_fifo_hi\.u_macro$}}
 set fifo_orients {MY R0}
+# The lane slices follow from the area of each slice after synthesis. Release 1.2's netlist gave
+# 79.041333005 um, and a new base keeps that floorplan's macro places, so the width stays.
+set base_lane_width 79.041333005
 
 # Slot port fence
 # The slot port registers and the gates next to them are fenced under the macro row at the east
@@ -62,9 +65,6 @@ set slot_cone_fanout 32
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set clock_pin_span 6.0
-# Rev A slot pins: east edge, from the macro row down
-set slot_pin_span 12.0
 # Rev B slot pins: north edge, from the core's east end westward, on M5 tracks
 set revb_slot_pin_span 16.0
 set revb_slot_pin_pitch 0.384
@@ -173,9 +173,11 @@ set second_hold_limit 25
 
 # Repair after the tree
 # Setup repair aims past zero, since the routes and the router's extraction still move the
-# worst paths by some 20 ps either way. Hold repair keeps the same margin on the setup of the
-# paths that it lengthens.
-set clock_setup_margin 20
+# worst paths by some 20 ps either way. At 20 ps the base of release 1.4 kept +39.3 ps at
+# sign-off and the vertex inputs +66.4 ps (trial l6), and at 35 ps +61.4 and +90.9 ps for 0.3%
+# more cell area (trial t7). Hold repair keeps the same margin on the setup of the paths that it
+# lengthens.
+set clock_setup_margin 35
 # Slew and load margins cover the step to sign-off's extraction, which read 14 pins up to
 # 1.1% over the 320 ps limit with a slew margin of 10%.
 set slew_margin 20
