@@ -63,8 +63,13 @@ set slot_cone_depth 8
 set slot_cone_fanout 32
 
 # Pins
+# The floorplan places release 1.2's pins from flow/base_pins.tcl, and the floorplan check holds
+# them to these spans.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set clock_pin_span 6.0
+# Rev A slot pins: east edge, from the macro row down
+set slot_pin_span 12.0
 # Rev B slot pins: north edge, from the core's east end westward, on M5 tracks
 set revb_slot_pin_span 16.0
 set revb_slot_pin_pitch 0.384
