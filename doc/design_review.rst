@@ -441,3 +441,72 @@ Findings of the release 1.1 review
      - ``make metal``, ``make mask-layers`` (only V1 and M2 to M7 with their
        vias differ from release 1.2), release 1.3's sign-off of both
        revisions
+   * - 41
+     - Synthesis times the vertex and slot inputs on an ideal clock, but the
+       layout clocks their registers up to the port window (45 ps) ahead of
+       the mean arrival. A new synthesis of the same slot port logic came out
+       deeper, and the slot inputs fell from +65.3 ps to +29.7 ps, which
+       failed the sign-off's record of setup (trial l3).
+     - medium
+     - Synthesis adds the port window to those inputs' delays
+       (``::synthesis_port_lead`` in the constraints, set only by the
+       synthesis script). The layout and sign-off time them on the real tree.
+     - trial l5 (slot inputs +58.0 ps, setup +44.0 ps); in the release run
+       on release 1.2's floorplan, +61.4 ps on rev A (signoff-16) and
+       +40.6 ps on rev B; the sign-off's record and slack checks
+   * - 42
+     - The bench accepted a ``TRI64`` change for 16 ``clk`` cycles after the
+       write, wider than the interface's crossing table, so a design that
+       applied the bit up to about four cycles late still passed.
+     - medium
+     - The window is the table's latest figure to the edge (1 ``pclk`` and
+       5 or 8 ``clk`` cycles), and ``region`` probes the crossing with
+       third corners at fixed offsets from the edge that a lane's ready
+       shows.
+     - ``make mutants-tri64-irq``: ``lane_late2`` and ``core_late2`` (two
+       cycles late) caught by ``region``
+   * - 43
+     - Two mutants of the ``TRI64`` logic survived and were only argued: the
+       close rule ending with the delayed copies alone, and the admission
+       hold from 61 triangles.
+     - low
+     - The interface states the admission rule under the limit edge by edge,
+       and the bench checks ``vtxN_ready`` against it, exactly in the last
+       phase of ``region``. The fall probe catches the first mutant.
+     - ``make mutants-tri64-irq`` (34 of 34 caught)
+   * - 44
+     - The packer's delta-stage mutants in lanes 1 and 2 (row 37) stayed
+       argued, not proved.
+     - low
+     - The miter now holds the lane's real input, remap and staging logic
+       and the writer's arbiter in front of both packers, under the
+       interface's reset length, split into 11 induction tasks. One rule on
+       the staging read data is assumed, with its reason written down.
+     - ``make mutant-proofs``, ``mutant-proofs-fails`` (a one-cycle reset
+       gives a counterexample at ``xy_rd_en``)
+   * - 45
+     - Release 1.3 took 32 of its 112 spares from the three islands by the
+       APB pins and every ``OAI22x1``, ``NAND3x1``, ``AO21x1`` and
+       ``NOR3x1`` of the islands it used, so a second change there would
+       have found few cells, and the farthest placed cell was 52.7 um from a
+       complete island.
+     - low
+     - Release 1.4 places the islands again, with two ``OAI22x1`` and two
+       ``NAND3x1`` per island, no ``AO22x1``, ``XNOR2x2`` or ``TIEHIx1``, and
+       four more islands by the APB pins. ``spare-cells`` fails any cell
+       beyond 20 um of a complete island.
+     - ``spare-cells``, ``spare-cells-revb`` (57 complete islands, 2.32%,
+       19.1 um), ``spare-cells-fails``
+   * - 46
+     - The floorplan stage sizes the lane slices from the netlist's area and
+       orders the pins by the netlist's connections, so a new synthesis of
+       the same design moved all 18 macros by up to 0.16 um and 522 of the
+       724 signal pins (trials l1 to l5), and the new base would not have
+       kept release 1.2's floorplan.
+     - medium
+     - The lane width is fixed at release 1.2's, and the signal pins are
+       placed from a table that ``scripts/base_pins.py`` writes from release
+       1.2's routed rev A. Pins, macros, rows, taps, the slot fence and the
+       power grid's special nets now match release 1.2's DEF exactly.
+     - trial l6 and the release run (the DEFs compared section by section,
+       ``runs/release_1_4.rst``); ``check-floorplan``

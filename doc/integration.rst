@@ -17,21 +17,21 @@ A has the slot stream pins on the east edge. Rev B, for the GPU floorplan
 that puts the attribute packer beside the tiler, has them in the east third
 of the north edge and asks the top for tighter budgets on the vertex and slot
 streams. Rev B is an ECO on rev A's routed database, described at the end of
-this note. Both revisions pass sign-off in the release runs of release 1.3,
-release-7 (rev A) and release-revb-7 (rev B), whose layouts are
-byte-identical to those of the earlier runs signoff-14 and signoff-revb-11.
-The figures below come from the release runs unless another run is named.
-Release 1.3 added two register fields in metal alone on release 1.2's base
-(section Metal-only changes), release 1.2 added spare cell islands to the
-base, and release 1.1 changed only the layout flow, so ports, outline and
-supply straps are as release 1.0 had them, and so are the pins but for
-three of rev B's (see below).
+this note. Both revisions pass sign-off in the release runs of release 1.4,
+release-8 (rev A) and release-revb-8 (rev B). The figures below come from
+the release runs unless another run is named. Release 1.4 is a new base with
+release 1.3's function (section Metal-only changes) on release 1.2's
+floorplan, release 1.3 added two register fields in metal alone on release
+1.2's base, release 1.2 added spare cell islands to the base, and release
+1.1 changed only the layout flow, so ports, outline and supply straps are as
+release 1.0 had them, and so are the pins but for some of rev B's slot pins
+(see below).
 
 Outline and pins
 ================
 
 The die is 376.92 x 78.84 um (29,716 um2), with a core of 372.60 x 74.52 um
-set 2.16 um inside it (release-7). The block routes its signals and supplies
+set 2.16 um inside it (release-8). The block routes its signals and supplies
 on M1 to M7, and sign-off found no wire above M7, so the chip can cross the
 block on M8 and M9.
 
@@ -39,14 +39,16 @@ Signal pins sit on the die boundary, as 0.084 x 0.024 um shapes on M4 on the
 west and east edges and 0.024 x 0.084 um shapes on M5 on the south and north
 edges. The table gives the extent of each group's shapes in um from the die's
 lower-left corner (x along the south and north edges, y along the west and
-east edges), read from the routed DEFs of release-7 (rev A) and
-release-revb-7 (rev B). Only the slot streams differ between the revisions.
+east edges), read from the routed DEFs of release-8 (rev A) and
+release-revb-8 (rev B). Only the slot streams differ between the revisions.
 The groups on the west edge interleave, and so do the four lanes' slot pins,
 which follow the west-to-east order of the cells behind them. The place of
-each pin is in the LEF abstract. Rev A's pins are where release 1.0 put them.
-In rev B three of lane 3's slot pins (``slot3_id[0]``, ``slot3_id[3]`` and
-``slot3_ready``) changed tracks among themselves against release 1.0, because
-the cells behind them moved, and every group keeps its extent.
+each pin is in the LEF abstract. Rev A's pins are where release 1.0 put them,
+and since release 1.4 the floorplan places them from a table of release
+1.2's pins. Rev B's ECO places the slot pins in the west-to-east order of the
+cells behind them, so some of them changed tracks among themselves against
+release 1.3 when the new base placed those cells anew, and every group keeps
+its extent.
 
 .. list-table::
    :header-rows: 1
@@ -227,34 +229,35 @@ outputs as loading 5 fF. The table gives the margins left inside.
    :header-rows: 1
 
    * - worst slack
-     - rev A (release-7)
-     - rev B (release-revb-7)
+     - rev A (release-8)
+     - rev B (release-revb-8)
    * - setup, functional, SS
-     - +56.8 ps
-     - +49.7 ps
+     - +61.4 ps
+     - +40.6 ps
    * - setup of the vertex inputs, SS
-     - +56.9 ps
-     - +58.1 ps
+     - +90.9 ps
+     - +88.2 ps
    * - setup of the slot inputs, SS
-     - +65.3 ps
-     - +49.7 ps
+     - +61.4 ps
+     - +40.6 ps
    * - hold, FF, both modes
-     - +9.3 ps
-     - +9.3 ps
+     - +10.0 ps
+     - +10.0 ps
    * - setup, scan shift, SS
-     - +283.6 ps
-     - +283.6 ps
+     - +246.4 ps
+     - +246.4 ps
 
-In rev B the worst setup path runs from ``slot2_ready`` into the skid count
-of lane 2's slot port (``g_lane[2].u_slot_out.skid_count``), so the slot
-inputs are where rev B's margin is thinnest. In rev A it runs from lane 2's
-XY staging macro into its packer. The vertex inputs' worst path runs from
-``vtx3_last`` to lane 3's ready flop, through the spare ``AND2x2`` that
-release 1.3 put after its multiplexer for the ``TRI64`` wait, which took
-28.8 ps of that margin (+85.7 ps in release 1.2). The worst hold path at FF is a scan shift path
-from lane 2's staging unit into lane 1's packer, and the worst at the ports
-runs from ``vtx1_index[28]`` into its port register (+10.6 ps). The sign-off
-excerpts (section Port budgets) give every port class.
+In both revisions the worst setup path runs from a slot ready input into
+the slot port's skid buffer (``slot3_ready`` into
+``g_lane[3].u_slot_out.skid0`` in rev A, ``slot2_ready`` into
+``g_lane[2].u_slot_out.skid0`` in rev B), so the slot inputs are where the
+margin is thinnest. The vertex inputs' worst path runs from ``vtx2_valid`` to
+lane 2's slot debt counter. In release 1.3 it ended at the ready flop,
+through the spare ``AND2x2`` of the ``TRI64`` wait (+56.9 ps), and release
+1.4 synthesises the wait into the ready logic. The worst hold path at FF is a
+scan shift path inside lane 2's staging, and the worst at the ports runs
+from ``vtx1_y[15]`` into its port register (+17.0 ps). The sign-off excerpts
+(section Port budgets) give every port class.
 
 Clocks
 ======
@@ -273,35 +276,30 @@ Clocks
      - south, M5, x 185.484
      - 909 ps (1.1 GHz)
      - 10 ns
-     - 285.4, 211.1, 169.9 ps
-     - 34.3 ps
+     - 268.3, 197.8, 159.1 ps
+     - 33.6 ps
    * - ``pclk``
      - west, M4, y 15.372
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 67.8, 49.2, 39.0 ps
-     - 2.6 ps
+     - 64.5, 46.5, 36.7 ps
+     - 0.6 ps
 
 The arrival is the mean insertion delay from the clock pin to the clock pins
-of the port registers (1226 on ``clk`` and 110 on ``pclk`` in functional
-mode), on the block's extracted wires, in release-7. It is the same in both
-modes, and rev B's figures in release-revb-7 agree to 0.01 ps, since the ECO
-left the clock tree alone. Release 1.3 added three ``pclk`` port registers
-(``IRQ_ENABLE`` and ``CTRL.TRI64``, spare flops on the leaf
-``clknet_leaf_7_pclk``), which moved the ``pclk`` figures by 0.5 ps and less;
-the ``clk`` figures are release 1.2's. The top should balance its registers on these
-interfaces to the same arrival. Where its registers see the edge earlier or
-later, the difference comes out of, or adds to, the shares above. The skew
-column is the furthest port register from that mean. It is larger than in
-release 1.0 (8.7 ps) on purpose: the 576 vertex input registers are clocked
-ahead of the mean to meet hold from their ports without buffers, and the
-furthest, ``g_lane[0].u_lane.u_input.in_w[16]``, lies 34.3 ps before it at
-SS (21.1 ps at FF), inside the 45.45 ps (5% of the period) that sign-off
-allows. Across all registers the skew is 52.6 ps at SS (release 1.0:
-26.7 ps), and the slowest clock pin slew is 27.0 ps at TT. The tree is
-15 ps longer than in release 1.1 (270.2 ps at SS). The trials of release 1.2
-show its length moving with the places of the spare islands, and the cause
-was not traced further.
+of the port registers (1227 on ``clk`` and 110 on ``pclk`` in functional
+mode), on the block's extracted wires, in release-8. It is the same in both
+modes, and rev B's figures in release-revb-8 agree, since the ECO left the
+clock tree alone. The top should balance its registers on these interfaces
+to the same arrival. Where its registers see the edge earlier or later, the
+difference comes out of, or adds to, the shares above. The skew column is
+the furthest port register from that mean. It is larger than in release 1.0
+(8.7 ps) on purpose: the 576 vertex input registers are clocked ahead of the
+mean to meet hold from their ports without buffers, and the furthest,
+``g_lane[0].u_lane.u_input.in_x[15]``, lies 33.6 ps before it at SS (18.4 ps
+at FF), inside the 45.45 ps (5% of the period) that sign-off allows. Across
+all registers the skew is 47.5 ps at SS (release 1.3: 52.6 ps), and the
+slowest clock pin slew is 30.8 ps at TT. The tree's mean arrival at the port
+registers is 17 ps shorter than in release 1.3 (285.4 ps at SS).
 
 Uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
 modes, with 5% OCV on cells and wires and 10% on the register files.
@@ -407,14 +405,14 @@ The straps stand in pairs, ``VSS`` to the west of ``VDD`` with 0.128 um
 between them.
 
 The static IR drop inside the block was computed with ideal supplies on all
-18 straps of each net, at 0.7 V, for the 95.1 mW that the sustained workload
-draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.75% (12.2 mV) on ``VSS``
-in release-7, worst at lane 3's remap macro (x 340.492, y 62.592), and the
-same in release-revb-7. Both figures are estimates, because they rest on the
+18 straps of each net, at 0.7 V, for the 94.3 mW that the sustained workload
+draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.74% (12.2 mV) on ``VSS``
+in release-8, worst at lane 3's remap macro (x 340.492, y 62.592), and the
+same in release-revb-8. Both figures are estimates, because they rest on the
 register files' power (see below). The specification allows 2% per rail,
 and the chip's drop down to the straps adds to the block's. The top must
 therefore feed every strap and keep its drop at the straps within what
-remains, which is 0.27% (1.9 mV) on ``VDD`` and 0.25% (1.8 mV) on ``VSS`` by
+remains, which is 0.27% (1.9 mV) on ``VDD`` and 0.26% (1.8 mV) on ``VSS`` by
 this estimate.
 
 Register files
@@ -434,8 +432,8 @@ Liberty view, and no layout. This has three consequences for the chip:
   with only their LEF pins.
 * Power. Their power is what their Liberty view and the specification's
   estimated loads (2.0 mW per 128x64 macro, 1.2 mW per 64x64 macro) give.
-  Of the block's 95.1 mW, 71.9 mW is counted in the register files
-  (release-7), which makes the power and the IR drop estimates.
+  Of the block's 94.3 mW, 71.9 mW is counted in the register files
+  (release-8), which makes the power and the IR drop estimates.
 
 Scan
 ====
@@ -458,38 +456,28 @@ gates open on ``scan_en``, and may be written.
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6 and 8 to 13
-     - ``clk``
-     - 887
-     - inverted
-   * - 7 and 14
+   * - 0 to 14
      - ``clk``
      - 888
      - true
    * - 15
      - ``pclk``
-     - 186
+     - 192
      - true
 
-That makes 13,493 scan flops, 13,307 on ``clk`` and 186 on ``pclk``, and no
-chain mixes clocks. The 212 spare flops of the islands are on no chain, and
-that includes the 19 that release 1.3 uses as registers (the new register
-bits of the register file and two copies of ``TRI64`` in each lane). Scan can't
-load or observe those 19, so faults in them, and on spare gates whose effect
-reaches a chained flop only through them, are tested by the functional tests
-alone. The spare gates in front of chained flops (the ready, close and read
-data terms) are observed through those flops. The
-lengths are those of the clock tree stage's report in the build of
-release-7, and we counted them again in the routed netlist of
-both revisions by following each chain back from its scan output. The chain
-paths carry hold buffers and 96 inverters (up to 14 on one chain). Setup
-repair rebuilt some flops' output nets as two inverters in a row, and the next
-flop's scan input hangs on the second, so every chain has an even number and
-inverts as its flops do.
+That makes 13,512 scan flops, 13,320 on ``clk`` and 192 on ``pclk``, and no
+chain mixes clocks. Since release 1.4 every functional flop but the reset
+synchronisers' is on a chain, the 19 that release 1.3 built from spare flops
+included. The 228 spare flops of the islands are on no chain. The lengths
+are those of the stitching stage's report in the build of release-8, and
+``scan-flush`` counted them again in the routed netlist of both revisions by
+shifting a pattern through every chain, which came out true on all sixteen.
+The chain paths carry hold buffers, and setup repair may leave an inverter
+pair on a flop's output net, which keeps the chain's polarity.
 Chain 0 starts at the west end and each chain takes the next stretch of one
 walk through the tree's leaves, so a chain's first flop can lie far from its
 ``scan_in`` pin on the west edge. The
-long wires are on shift paths only, which have over 250 ps of setup slack at
+long wires are on shift paths only, which have over 240 ps of setup slack at
 100 MHz.
 
 Hand-off views
@@ -498,9 +486,9 @@ Hand-off views
 Each revision is handed off as a set of views that ``make views`` builds from
 its routed database, into ``build/views/nechako/`` for rev A and
 ``build/views/nechako_revb/`` for rev B. Each file is named ``nechako_vtc``
-with the corner or mode appended. The views of release 1.2 are built from
-commit 1614fb8, which ``commit.txt`` in each folder repeats, with the RTL
-frozen at commit 088265f.
+with the corner or mode appended. The views of release 1.4 are built from
+commit 0c3dbd6, which ``commit.txt`` in each folder repeats, with the RTL
+folded at commit 7280546 (run views-8).
 
 .. list-table::
    :header-rows: 1
@@ -594,8 +582,8 @@ GDS with one more empty cell, are described with the test cases.
 
 Some of the sign-off checks of the GDS were partial. The DRC deck ran on 61
 of the die's 304 windows, and since the kit has no LVS deck, LVS traced the
-metal to the cells' pins and extracted no devices (release-7,
-release-revb-7). The chip's DRC and LVS of the merged layout will be the
+metal to the cells' pins and extracted no devices (release-8,
+release-revb-8). The chip's DRC and LVS of the merged layout will be the
 first full ones.
 
 Rev B on rev A's database
@@ -608,8 +596,7 @@ untouched, so ``make`` still rebuilds rev A exactly. The ECO goes through
 these steps:
 
 1. Every cell and net of the clock tree, from ``clk`` and ``pclk`` to the
-   register clock pins, is set dont_touch (939 cells and 941 nets in
-   release 1.2), which freezes the tree.
+   register clock pins, is set dont_touch, which freezes the tree.
 2. Fill is taken out of the rows.
 3. The 40 slot pins move to the north edge, on M5 tracks 0.384 um apart, in
    the west-to-east order of the cells that they connect to.
@@ -622,44 +609,43 @@ these steps:
 
 No path failed after the move, so the repair changed nothing, and rev B's
 sign-off finds its base layers (every cell, spare and fill cells included)
-as rev A has them. In release 1.2 the move cost the slot inputs 15.5 ps of
-setup slack in the router's extraction (59.1 to 43.6 ps) and 17.8 ps at
-sign-off (66.3 to 48.5 ps), and the figures of rev A that the pins don't
-touch are unchanged.
+as rev A has them. In release 1.4 the move cost the slot inputs 20.8 ps of
+setup slack at sign-off (61.4 to 40.6 ps; 17.8 ps in release 1.2), and the
+figures of rev A that the pins don't touch are unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - rev A (release-7)
-     - rev B (release-revb-7)
+     - rev A (release-8)
+     - rev B (release-revb-8)
    * - cells added, moved, removed, resized
-     - 0, 0, 0, 0 against release 1.2
+     - a new base
      - 0, 0, 0, 0 against rev A
    * - nets routed again
-     - 233
+     -
      - 40
    * - ports, clock tree, logic, outline, base layers
      -
      - unchanged
    * - setup slack, functional, SS
-     - +56.8 ps
-     - +49.7 ps
+     - +61.4 ps
+     - +40.6 ps
    * - hold slack, FF
-     - +9.3 ps
-     - +9.3 ps
+     - +10.0 ps
+     - +10.0 ps
    * - wire length
-     - 469,228 um
-     - 470,650 um
+     - 470,564 um
+     - 471,989 um
    * - IR drop, power (estimates)
-     - 1.75%, 95.1 mW
-     - 1.75%, 95.1 mW
+     - 1.74%, 94.3 mW
+     - 1.74%, 94.3 mW
 
-The ECO's count, against the 67,721 instances of rev A without fill, found 0
-added and 0 moved in the rebuild of release-revb-7, against the limit of 2%.
-The routed netlists of the two revisions are the same file in the builds of
-release-7 and release-revb-7, and equivalence
-proves rev B's netlist equal to the release 1.3 RTL with ``scan_en`` at 0.
+The ECO's count, against the 68,144 instances of rev A without fill, found 0
+added and 0 moved in the release build of release-revb-8, against the limit
+of 2%. The routed netlists of the two revisions are the same file in that
+build, and equivalence proves rev B's netlist equal to the RTL with
+``scan_en`` at 0.
 
 Metal-only changes
 ==================

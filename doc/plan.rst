@@ -625,12 +625,21 @@ lane's logic. The core area follows from the first synthesis and the starting
 utilisation of 47%, which gives a core of 372.60 x 74.52 um and a die of
 376.92 x 78.84 um (29,716 um2).
 
+The slice widths and the pins were set by release 1.2's netlist, and a new
+base keeps them, since the chip's floorplan holds the block's pins and the
+base's macro places. The floorplan stage therefore takes release 1.2's lane
+width (79.04 um, against 79.00 um that the release 1.4 netlist would give),
+and places the signal pins from a table of release 1.2's pins
+(``flow/base_pins.tcl``, written by ``scripts/base_pins.py`` from release
+1.2's routed rev A). Left to the netlist, the pin placer ordered 522 of the
+724 signal pins differently.
+
 The slot port serves two pin positions, because rev B moves the slot stream to
 the north edge after rev A is routed. The four ``vtc_slot_out`` units stand in
 a fence at the north-east corner, just under the macro row. The fence is 24 um
 wide and sized for 40% of its rows before scan, which left it 53% full once
-the scan flops were in (run route-8). Its group holds 472 cells found by a
-search of the netlist: the 112 port registers, the gates of their input cones
+the scan flops were in (run route-8). Its group holds 465 cells in release
+1.4 (472 before), found by a search of the netlist: the 112 port registers, the gates of their input cones
 that feed nothing else, and the gates between the registers and the slot
 outputs. Rev A's slot pins are on the east edge in the 12 um just under the
 macro row, next to the fence. Rev B's are on the north edge in the 16 um at
@@ -667,8 +676,9 @@ Once the tree is built, the 16 scan chains are cut again. A shift path between
 two flops on one leaf of the tree sees no skew, so the flops are taken leaf by
 leaf, nearest leaf first from the west end and nearest flop first within a
 leaf. Each leaf's row is then shortened by reversing stretches of it (2-opt),
-and the walk is cut into 15 chains of 887 or 888 flops on ``clk``. The
-186 flops on ``pclk`` form chain 15 in the same way. The chains then change
+and the walk is cut into 15 chains of 888 flops on ``clk`` (887 or 888
+before release 1.4). The 192 flops on ``pclk`` form chain 15 in the same
+way. The chains then change
 leaf 723 times in all, about once for each leaf, against some 13,000 links.
 Keeping to the leaves costs wire: from flop to flop the chains measure about
 28,000 um, against 21,000 um when they were stitched by location alone.

@@ -416,6 +416,17 @@ so it has no bad input of ours.
    * - ``equiv-revb``
      - rev B's routed netlist is equal to the RTL, with ``scan_en`` at 0
      -
+   * - ``equiv-fold``
+     - ``rtl/`` is equal to release 1.3's patched RTL, taken from its release
+       commit: the synthesis of each is proved against the other's RTL
+     - ``equiv-fold-fails``: a copy of ``rtl/`` with the close term's AND
+       turned into an OR, which must end not equivalent
+   * - ``mask-layers`` (after a metal-only change only)
+     - each revision's new GDS differs from the base release's in no base
+       layer (M1, V0 and below). Not run in release 1.4, which is itself the
+       base, and it fails as not run when called there
+     - ``mask-layers-fails``: a small pair with one M1 shape moved, and a
+       missing file
    * - ``views`` (read-back of each hand-off view)
      - the netlist links, the abstract and each Liberty model link a
        one-instance top with the netlist's pins, each SDC reads on the
@@ -618,8 +629,8 @@ branches that no run takes.
 Release 1.3
 ===========
 
-Release 1.3 adds ``IRQ_ENABLE`` and ``CTRL.TRI64``. Every check of release
-1.2 stays. The new checks are those in the tables above, and the bench
+Release 1.3 added ``IRQ_ENABLE`` and ``CTRL.TRI64``, and release 1.4 folds
+them into ``rtl/``. Every check of release 1.2 stays. The new checks are those in the tables above, and the bench
 changes a release 1.2 line only where the new fields change what it
 expects, as listed here.
 
@@ -671,20 +682,21 @@ expects, as listed here.
 Coverage and mutants of the TRI64 and IRQ_ENABLE logic
 ------------------------------------------------------
 
-The sign-off's coverage, with all twelve runs, reached 98.9% of the lines (968
-of 979) and 98.3% of the branches (524 of 533) in the last sign-off run,
-before the admission check and the probes of the crossing were added. Every
-line and branch of the new logic was reached. The points not reached are the
+The sign-off's coverage, with all twelve runs, reaches 98.9% of the lines (968
+of 979) and 98.3% of the branches (524 of 533) in run signoff-16 of release
+1.4, with the admission check and the probes of the crossing in the bench.
+Every line and branch of the ``TRI64`` and ``IRQ_ENABLE`` logic is reached. The points not reached are the
 two packer branches named above and seven branches of the slot port's skid
 buffer (``vtc_slot_out``), which the release 1.2 bench did not reach either.
 
-The sign-off's own draw of 50 mutants holds none in the new logic. It
-catches 29 of 30 over all modules and 17 of 20 in control logic, and the
-survivors are the four packer mutants above. A second draw (``--seed 2``)
-has three in the new logic, all caught: ``limit64_wait`` inverted (by
+The sign-off's own draw of 50 mutants holds none in the new logic. In
+signoff-16 it catches 29 of 30 over all modules and 17 of 20 in control
+logic, and the survivors are the four packer mutants above, which
+``make mutant-proofs`` proves equal to the design. A second draw (``--seed 2``),
+run in release 1.3, had three in the new logic, all caught: ``limit64_wait`` inverted (by
 ``workload``), the second stage of the ``AXI_ERROR`` synchroniser inverted
 (by ``enable_drop``) and the ``IRQ_ENABLE`` write stuck at 1 (by
-``axi_error``). Its one survivor is in the APB read path of release 1.2.
+``axi_error``). Its one survivor was in the APB read path of release 1.2.
 
 We also run mutants of our own, one edit each to a copy of ``rtl/``, against
 all twelve runs (``make mutants-tri64-irq``, ``scripts/mutants_tri64_irq.py``).

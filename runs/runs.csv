@@ -76,3 +76,9 @@ signoff-revb-12,6ef839555e50,SIGNOFF PASS (rev B; 30 checks); same release run,4
 release-7,6ef839555e50,SIGNOFF PASS (release bars); same release run,56.8,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
 release-revb-7,6ef839555e50,SIGNOFF PASS (rev B; release bars); same release run,49.7,0.0,9.3,0,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
 drc-seeds-7,6ef839555e50,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,46.7,53.9,63742,release_1_3.rst
+so-l3a,6ef839555e50,SIGNOFF FAIL on record only (setup +29.7 ps at slot3_ready); 28 checks passed; release 1.4 trial l3,29.7,0.0,9.1,0,0,372.60 x 74.52,46.8,53.9,63881,release_1_4.rst
+so-l5a,9ed2ff215893,SIGNOFF PASS (29 checks); trial l5 with its own pin placement (not release 1.2's floorplan),44.0,0.0,10.4,0,0,372.60 x 74.52,46.8,54.0,64034,release_1_4.rst
+so-l5b,9ed2ff215893,SIGNOFF PASS (rev B; 30 checks); trial l5,44.0,0.0,10.4,0,0,372.60 x 74.52,46.8,54.0,64034,release_1_4.rst
+so-l6-slack,9ed2ff215893,slack only; trial l6 on release 1.2's floorplan with setup repair at 20 ps,39.3,0.0,9.0,not run,not run,372.60 x 74.52,46.8,not run,not run,release_1_4.rst
+so-t7-slack,9ed2ff215893,slack only; trial t7 with setup repair at 35 ps,61.4,0.0,10.0,not run,not run,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+so-l8b-slack,9ed2ff215893,slack only; rev B on trial l8 (same DEF as t7),40.6,0.0,10.0,not run,not run,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
