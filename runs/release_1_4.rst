@@ -8,7 +8,39 @@ functional flop is scanned, and the spare islands are placed again with a
 revised mix. Rev B is its unchanged ECO on the new rev A.
 
 It was made from a clean checkout of commit c709bf2, with an empty build
-folder and an empty home folder, by ``make release`` on eight threads.
+folder and an empty home folder, by ``make release`` on eight threads, in
+83 min 8 s, and the target ended with exit code 0. It synthesised the RTL,
+laid out rev A from scratch, ran rev B's ECO on it, ran the sign-off command
+on both revisions with every own post-layout check (runs signoff-16 and
+signoff-revb-13), ran the command again under its release bars (runs
+release-8 and release-revb-8), built and read back the hand-off views (run
+views-8), took the hold census and the wire split, drew two more DRC windows
+on each revision and drew the pictures. The four verdicts were::
+
+    SIGNOFF PASS nechako: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Rev A has no ``[frozen]`` table, since it is a new base. Rev B's holds its
+ports, clock tree, logic, outline and base layers to rev A's with 0 changes.
+The record check held every main figure to release 1.3's record within its
+band and passed on both revisions. Every own post-layout check passed and was
+seen to fail on its bad input, ``equiv-fold`` gave ``EQUIVALENT`` both ways
+and ``NOT-EQUIVALENT (exit 1)`` on the altered gate, and every view read-back
+passed and rejected its bad view. The four DRC draws passed:
+
+.. code-block:: text
+
+   nechako seed 5:      PASS  drc  3 of 3 items passed, 270 s
+   nechako_revb seed 5: PASS  drc  3 of 3 items passed, 253 s
+   nechako seed 6:      PASS  drc  3 of 3 items passed, 250 s
+   nechako_revb seed 6: PASS  drc  3 of 3 items passed, 224 s
+
+The routed DEFs (sha256 0eee5938bf53 for rev A and bedcceb4d302 for rev B)
+are byte-identical to those of trial l8 in the working build. The excerpts
+of release-8 and release-revb-8 are in ``runs/signoff_rev_a.rst`` and
+``runs/signoff_rev_b.rst``.
 
 A first attempt from commit 0c3dbd6 was stopped by hand after ``make
 signoff``: both sign-off runs passed (``SIGNOFF PASS nechako: 29 passed``,

@@ -82,3 +82,8 @@ so-l5b,9ed2ff215893,SIGNOFF PASS (rev B; 30 checks); trial l5,44.0,0.0,10.4,0,0,
 so-l6-slack,9ed2ff215893,slack only; trial l6 on release 1.2's floorplan with setup repair at 20 ps,39.3,0.0,9.0,not run,not run,372.60 x 74.52,46.8,not run,not run,release_1_4.rst
 so-t7-slack,9ed2ff215893,slack only; trial t7 with setup repair at 35 ps,61.4,0.0,10.0,not run,not run,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
 so-l8b-slack,9ed2ff215893,slack only; rev B on trial l8 (same DEF as t7),40.6,0.0,10.0,not run,not run,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+signoff-16,9ed2ff215893,SIGNOFF PASS (29 checks); make release from a clean checkout of c709bf2 (exit 0),61.4,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+signoff-revb-13,9ed2ff215893,SIGNOFF PASS (rev B; 30 checks); same release run,40.6,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+release-8,9ed2ff215893,SIGNOFF PASS (release bars); same release run,61.4,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+release-revb-8,9ed2ff215893,SIGNOFF PASS (rev B; release bars); same release run,40.6,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+drc-seeds-8,9ed2ff215893,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
