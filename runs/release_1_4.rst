@@ -264,6 +264,14 @@ early for the port registers' hold) and on the vertex inputs themselves. The
 way the tree and the placement differ between the two pin placements was not
 traced further.
 
+Record
+------
+
+After the release run, the sign-off command ran once more on each of the same
+layouts with ``--record`` (runs signoff-record and signoff-revb-record, both
+``SIGNOFF PASS``), which wrote release 1.4's figures to ``runs/signoff.csv``.
+The next release's record check holds its figures to these.
+
 What was not run
 ----------------
 

@@ -87,3 +87,5 @@ signoff-revb-13,9ed2ff215893,SIGNOFF PASS (rev B; 30 checks); same release run,4
 release-8,9ed2ff215893,SIGNOFF PASS (release bars); same release run,61.4,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
 release-revb-8,9ed2ff215893,SIGNOFF PASS (rev B; release bars); same release run,40.6,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
 drc-seeds-8,9ed2ff215893,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+signoff-record,9ed2ff215893,SIGNOFF PASS (28 checks; record n/a) with --record on the release layout,61.4,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+signoff-revb-record,9ed2ff215893,SIGNOFF PASS (rev B; 29 checks; record n/a) with --record on the release layout,40.6,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
