@@ -5,6 +5,9 @@ SIM_TOOLS = verilator poppy
 SIM_JOBS ?= 4
 BENCH_TOP = nechako_tb
 BENCH_FILES = tb/vtc_model_pkg.sv tb/vtc_bench_pkg.sv tb/nechako_tb.sv
+# Assertions bound into the design. The sign-off's bench runs can't take them, since its design
+# check refuses a bind, so they are compiled here alone.
+BENCH_CHECKS = tb_checks/vtc_stage_read_check.sv
 BENCH_RTL = $(wildcard rtl/*.v rtl/lib/*.v) $(wildcard macros/*.v)
 BENCH_PERIOD = +period_ns=0.909
 
@@ -27,20 +30,20 @@ VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOB
 	--x-initial unique --x-assign unique --top-module $(BENCH_TOP)
 VERILATOR_BIN = $(SIM_BUILD)/verilator/$(BENCH_TOP)
 
-$(VERILATOR_BIN): $(BENCH_FILES) $(BENCH_RTL)
+$(VERILATOR_BIN): $(BENCH_FILES) $(BENCH_CHECKS) $(BENCH_RTL)
 	@mkdir -p $(SIM_BUILD)/verilator
 	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_BUILD)/verilator -o $(BENCH_TOP) \
-		$(BENCH_FILES) $(BENCH_RTL) > $(SIM_BUILD)/verilator/build.log 2>&1 \
+		$(BENCH_FILES) $(BENCH_CHECKS) $(BENCH_RTL) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 		|| { tail -30 $(SIM_BUILD)/verilator/build.log; exit 1; }
 
-# One log a run; a run passes only if its last line is BENCH PASS
+# One log a run; a run passes only if the simulator exits 0 and its last line is BENCH PASS
 $(SIM_BUILD)/verilator/run_%.log: $(VERILATOR_BIN) FORCE
 	@start=$$(date +%s%N); \
 	$(VERILATOR_BIN) $(BENCH_ARGS_$*) +verilator+rand+reset+2 +verilator+seed+7 $(BENCH_PERIOD) > $@ 2>&1; \
-	end=$$(date +%s%N); \
+	status=$$?; end=$$(date +%s%N); \
 	last=$$(grep -vE '^- ' $@ | tail -n 1); \
 	printf '%-14s %-60s %6d ms\n' $* "$$(grep -E '^(BENCH|FIGURE)' $@ | tr '\n' ' ')" $$(( (end - start) / 1000000 )); \
-	test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|Error' $@; exit 1; }
+	test $$status = 0 && test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|Error' $@; exit 1; }
 
 bench: $(addprefix $(SIM_BUILD)/verilator/run_,$(addsuffix .log,$(BENCH_RUNS)))
 
@@ -48,20 +51,53 @@ bench: $(addprefix $(SIM_BUILD)/verilator/run_,$(addsuffix .log,$(BENCH_RUNS)))
 POPPY_SEED ?= 3
 POPPY_FLAGS = --top $(BENCH_TOP) --two-state=random:$(POPPY_SEED) --two-state-module nechako_vtc --seed $(POPPY_SEED)
 
-$(SIM_BUILD)/poppy/run_%.log: $(BENCH_FILES) $(BENCH_RTL) FORCE
+$(SIM_BUILD)/poppy/run_%.log: $(BENCH_FILES) $(BENCH_CHECKS) $(BENCH_RTL) FORCE
 	@mkdir -p $(SIM_BUILD)/poppy
 	@start=$$(date +%s%N); \
-	poppy sim $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache $(BENCH_FILES) $(BENCH_RTL) \
+	poppy sim $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy/cache $(BENCH_FILES) $(BENCH_CHECKS) $(BENCH_RTL) \
 		$(BENCH_ARGS_$*) $(BENCH_PERIOD) > $@ 2>&1; \
-	end=$$(date +%s%N); \
+	status=$$?; end=$$(date +%s%N); \
 	last=$$(grep -E '^(BENCH|ERROR)' $@ | tail -n 1); \
 	printf '%-14s %-60s %6d ms\n' $* "$$(grep -E '^(BENCH|FIGURE)' $@ | tr '\n' ' ')" $$(( (end - start) / 1000000 )); \
-	test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|rror' $@; exit 1; }
+	test $$status = 0 && test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|rror' $@; exit 1; }
 
 bench-poppy: $(addprefix $(SIM_BUILD)/poppy/run_,$(addsuffix .log,$(BENCH_RUNS)))
 
 .PHONY: bench bench-poppy FORCE
 FORCE:
+
+# Staging read rule: every run in both simulators, and the workload run on a copy of the RTL whose
+# admission fills a bank that the packer still reads, which the assertion must fail in both.
+READ_RULE_BAD = $(SIM_BUILD)/stage_read_bad
+READ_RULE_PATCH = tests/cases/stage_read_bad/other_bank_busy.patch
+READ_RULE_BAD_RTL = $(READ_RULE_BAD)/rtl/*.v $(READ_RULE_BAD)/rtl/lib/*.v $(wildcard macros/*.v)
+
+# $(call read_rule_caught,SIMULATOR,LOG)
+define read_rule_caught
+if [ $$status = 0 ]; then echo "$(1) passed the RTL whose admission fills the packed bank"; exit 1; fi; \
+grep -m 1 'outside the block' $(2) || { echo "$(1) failed, but not on the staging read rule"; tail -3 $(2); exit 1; }; \
+test $$status = 1 || { echo "$(1) stopped with exit $$status, not 1"; exit 1; }
+endef
+
+.PHONY: stage-read-rule stage-read-rule-fails
+
+stage-read-rule: bench bench-poppy
+
+stage-read-rule-fails: $(BENCH_FILES) $(BENCH_CHECKS) $(READ_RULE_PATCH)
+	@rm -rf $(READ_RULE_BAD) && mkdir -p $(READ_RULE_BAD)/verilator
+	@cp -r rtl $(READ_RULE_BAD)/rtl
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(READ_RULE_BAD) < $(READ_RULE_PATCH)
+	@verilator $(VERILATOR_FLAGS) -Mdir $(READ_RULE_BAD)/verilator -o $(BENCH_TOP) \
+		$(BENCH_FILES) $(BENCH_CHECKS) $(READ_RULE_BAD_RTL) > $(READ_RULE_BAD)/verilator/build.log 2>&1 \
+		|| { tail -30 $(READ_RULE_BAD)/verilator/build.log; exit 1; }
+	@$(READ_RULE_BAD)/verilator/$(BENCH_TOP) $(BENCH_ARGS_workload) +verilator+rand+reset+2 +verilator+seed+7 \
+		$(BENCH_PERIOD) > $(READ_RULE_BAD)/verilator.log 2>&1; status=$$?; \
+	$(call read_rule_caught,verilator,$(READ_RULE_BAD)/verilator.log)
+	@poppy sim $(POPPY_FLAGS) --cache $(READ_RULE_BAD)/poppy_cache $(BENCH_FILES) $(BENCH_CHECKS) $(READ_RULE_BAD_RTL) \
+		$(BENCH_ARGS_workload) $(BENCH_PERIOD) > $(READ_RULE_BAD)/poppy.log 2>&1; status=$$?; \
+	$(call read_rule_caught,poppy,$(READ_RULE_BAD)/poppy.log)
+	@echo "the staging read rule failed the RTL whose admission fills the packed bank in both simulators, as it must"
+
 # Netlist runs of the post-layout checks, four-state from an unknown start
 # $(call gate_sim,TOP,CACHE,FILES AND ARGUMENTS)
 GATE_SIM_THREADS ?= 4

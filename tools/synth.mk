@@ -4,6 +4,8 @@ NECHAKO_BUILD ?= build/nechako
 RTL_FILES ?= $(wildcard rtl/*.v rtl/lib/*.v)
 SYNTH_NETLIST = $(NECHAKO_BUILD)/1_synth.v
 SYNTH_STAGES = $(NECHAKO_BUILD)/1_synth_stages
+# The hints hold the stages too, and tell the checker which registers went behind a clock gate.
+SYNTH_HINTS = $(NECHAKO_BUILD)/1_synth_hints
 PLACED_NETLIST ?= $(NECHAKO_BUILD)/placed.v
 SYNTH_THREADS ?= 8
 SYNTH_TOOLS = gatesyn eqcheck tclsh
@@ -22,7 +24,7 @@ synth: $(SYNTH_NETLIST)
 # $(call run_synth,FOLDER,RTL FILES) writes FOLDER/1_synth.v and its stages.
 define run_synth
 	mkdir -p $(1)
-	rm -rf $(1)/1_synth.v $(1)/1_synth_stages
+	rm -rf $(1)/1_synth.v $(1)/1_synth_stages $(1)/1_synth_hints
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 		gatesyn tools/synth.tcl $(1) $(2) > $(1)/1_synth.log 2>&1 \
 		|| { tail -20 $(1)/1_synth.log; exit 1; }
@@ -34,6 +36,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 
 # Equivalence of a netlist with the RTL, in functional mode with scan held off
 # $(1): netlist, $(2): work folder, $(3): RTL files and $(4): synthesis hints, by default the base's
+# A clock gate of the library may stand for the enable of the flops behind it, as the hints list.
 # The checker refuses inputs in its own folder and paths through links, so it runs in the
 # real folder with its inputs one level below. With two clocks the glitch rule must be off.
 # An x or undriven net in the RTL has to match every value, so such findings are printed.
@@ -44,7 +47,7 @@ define run_eqcheck
 		--findings $(2)/in/ref.findings -o $(2)/in/ref.v $(or $(3),$(RTL_FILES))
 	grep -E "^(x|undriven|full_case|parallel_case) " $(2)/in/ref.findings || true
 	tclsh tools/without_ports.tcl $(1) $(2)/in/net.v scan_out
-	cp -r $(or $(4),$(SYNTH_STAGES)) $(2)/in/hints
+	cp -r $(or $(4),$(SYNTH_HINTS)) $(2)/in/hints
 	{ \
 		echo "input_paths:"; \
 		echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -58,6 +61,7 @@ define run_eqcheck
 		echo "clock: ['clk', 'pclk']"; \
 		echo "control_rule: off"; \
 		echo "constants: {scan_en: 0}"; \
+		echo "clock_gates: as_enables"; \
 		echo "hints: ['in/hints']"; \
 		echo "threads: $(SYNTH_THREADS)"; \
 		echo "budget_wall_s: 1800"; \
@@ -86,8 +90,8 @@ $(FOLD_SYNTH_1_3)/1_synth.v: $(RTL_1_3)/patched tools/synth.tcl $(wildcard const
 	$(call run_synth,$(FOLD_SYNTH_1_3),$(RTL_1_3_FILES))
 
 equiv-fold: $(SYNTH_NETLIST) $(FOLD_SYNTH_1_3)/1_synth.v
-	$(call run_eqcheck,$(SYNTH_NETLIST),$(FOLD_BUILD)/eqcheck_rtl,$(RTL_1_3_FILES),$(SYNTH_STAGES))
-	$(call run_eqcheck,$(FOLD_SYNTH_1_3)/1_synth.v,$(FOLD_BUILD)/eqcheck_1_3,$(RTL_FILES),$(FOLD_SYNTH_1_3)/1_synth_stages)
+	$(call run_eqcheck,$(SYNTH_NETLIST),$(FOLD_BUILD)/eqcheck_rtl,$(RTL_1_3_FILES),$(SYNTH_HINTS))
+	$(call run_eqcheck,$(FOLD_SYNTH_1_3)/1_synth.v,$(FOLD_BUILD)/eqcheck_1_3,$(RTL_FILES),$(FOLD_SYNTH_1_3)/1_synth_hints)
 
 # The same proof on a copy of rtl/ with one gate of the change altered must end not equivalent.
 FOLD_BAD = $(FOLD_BUILD)/bad
@@ -107,4 +111,4 @@ equiv-fold-fails: $(RTL_1_3)/patched
 
 .PHONY: equiv-fold-bad
 equiv-fold-bad:
-	$(call run_eqcheck,$(FOLD_BAD)/1_synth.v,$(FOLD_BAD)/eqcheck,$(RTL_1_3_FILES),$(FOLD_BAD)/1_synth_stages)
+	$(call run_eqcheck,$(FOLD_BAD)/1_synth.v,$(FOLD_BAD)/eqcheck,$(RTL_1_3_FILES),$(FOLD_BAD)/1_synth_hints)

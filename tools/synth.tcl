@@ -33,6 +33,11 @@ set_dont_touch $clock_gates
 # the period) ahead of the mean arrival, to keep their hold from the ports, and an ideal clock
 # can't show that. The constraints add this lead to those inputs' delays.
 set ::synthesis_port_lead 45
+# The ready inputs of the slot streams steer the skid registers through their enable logic. Besides
+# that lead, the layout puts a buffer of some 45 ps at each input port, clocks the skid registers
+# up to 55 ps ahead of the mean arrival, and rev B's pins on the north edge add wire, so synthesis
+# builds that logic for 110 ps in all.
+set ::synthesis_slot_lead 110
 read_sdc -read_dir /opt/signoff constraints/nechako_func.sdc
 
 # Sign-off counts port budgets from the mean clock arrival at the registers. A token latency
@@ -44,7 +49,17 @@ set_clock_latency 1 [all_clocks]
 # what placement loses.
 set_timing_derate -late 1.10 -cell_delay
 
+# Clock gates for register banks that share an enable
+# Banks from four bits up get the kit's integrated gate in place of the feedback multiplexer. The
+# synchronisers and the port registers behind the vertex and slot inputs keep a free clock: the
+# first must see every edge, and the second are clocked ahead of the tree for their hold.
+# The gates' test enable is tied low here and joined to scan_en by the layout's scan stage.
+set clock_gate_min_bits 4
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $clock_gate_min_bits \
+    -except {*.u_input.in_* *.u_slot_out.* *_reset_sync.* *.u_sync_*}
+
 synthesize -effort high -stages $result_dir/1_synth_stages
+write_hints $result_dir/1_synth_hints
 
 report_results > $result_dir/1_synth_results.txt
 report_cell_usage > $result_dir/1_synth_cells.txt
