@@ -131,7 +131,7 @@ tool-check:
 
 # The landing check: sign-off of the function, the flow through placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off of the placed layout
-ci: ci-function place check-placed check-placed-fails check-floorplan check-floorplan-fails eco-count-fails excerpts-fails \
+ci: ci-function stage-read-rule stage-read-rule-fails place check-placed check-placed-fails check-floorplan check-floorplan-fails eco-count-fails excerpts-fails \
 	equiv-placed ci-early
 
 clean-layout:

@@ -40,6 +40,7 @@ set apb_edge [at_mean_arrival pclk]
 # registers behind the vertex and slot inputs up to that far ahead of the mean arrival. The layout
 # and sign-off time those inputs on the real tree, without it.
 set port_lead [expr {[info exists ::synthesis_port_lead] ? $::synthesis_port_lead : 0}]
+set slot_lead [expr {[info exists ::synthesis_slot_lead] ? $::synthesis_slot_lead : $port_lead}]
 
 # Vertex streams
 set vertex_inputs [get_ports -filter "direction == input" vtx*]
@@ -52,7 +53,7 @@ set_output_delay {*}$core_edge -min 0 $vertex_outputs
 # Slot streams
 set slot_inputs [get_ports -filter "direction == input" slot*]
 set slot_outputs [get_ports -filter "direction == output" slot*]
-set_input_delay {*}$core_edge -max [expr {$budget_slot * $core_period + $port_lead}] $slot_inputs
+set_input_delay {*}$core_edge -max [expr {$budget_slot * $core_period + $slot_lead}] $slot_inputs
 set_input_delay {*}$core_edge -min 0 $slot_inputs
 set_output_delay {*}$core_edge -max [expr {$budget_slot * $core_period}] $slot_outputs
 set_output_delay {*}$core_edge -min 0 $slot_outputs

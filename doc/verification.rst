@@ -22,6 +22,9 @@ no DPI, no file output and no hierarchical reference into the design.
      - scoreboard, stimulus and the software view of the registers
    * - ``tb/nechako_tb.sv``
      - clocks, resets, port drivers and monitors, APB master, runs
+   * - ``tb_checks/vtc_stage_read_check.sv``
+     - assertion of the staging read rule, bound into every ``vtc_packer``
+       in the make targets of the bench (see Mutants that no port can see)
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
 streams, ``+tri64=1`` for the workload with the triangle limit) and takes the
@@ -591,7 +594,8 @@ data are free.
      - the staging macros hold the read word, the block's slots hold its
        vertices, whose bounds the staging logic keeps, and admission writes
        no bank that the packer reads
-     - assumed while ``busy`` is high
+     - assumed while ``busy`` is high, and asserted in every run of ``make
+       bench`` and ``make bench-poppy``
 
 The read rule is argued from the admission logic and the macros, not
 proved. Taking the staging macros into the miter would derive it, but it
@@ -601,6 +605,34 @@ the packer or is being packed, and over the macro contents. While the
 lemmas were written, induction failed with the read rule left out, with the
 vertex count or the grant left free, and with the remap's vertex count cut
 off from the staging logic, so the proof uses each of them.
+
+The bench runs check the read rule instead. ``vtc_stage_read_check`` is
+bound into each lane's packer and watches its ports, as the proof's
+environment does. It notes each read of the XY and ZW macros that is made at
+``start`` or while ``busy`` is high, in bank ``start_bank``, at a slot below
+``start_vcount``. A ``start`` without a read drops the older one. While
+``busy`` is high and the last read was such a read, the read data must lie
+within the held bounds: X and Y as signed values, Z and 1/W by bit pattern,
+each between ``start_*min`` and ``start_*max``. Otherwise an ``$error``
+names the bank, slot, value and bounds, and the simulator exits with 1.
+Reads are judged only after the first reset edge, since the state before it
+is random.
+
+The sign-off's design check refuses any way of reaching inside the design
+from the bench (``bench/inside``: a ``bind`` by module or by instance, or a
+hierarchical name). So ``design.json`` leaves the file out, and the
+sign-off's own bench runs don't include the assertion. Only ``make bench``
+and ``make bench-poppy`` compile it, and ``make stage-read-rule`` runs both.
+``make stage-read-rule-fails`` applies
+``tests/cases/stage_read_bad/other_bank_busy.patch`` to a copy of the RTL.
+The patch takes the other bank's free term out of admission, so the next
+block is written into a bank that is still being packed. The target passes
+only if the ``workload`` run ends with exit 1 on the assertion in both
+simulators. The first failure comes 1209 ns into the run::
+
+   staging read of bank 1 slot 0 outside the block: X 138248 in [131123, 135227], Y 267326 in [262146, 263228]
+
+The bench's own block check also rejects that copy, but only at 4599 ns.
 
 The 99 lemmas (``vertex_delta_valid.svh``) follow the block from its start.
 The remap's lemmas say that the corners pass in order 0, 1, 2, that the used

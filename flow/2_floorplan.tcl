@@ -47,11 +47,12 @@ set shared_area [expr {$total_area - [tcl::mathop::+ {*}$lane_area]}]
 puts [format "cells %.1f um2 (%.0f%% named), macros %.1f um2, shared slice %.1f um2, lanes %s um2" \
     $cell_area [expr {100 * $named_area / $cell_area}] $macro_area $shared_area [lmap area $lane_area {format %.1f $area}]]
 
-# Outline at the starting utilisation, width five times the height
-set core_area [expr {$total_area / $target_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
+# Outline of the base
+# Release 1.2 sized the core at the starting utilisation, five times as wide as high. The chip
+# holds that outline, so its rows and sites stay, whatever the netlist's area.
+set rows $base_core_rows
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($aspect_ratio * $core_height / $site_width))}]
+set sites $base_core_sites
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -49,6 +49,23 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# Test enable of the synthesised clock gates
+# Synthesis ties it low. On scan_en, every gate stays open while the chains shift.
+set gates_joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr gates_joined
+    }
+}
+puts "clock gates joined to scan_en: $gates_joined"
+
 global_connect
 
 puts "scan flops: $swapped, plain flops kept: [llength $kept]"

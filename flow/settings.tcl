@@ -48,6 +48,9 @@ set fifo_orients {MY R0}
 # The lane slices follow from the area of each slice after synthesis. Release 1.2's netlist gave
 # 79.041333005 um, and a new base keeps that floorplan's macro places, so the width stays.
 set base_lane_width 79.041333005
+# Release 1.2's core, 372.6 x 74.52 um
+set base_core_rows 276
+set base_core_sites 6900
 
 # Slot port fence
 # The slot port registers and the gates next to them are fenced under the macro row at the east

@@ -40,10 +40,40 @@ foreach inst [$floorplan getInsts] {
 }
 set core [$floorplan getCoreArea]
 set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - $target_utilization) > 0.015} {
-    fail [format "utilisation at the floorplan %.1f%%, target %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set rows [expr {int(round([um [$core dy]] / $row_height))}]
+set sites [expr {int(round([um [$core dx]] / $site_width))}]
+if {$rows != $base_core_rows || $sites != $base_core_sites} {
+    fail "core of $rows rows and $sites sites, the base has $base_core_rows and $base_core_sites"
 } else {
-    pass [format "utilisation at the floorplan %.1f%%" [expr {100 * $utilization}]]
+    pass "core of the base, $rows rows and $sites sites"
+}
+
+# The base's outline stays, so the utilisation follows the netlist. A miss is listed in
+# signoff/pending under the key below, with its figure and reason, and a listed row that is
+# no longer missed fails, so that it is taken out.
+set utilization_key check-floorplan-utilisation
+set listed 0
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)} $line -> key] && $key eq $utilization_key} {
+            set listed 1
+        }
+    }
+    close $handle
+}
+set figure [format "utilisation at the floorplan %.1f%%, target %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {abs($utilization - $target_utilization) > 0.015} {
+    if {$listed} {
+        puts "MISS $figure, listed in signoff/pending"
+    } else {
+        fail $figure
+    }
+} elseif {$listed} {
+    fail "$figure is met, but signoff/pending still lists $utilization_key"
+} else {
+    pass $figure
 }
 
 # Outline
