@@ -50,11 +50,14 @@ set_clock_latency 1 [all_clocks]
 set_timing_derate -late 1.10 -cell_delay
 
 # Clock gates for register banks that share an enable
-# Banks from four bits up get the kit's integrated gate in place of the feedback multiplexer. The
-# synchronisers and the port registers behind the vertex and slot inputs keep a free clock: the
-# first must see every edge, and the second are clocked ahead of the tree for their hold.
-# The gates' test enable is tied low here and joined to scan_en by the layout's scan stage.
-set clock_gate_min_bits 4
+# Banks from 32 bits up get the kit's integrated gate in place of the feedback multiplexer. Each
+# gate brings a leaf buffer and a branch of the tree, about 2 uW of clock power on the workload,
+# and below 32 bits synthesis splits banks into gates of two bits on average, which cost more
+# than they save. The synchronisers and the port registers behind the vertex and slot inputs keep
+# a free clock: the first must see every edge, and the second are clocked ahead of the tree for
+# their hold. The gates' test enable is tied low here and joined to scan_en by the layout's scan
+# stage.
+set clock_gate_min_bits 32
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $clock_gate_min_bits \
     -except {*.u_input.in_* *.u_slot_out.* *_reset_sync.* *.u_sync_*}
 
