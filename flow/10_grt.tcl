@@ -43,6 +43,7 @@ global_route -congestion_report_file $congestion_report -allow_congestion -verbo
 
 # Timing on the routes
 estimate_parasitics -global_routing
+reload_constraints
 report_corners
 repair_limits
 set_dont_touch [slot_input_nets]
@@ -62,6 +63,7 @@ check_antennas
 
 # Results
 estimate_parasitics -global_routing
+reload_constraints
 report_corners
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew}

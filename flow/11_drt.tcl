@@ -23,6 +23,7 @@ foreach obstruction [$block getObstructions] {
 write_stage [expr {$violations == 0 ? "11_drt" : "10_drt_failed"}]
 
 extract_routes $build_dir/11_drt.spef
+reload_constraints
 report_corners
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew}

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 load_constraints
 set_dont_use $repair_dont_use
 extract_routes $build_dir/10_eco_before.spef
+reload_constraints
 report_corners
 
 # Routed cells stay where they are, so only new and resized cells find rows.

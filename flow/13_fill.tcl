@@ -44,6 +44,7 @@ write_stage final
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/final.v
 
 extract_routes $build_dir/final.spef
+reload_constraints
 report_corners
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end

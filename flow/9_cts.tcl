@@ -233,27 +233,43 @@ foreach path [find_timing_paths -from $data_inputs -path_delay min -group_path_c
 set_clock_latency [expr {-$port_register_lead}] $lead_pins
 puts "port registers clocked $port_register_lead ps early: [llength $lead_pins]"
 
-# The vertex port registers feed copies of themselves through short paths, which get half the
-# lead, so that the hold taken from them on one side is given back on the other.
-set lead_cells [lmap pin $lead_pins {get_cells -of_objects $pin}]
-set second_pins {}
-foreach path [find_timing_paths -from $lead_cells -path_delay min -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint -scene fast] {
-    set cell [get_cells -of_objects [get_property $path endpoint]]
-    set pin [get_pins [get_full_name $cell]/CLK]
-    if {[get_property $path slack] < $second_hold_limit && ![get_property $cell is_macro] && $pin ni $lead_pins} {
-        lappend second_pins $pin
+# Registers behind them
+# The vertex port registers feed a chain of copies of themselves (r0_vertex, then r1_vertex)
+# through short paths. The registers found behind each tier form the next one, which takes the
+# next lead of behind_leads.
+set early_pins $lead_pins
+set tier_pins $lead_pins
+set tier 0
+foreach lead $behind_leads {
+    incr tier
+    set tier_cells [lmap pin $tier_pins {get_cells -of_objects $pin}]
+    set tier_pins {}
+    foreach path [find_timing_paths -from $tier_cells -path_delay min -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint -scene fast] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port] || [get_property $path slack] >= $behind_hold_limit} {
+            continue
+        }
+        set cell [get_cells -of_objects $end]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin ne "" && $pin ni $early_pins} {
+            lappend tier_pins $pin
+        }
     }
+    set tier_pins [lsort -unique $tier_pins]
+    set_clock_latency [expr {-$lead}] $tier_pins
+    set early_pins [concat $early_pins $tier_pins]
+    puts "registers behind them, tier $tier, clocked $lead ps early: [llength $tier_pins]"
 }
-set second_pins [lsort -unique $second_pins]
-set_clock_latency [expr {-$port_register_lead / 2.0}] $second_pins
-puts "registers behind them clocked [expr {$port_register_lead / 2.0}] ps early: [llength $second_pins]"
 
 # Trees below the taps and for pclk
 # The tree builder keeps the fixed trunk and balances the taps' trees, gated branches
 # included, against each other.
 clock_tree_synthesis -buf_list $clock_tree_cells {*}$cts_args
-unset_clock_latency [concat $lead_pins $second_pins]
+unset_clock_latency $early_pins
 
 # Scan chains in leaf order
 # A scan path between flops on two leaves of the tree sees their skew in its hold check, and
@@ -485,6 +501,7 @@ set ::clock_tree_built 1
 load_constraints
 set_dont_use $repair_dont_use
 estimate_parasitics -placement
+reload_constraints
 report_clock_latency
 report_clock_skew
 set lead_names [dict create]

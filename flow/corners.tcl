@@ -96,6 +96,17 @@ proc report_corners {} {
     }
 }
 
+# Constraints read again on the wires
+# Port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. Read on a database without parasitics, they picked a register of
+# lane 0's r0_vertex on release 1.4's tree, 7 ps ahead of the mean at the fast corner, and hold
+# repair padded the vertex inputs for those 7 ps. Sign-off reads them after the parasitics.
+proc reload_constraints {} {
+    load_constraints
+    set_dont_use $::repair_dont_use
+    puts "port budgets from [get_full_name [lindex [at_mean_arrival clk] end]]"
+}
+
 proc extract_routes {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules

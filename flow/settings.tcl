@@ -177,7 +177,12 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # outputs reach the next registers with 20 ps or more of hold.
 set port_register_lead 30
 set port_hold_limit 15
-set second_hold_limit 25
+# Leads of the registers behind them, tier by tier (ps, slow corner). r0_vertex and r1_vertex
+# share half the lead, so that they share leaves of the tree. With r1_vertex at the mean
+# arrival, the tree put the two some 15 ps apart at the fast corner in lanes 1 and 2, and hold
+# repair buffered 269 of their 448 links in release 1.4.
+set behind_leads {15 15}
+set behind_hold_limit 25
 
 # Repair after the tree
 # Setup repair aims past zero, since the routes and the router's extraction still move the
