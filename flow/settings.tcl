@@ -88,11 +88,12 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 2.7
 set m7_width 0.544
 set m7_pitch 21.6
 set macro_m5_pitch 2.7
 set m6_m7_cut_pitch {0.34 0.08}
+set m5_m6_via_rule M6_M5widePWR1p152
 set macro_min_straps 2
 
 # Scan
