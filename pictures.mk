@@ -41,3 +41,28 @@ congestion-images:
 	$(call require,$(B)/final.odb $(B)/final.def $(R)/final.odb $(R)/final.def)
 	$(call congestion_image,$(B),congestion,$(SDC_FUNC),Nechako-VTC rev A)
 	$(call congestion_image,$(R),revb_congestion,$(REVB_SDC),Nechako-VTC rev B)
+
+# Static drop of each rail from the sign-off runs of both revisions
+# $(call drop_maps,RUN,PREFIX,TITLE)
+define drop_maps
+	python3 scripts/ir_map.py $(1) --out $(PICTURES)/$(2) --title "$(3)"
+	cp $(PICTURES)/$(2)/VDD_drop.png runs/$(2)_VDD_drop.png
+	cp $(PICTURES)/$(2)/VSS_drop.png runs/$(2)_VSS_drop.png
+endef
+
+.PHONY: drop-maps drop-maps-fails
+
+drop-maps:
+	$(call require,$(SIGNOFF_OUT)/report.json $(REVB_SIGNOFF_OUT)/report.json)
+	$(call drop_maps,$(SIGNOFF_OUT),reva,Nechako-VTC rev A)
+	$(call drop_maps,$(REVB_SIGNOFF_OUT),revb,Nechako-VTC rev B)
+
+# A run whose voltage file holds a value that is not a number must stop the map.
+drop-maps-fails:
+	@mkdir -p $(PICTURES)/drop_bad
+	@if python3 scripts/ir_map.py tests/cases/ir_map_bad --out $(PICTURES)/drop_bad > $(PICTURES)/drop_bad.log 2>&1; then \
+		echo "the drop map drew a run with an unreadable voltage"; exit 1; \
+	fi
+	@grep -q "VDD.voltage.csv:4: cannot read" $(PICTURES)/drop_bad.log \
+		|| { echo "the drop map failed, but not on the unreadable voltage"; cat $(PICTURES)/drop_bad.log; exit 1; }
+	@echo "the drop map rejected the unreadable voltage, as it must"

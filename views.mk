@@ -187,5 +187,5 @@ release:
 		REVB_SIGNOFF_OUT=$(RELEASE_OUT)/nechako_revb || status=1; \
 	make --no-print-directory hold-cells hold-cells-revb hold-cells-fails wire-split wire-split-fails || status=1; \
 	make --no-print-directory drc-seeds || status=1; \
-	make --no-print-directory floorplan-images congestion-images || status=1; \
+	make --no-print-directory floorplan-images congestion-images drop-maps drop-maps-fails || status=1; \
 	exit $$status
