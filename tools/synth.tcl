@@ -55,11 +55,12 @@ set_timing_derate -late 1.10 -cell_delay
 # and below 32 bits synthesis splits banks into gates of two bits on average, which cost more
 # than they save. The synchronisers and the port registers behind the vertex and slot inputs keep
 # a free clock: the first must see every edge, and the second are clocked ahead of the tree for
-# their hold. The gates' test enable is tied low here and joined to scan_en by the layout's scan
-# stage.
+# their hold. So do the packers' output registers, which feed the lanes' chain registers directly:
+# behind a gate they sat on other leaves of the tree, and hold repair buffered 156 of those links.
+# The gates' test enable is tied low here and joined to scan_en by the layout's scan stage.
 set clock_gate_min_bits 32
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $clock_gate_min_bits \
-    -except {*.u_input.in_* *.u_slot_out.* *_reset_sync.* *.u_sync_*}
+    -except {*.u_input.in_* *.u_slot_out.* *_reset_sync.* *.u_sync_* *.u_packer.out_*}
 
 synthesize -effort high -stages $result_dir/1_synth_stages
 write_hints $result_dir/1_synth_hints
