@@ -178,11 +178,13 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # outputs reach the next registers with 20 ps or more of hold.
 set port_register_lead 30
 set port_hold_limit 15
-# Leads of the registers behind them, tier by tier (ps, slow corner). r0_vertex and r1_vertex
-# share half the lead, so that they share leaves of the tree. With r1_vertex at the mean
-# arrival, the tree put the two some 15 ps apart at the fast corner in lanes 1 and 2, and hold
-# repair buffered 269 of their 448 links in release 1.4.
-set behind_leads {15 15}
+# Leads of the registers behind them, tier by tier (ps, slow corner). r0_vertex, r1_vertex and
+# r2_vertex share half the lead, so that they share leaves of the tree, and the step back to the
+# mean falls on the paths into the staging bounds, which pass through their compare logic. With
+# r1_vertex at the mean arrival, the tree put r0 and r1 some 15 ps apart at the fast corner, and
+# hold repair buffered 269 of their 448 links in release 1.4; with r2_vertex there, 187 of the
+# links from r1_vertex (trial c2).
+set behind_leads {15 15 15}
 set behind_hold_limit 25
 
 # Repair after the tree
