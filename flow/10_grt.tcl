@@ -46,11 +46,11 @@ estimate_parasitics -global_routing
 reload_constraints
 report_corners
 repair_limits
-set_dont_touch [slot_input_nets]
+set_dont_touch [port_input_nets]
 repair_timing -setup -setup_margin $clock_setup_margin {*}$route_setup_args
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $clock_setup_margin {*}$hold_args
-unset_dont_touch [slot_input_nets]
+unset_dont_touch [port_input_nets]
 set_dont_use $hold_cells
 repair_limits
 detailed_placement

@@ -20,9 +20,9 @@ foreach inst [$block getInsts] {
 }
 
 unset_dont_use $hold_cells
-set_dont_touch [slot_input_nets]
+set_dont_touch [port_input_nets]
 repair_routed 0 $routed_hold_margin
-unset_dont_touch [slot_input_nets]
+unset_dont_touch [port_input_nets]
 set_dont_use $hold_cells
 
 foreach inst $locked {

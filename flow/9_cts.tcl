@@ -533,11 +533,11 @@ report_corners
 
 # Setup, then hold at both corners
 repair_limits
-set_dont_touch [slot_input_nets]
+set_dont_touch [port_input_nets]
 repair_timing -setup -setup_margin $clock_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $clock_setup_margin {*}$hold_args
-unset_dont_touch [slot_input_nets]
+unset_dont_touch [port_input_nets]
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

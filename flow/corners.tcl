@@ -44,16 +44,26 @@ proc repair_limits {} {
     set_case_analysis 0 $scan_enable
 }
 
-# Hold buffers on the slot inputs go only on the nets that reach registers, next to the ends
-# that need them. One further up the input cone delays other paths as well, and on slot3_ready
-# such buffers took 29 to 76 ps from the setup of the skid registers, which rev B's longer pin
-# wires need. Setup repair runs hold rounds of its own, so the nets stay dont_touch through
+# Hold buffers on the slot and vertex inputs go only on the nets that reach registers, next to
+# the ends that need them. One further up the input cone delays other paths as well: on
+# slot3_ready such buffers took 29 to 76 ps from the setup of the skid registers, which rev B's
+# longer pin wires need, and one on vtx0_valid's net took 38.6 ps from the slot debt counter's
+# (trial c3). Setup repair runs hold rounds of its own, so the nets stay dont_touch through
 # both repairs.
-proc slot_input_nets {} {
+proc port_input_nets {} {
     set nets {}
-    set ports [get_ports -filter "direction == input" slot*]
+    set ports [get_ports -filter "direction == input" {slot* vtx*}]
     foreach port $ports {
-        lappend nets [get_nets -of_objects $port]
+        set net [get_nets -of_objects $port]
+        set feeds_register 0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_property [get_cells -of_objects $load] is_sequential]} {
+                set feeds_register 1
+            }
+        }
+        if {!$feeds_register} {
+            lappend nets $net
+        }
     }
     foreach cell [get_fanout -from $ports -flat -only_cells] {
         if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
