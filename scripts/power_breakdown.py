@@ -595,6 +595,8 @@ def main(options):
         raise Unreadable("the synthesized registers are not the flops of the layout")
 
     title = f"Power of {run.name} on {options.build.name}"
+    print(f".. Written by scripts/power_breakdown.py from the sign-off run {run.name} and the layout "
+          f"{options.build.name}.\n")
     print(f"{title}\n{'=' * len(title)}\n")
     flops = power_by_class(figures, instances, groups, macro_loads)
     clock_pin = clock_pin_power(instances, activity, flops)
