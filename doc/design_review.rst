@@ -510,3 +510,72 @@ Findings of the release 1.1 review
        power grid's special nets now match release 1.2's DEF exactly.
      - trial l6 and the release run (the DEFs compared section by section,
        ``runs/release_1_4.rst``); ``check-floorplan``
+   * - 47
+     - Release 1.4 had 1,372 hold buffers, a third more than release 1.3's
+       1,031 and above the aim of 1,000, with the cause not traced past the
+       global-route stage.
+     - medium
+     - Traced: the flow read the constraints before the tree had wires, so
+       the port budgets counted from an ``r0_vertex`` register 7 ps ahead
+       of the mean at FF and every vertex input was padded for it, and
+       ``r0_vertex`` and ``r1_vertex`` sat on leaves up to 16 ps apart
+       (269 buffers). The flow now reads the constraints again on the wires,
+       the three vertex stages share one lead, and hold buffers stay off the
+       vertex inputs' shared nets. On release 1.4's netlist the reload and a
+       lead shared by ``r0_vertex`` and ``r1_vertex`` gave 970 buffers. On
+       the clock-gated netlist the count stays at 1,242 on each revision, above the aim,
+       as the release 1.5 record explains.
+     - trials p8, p10 to p12, c2, c3 and c6 (``runs/release_1_5.rst``);
+       ``hold-cells``, ``hold-cells-revb``
+   * - 48
+     - Rev B's setup fell 9.1 ps to +40.6 ps at ``slot2_ready`` into lane 2's
+       slot skid register, through six cells where release 1.2 had four.
+     - low
+     - Synthesis builds the slot ready logic for 110 ps of lead in place of
+       45 ps: the port buffer that the layout adds (about 45 ps), the skid
+       registers' lead of up to 55 ps and rev B's pin wires, which its
+       ideal clock can't see.
+     - release-revb-9: four cells after the port buffer, as in release 1.2,
+       but +37.3 ps, under release 1.3's +49.7 ps; the path that holds it
+       (the skid register's 50 ps lead and an ``AO32x2`` that drives 24
+       enables) is in the release 1.5 record, section The slot ready path
+   * - 49
+     - The proofs of the packer's delta-stage mutants assume a rule on the
+       staging read data that no run checked.
+     - low
+     - ``tb_checks/vtc_stage_read_check.sv`` asserts the rule at every
+       packer in every run of ``make bench`` and ``make bench-poppy``, which
+       CI runs. The sign-off's own bench runs can't take it, since its design
+       check refuses a bind into the design.
+     - ``make stage-read-rule`` (24 runs pass), ``stage-read-rule-fails``
+       (``tests/cases/stage_read_bad`` fails in both simulators at 1209 ns)
+   * - 50
+     - Release 1.4 gave the total power and the clock's share, but no
+       breakdown by class or unit, so no figure said where a recovery
+       should start.
+     - low
+     - ``scripts/power_breakdown.py`` splits the sign-off's instance power
+       by class, unit and kind of flop, reconciled with the sign-off's
+       figures to 0.001 mW.
+     - ``runs/release_1_5.rst`` (before and after); the script stops on
+       ``tests/cases/power_breakdown_bad``
+   * - 51
+     - With the clock gates the netlist is 7% smaller, and the floorplan
+       stage, which sized the core from the netlist's area, shrank the
+       outline below release 1.2's pins (trial p1 stopped in global route
+       on ``desc_addr[0]``).
+     - medium
+     - The floorplan keeps release 1.2's core (276 rows, 6,900 sites), and
+       the floorplan check holds it there. The utilisation at the floorplan
+       falls to 44.5%, which is listed in ``signoff/pending``.
+     - ``check-floorplan``, ``check-floorplan-fails``
+   * - 52
+     - At a 2.7 um pitch with the old offset, M6 straps crossed the register
+       files' lower edges, where the grid made 57 small-cut V5 arrays that
+       the kit's deck rejects (V5.M6.AUX.2).
+     - medium
+     - The M6 offset keeps every strap pair clear of the macro edges, and
+       the power-grid stage stops if any M5 to M6 via is not made by the
+       kit's wide power via rule.
+     - the grid stage's check (it stopped the offset-0.5 grid); the
+       sign-off's drc check

@@ -17,9 +17,12 @@ A has the slot stream pins on the east edge. Rev B, for the GPU floorplan
 that puts the attribute packer beside the tiler, has them in the east third
 of the north edge and asks the top for tighter budgets on the vertex and slot
 streams. Rev B is an ECO on rev A's routed database, described at the end of
-this note. Both revisions pass sign-off in the release runs of release 1.4,
-release-8 (rev A) and release-revb-8 (rev B). The figures below come from
-the release runs unless another run is named. Release 1.4 is a new base with
+this note. Both revisions pass sign-off in the release runs of release 1.5,
+release-9 (rev A) and release-revb-9 (rev B). The figures below come from
+those runs unless another run is named, and release 1.4's (release-8,
+release-revb-8) where a section says so. Release 1.5 keeps release 1.4's
+function, ports and floorplan and takes power out of it (section Release
+1.5). Release 1.4 is a new base with
 release 1.3's function (section Metal-only changes) on release 1.2's
 floorplan, release 1.3 added two register fields in metal alone on release
 1.2's base, release 1.2 added spare cell islands to the base, and release
@@ -31,7 +34,7 @@ Outline and pins
 ================
 
 The die is 376.92 x 78.84 um (29,716 um2), with a core of 372.60 x 74.52 um
-set 2.16 um inside it (release-8). The block routes its signals and supplies
+set 2.16 um inside it (release-9). The block routes its signals and supplies
 on M1 to M7, and sign-off found no wire above M7, so the chip can cross the
 block on M8 and M9.
 
@@ -39,8 +42,8 @@ Signal pins sit on the die boundary, as 0.084 x 0.024 um shapes on M4 on the
 west and east edges and 0.024 x 0.084 um shapes on M5 on the south and north
 edges. The table gives the extent of each group's shapes in um from the die's
 lower-left corner (x along the south and north edges, y along the west and
-east edges), read from the routed DEFs of release-8 (rev A) and
-release-revb-8 (rev B). Only the slot streams differ between the revisions.
+east edges), read from the routed DEFs of release-9 (rev A) and
+release-revb-9 (rev B). Only the slot streams differ between the revisions.
 The groups on the west edge interleave, and so do the four lanes' slot pins,
 which follow the west-to-east order of the cells behind them. The place of
 each pin is in the LEF abstract. Rev A's pins are where release 1.0 put them,
@@ -229,34 +232,33 @@ outputs as loading 5 fF. The table gives the margins left inside.
    :header-rows: 1
 
    * - worst slack
-     - rev A (release-8)
-     - rev B (release-revb-8)
+     - rev A (release-9)
+     - rev B (release-revb-9)
    * - setup, functional, SS
-     - +61.4 ps
-     - +40.6 ps
+     - +50.4 ps (release 1.4: +61.4 ps)
+     - +37.3 ps (+40.6 ps)
    * - setup of the vertex inputs, SS
-     - +90.9 ps
-     - +88.2 ps
+     - +91.9 ps (+90.9 ps)
+     - +91.0 ps (+88.2 ps)
    * - setup of the slot inputs, SS
-     - +61.4 ps
-     - +40.6 ps
+     - +50.4 ps (+61.4 ps)
+     - +37.3 ps (+40.6 ps)
    * - hold, FF, both modes
-     - +10.0 ps
-     - +10.0 ps
+     - +9.7 ps (+10.0 ps)
+     - +9.7 ps (+10.0 ps)
    * - setup, scan shift, SS
-     - +246.4 ps
-     - +246.4 ps
+     - +264.3 ps (+246.4 ps)
+     - +264.3 ps (+246.4 ps)
 
 In both revisions the worst setup path runs from a slot ready input into
-the slot port's skid buffer (``slot3_ready`` into
-``g_lane[3].u_slot_out.skid0`` in rev A, ``slot2_ready`` into
-``g_lane[2].u_slot_out.skid0`` in rev B), so the slot inputs are where the
+the slot port's skid buffer (``slot1_ready`` into
+``g_lane[1].u_slot_out.skid0`` in both), so the slot inputs are where the
 margin is thinnest. The vertex inputs' worst path runs from ``vtx2_valid`` to
 lane 2's slot debt counter. In release 1.3 it ended at the ready flop,
 through the spare ``AND2x2`` of the ``TRI64`` wait (+56.9 ps), and release
-1.4 synthesises the wait into the ready logic. The worst hold path at FF is a
-scan shift path inside lane 2's staging, and the worst at the ports runs
-from ``vtx1_y[15]`` into its port register (+17.0 ps). The sign-off excerpts
+1.4 synthesises the wait into the ready logic. The worst hold path at FF runs
+between two lanes' packer registers, and the worst at the ports from
+``vtx1_index[27]`` into its port register (+10.7 ps). The sign-off excerpts
 (section Port budgets) give every port class.
 
 Clocks
@@ -276,30 +278,33 @@ Clocks
      - south, M5, x 185.484
      - 909 ps (1.1 GHz)
      - 10 ns
-     - 268.3, 197.8, 159.1 ps
-     - 33.6 ps
+     - 308.0, 227.1, 182.1 ps (release 1.4: 268.3, 197.8, 159.1 ps)
+     - 30.2 ps (33.6 ps)
    * - ``pclk``
      - west, M4, y 15.372
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 64.5, 46.5, 36.7 ps
-     - 0.6 ps
+     - 125.0, 88.9, 69.2 ps (64.5, 46.5, 36.7 ps)
+     - 1.6 ps (0.6 ps)
 
 The arrival is the mean insertion delay from the clock pin to the clock pins
-of the port registers (1227 on ``clk`` and 110 on ``pclk`` in functional
-mode), on the block's extracted wires, in release-8. It is the same in both
-modes, and rev B's figures in release-revb-8 agree, since the ECO left the
-clock tree alone. The top should balance its registers on these interfaces
+of the port registers (1228 on ``clk`` and 110 on ``pclk`` in functional
+mode), on the block's extracted wires, in release-9. It is the same in both
+modes, and rev B's figures in release-revb-9 agree, since the ECO left the
+clock tree alone. Release 1.5's trees are deeper than release 1.4's, since
+the tree builder balances every register against those behind the clock
+gates that synthesis added, so the arrivals grew by 39.7 ps on ``clk`` and
+60.5 ps on ``pclk`` at SS. The top must balance its registers on these
+interfaces to the new arrivals. The top should balance its registers on these interfaces
 to the same arrival. Where its registers see the edge earlier or later, the
 difference comes out of, or adds to, the shares above. The skew column is
 the furthest port register from that mean. It is larger than in release 1.0
 (8.7 ps) on purpose: the 576 vertex input registers are clocked ahead of the
-mean to meet hold from their ports without buffers, and the furthest,
-``g_lane[0].u_lane.u_input.in_x[15]``, lies 33.6 ps before it at SS (18.4 ps
-at FF), inside the 45.45 ps (5% of the period) that sign-off allows. Across
-all registers the skew is 47.5 ps at SS (release 1.3: 52.6 ps), and the
-slowest clock pin slew is 30.8 ps at TT. The tree's mean arrival at the port
-registers is 17 ps shorter than in release 1.3 (285.4 ps at SS).
+mean to meet hold from their ports with fewer buffers, and the furthest,
+``g_lane[0].u_lane.u_input.in_w[8]``, lies 30.2 ps before it at SS (20.0 ps
+at FF for ``in_index[17]``), inside the 45.45 ps (5% of the period) that
+sign-off allows. Across all registers the skew is 46.2 ps at SS (release
+1.4: 47.5 ps), and the slowest clock pin slew is 33.1 ps at TT.
 
 Uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
 modes, with 5% OCV on cells and wires and 10% on the register files.
@@ -368,8 +373,8 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``. Inside it, rails on M1 and M2
 follow the cell rows, vertical straps on M5 (0.12 um wide, 5.4 um pitch, and
 2.7 um over the register files) and horizontal straps on M6 (0.288 um wide,
-5.4 um pitch) spread the current, and vertical M7 straps form the supply
-pins. The chip's grid joins the M7 straps, for example with horizontal M8
+2.7 um pitch since release 1.5, 5.4 um before) spread the current, and
+vertical M7 straps form the supply pins. The chip's grid joins the M7 straps, for example with horizontal M8
 straps crossing them. The table is read from the routed DEF of release-1
 (release 1.0, whose grid releases 1.1 and 1.2 keep), and rev B's straps are the same.
 
@@ -405,15 +410,51 @@ The straps stand in pairs, ``VSS`` to the west of ``VDD`` with 0.128 um
 between them.
 
 The static IR drop inside the block was computed with ideal supplies on all
-18 straps of each net, at 0.7 V, for the 94.3 mW that the sustained workload
-draws at TT. It is 1.73% (12.1 mV) on ``VDD`` and 1.74% (12.2 mV) on ``VSS``
-in release-8, worst at lane 3's remap macro (x 340.492, y 62.592), and the
-same in release-revb-8. Both figures are estimates, because they rest on the
-register files' power (see below). The specification allows 2% per rail,
-and the chip's drop down to the straps adds to the block's. The top must
-therefore feed every strap and keep its drop at the straps within what
-remains, which is 0.27% (1.9 mV) on ``VDD`` and 0.26% (1.8 mV) on ``VSS`` by
-this estimate.
+18 straps of each net, at 0.7 V, for the 91.2 mW that the sustained
+workload draws at TT. It is 1.43% (10.0 mV) on ``VDD`` and 1.13% (7.9 mV) on
+``VSS`` in release-9, worst at the clock buffer of lane 1's register files
+(``clk_macro_branch_lane1``, x 188.352, y 74.79) in the top row, which the
+M1 and M2 rails feed, and the same in release-revb-9.
+Both figures are estimates, because they rest on the register files' power
+(see below). The specification allows 2% per rail, and the chip's drop down
+to the straps adds to the block's. The top must therefore feed every strap
+and keep its drop at the straps within what remains, which is 0.57%
+(4.0 mV) on ``VDD`` and 0.87% (6.1 mV) on ``VSS`` by this estimate. Release 1.4 left the chip 0.27% on ``VDD`` and 0.26% on
+``VSS`` (1.73% and 1.74% inside the block). The maps of both rails are
+``runs/reva_VDD_drop.png`` and ``runs/reva_VSS_drop.png`` (``make
+drop-maps``).
+
+The power of the sustained workload at TT, by class, in release-9 against
+release 1.4 (release-8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - release 1.4
+     - release 1.5
+   * - total
+     - 94.31
+     - 91.17
+   * - register files (estimated load + Liberty)
+     - 71.95 (32.80 + 39.15)
+     - 71.94 (32.80 + 39.14)
+   * - flops
+     - 12.41
+     - 9.95
+   * - clock tree and gates
+     - 6.02
+     - 5.68
+   * - other logic
+     - 3.94
+     - 3.59
+   * - of the total: leakage
+     - 2.35
+     - 2.34
+
+The power and its breakdown by unit come from the sign-off's instance power
+(``runs/power_1_5.rst``, written by ``scripts/power_breakdown.py``). Like the
+drop, they are estimates, since the register files' figures are.
 
 Register files
 ==============
@@ -432,8 +473,8 @@ Liberty view, and no layout. This has three consequences for the chip:
   with only their LEF pins.
 * Power. Their power is what their Liberty view and the specification's
   estimated loads (2.0 mW per 128x64 macro, 1.2 mW per 64x64 macro) give.
-  Of the block's 94.3 mW, 71.9 mW is counted in the register files
-  (release-8), which makes the power and the IR drop estimates.
+  Of the block's 91.2 mW, 71.9 mW is counted in the register files
+  (release-9), which makes the power and the IR drop estimates.
 
 Scan
 ====
@@ -448,6 +489,13 @@ kit's scan flop has only an inverted output, and each flop in a chain inverts.
 A chain with an odd number of flops therefore gives its pattern out inverted.
 Note that the register files are clocked while shifting, since their clock
 gates open on ``scan_en``, and may be written.
+
+Since release 1.5 synthesis adds 178 clock gates of the kit (``ICGx1``) in
+front of register banks of 32 flops or more. Their test enable is
+``scan_en``, as for the gates that the RTL instantiates, so ``scan_en`` at 1
+opens every gate and every flop shifts on every clock edge. A pattern tool
+must therefore treat every gate as transparent in shift. In capture
+(``scan_en`` at 0) each gate follows its enable, as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +517,7 @@ That makes 13,512 scan flops, 13,320 on ``clk`` and 192 on ``pclk``, and no
 chain mixes clocks. Since release 1.4 every functional flop but the reset
 synchronisers' is on a chain, the 19 that release 1.3 built from spare flops
 included. The 228 spare flops of the islands are on no chain. The lengths
-are those of the stitching stage's report in the build of release-8, and
+are those of the stitching stage's report in the build of release-9, and
 ``scan-flush`` counted them again in the routed netlist of both revisions by
 shifting a pattern through every chain, which came out true on all sixteen.
 The chain paths carry hold buffers, and setup repair may leave an inverter
@@ -582,8 +630,8 @@ GDS with one more empty cell, are described with the test cases.
 
 Some of the sign-off checks of the GDS were partial. The DRC deck ran on 61
 of the die's 304 windows, and since the kit has no LVS deck, LVS traced the
-metal to the cells' pins and extracted no devices (release-8,
-release-revb-8). The chip's DRC and LVS of the merged layout will be the
+metal to the cells' pins and extracted no devices (release-9,
+release-revb-9). The chip's DRC and LVS of the merged layout will be the
 first full ones.
 
 Rev B on rev A's database
@@ -617,32 +665,29 @@ figures of rev A that the pins don't touch are unchanged.
    :header-rows: 1
 
    * - figure
-     - rev A (release-8)
-     - rev B (release-revb-8)
+     - rev A (release-9)
+     - rev B (release-revb-9)
    * - cells added, moved, removed, resized
      - a new base
      - 0, 0, 0, 0 against rev A
-   * - nets routed again
-     -
-     - 40
    * - ports, clock tree, logic, outline, base layers
      -
      - unchanged
    * - setup slack, functional, SS
-     - +61.4 ps
-     - +40.6 ps
+     - +50.4 ps
+     - +37.3 ps
    * - hold slack, FF
-     - +10.0 ps
-     - +10.0 ps
+     - +9.7 ps
+     - +9.7 ps
    * - wire length
-     - 470,564 um
-     - 471,989 um
+     - 440,757 um
+     - 441,991 um
    * - IR drop, power (estimates)
-     - 1.74%, 94.3 mW
-     - 1.74%, 94.3 mW
+     - 1.43%, 91.2 mW
+     - 1.43%, 91.2 mW
 
-The ECO's count, against the 68,144 instances of rev A without fill, found 0
-added and 0 moved in the release build of release-revb-8, against the limit
+The ECO's count, against the 61,703 instances of rev A without fill, found 0
+added and 0 moved in the release build of release-revb-9, against the limit
 of 2%. The routed netlists of the two revisions are the same file in that
 build, and equivalence proves rev B's netlist equal to the RTL with
 ``scan_en`` at 0.
@@ -705,11 +750,13 @@ its sign-off holds its base layers to rev A's, so the two revisions share one
 set of base masks, and a fix is made once on rev A's database and again on rev
 B's.
 
-The base release is release 1.4, named once in ``masks.mk``. ``make
+The base release is release 1.5, named once in ``masks.mk``. ``make
 mask-layers`` compares each revision's GDS of a metal-only change with the
-base that ``rtl/`` rebuilds, and fails if a base layer differs. Release 1.4
-is itself a new base, so in its own release the check has no earlier base to
-compare with and fails as not run.
+base that ``rtl/`` rebuilds, and fails if a base layer differs. Releases 1.4
+and 1.5 are each a new base, a full mask set, so in their own release the
+check has no earlier base to compare with and fails as not run. A
+metal-only change after release 1.5 starts from its islands, which are
+placed again in this release (see Release 1.5).
 
 Making a change
 ---------------
@@ -799,3 +846,42 @@ software needs none:
 With both reset values the block behaves as release 1.2 did, cycle for cycle,
 for software that never writes them. Nechako-VTC interface gives the fields,
 their crossing latency and how they meet other requests.
+
+Release 1.5
+-----------
+
+Release 1.5 is a full mask set, a new base, with release 1.4's function at
+the ports, cycle for cycle. ``rtl/`` is release 1.4's, and the netlist is
+proved equal to it by the equivalence checker. It takes power out of the
+block. The changes that the chip sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - change
+   * - function, ports, registers
+     - none; ``rtl/``, the ports and the register map are release 1.4's
+   * - outline, pins, macro places
+     - none; the floorplan stage keeps release 1.2's core, pin table and
+       macro places
+   * - masks
+     - every layer is new (a full mask set); the block is synthesised and
+       laid out again
+   * - power
+     - 91.17 mW on the sign-off workload at TT, against 94.31 mW (3.3% less); the register files take 71.94 mW of it
+   * - static drop
+     - 1.43% on ``VDD`` and 1.13% on ``VSS`` inside the block (1.73% and 1.74% before), which leaves the chip 0.57% and 0.87%
+   * - clock gates
+     - 178 gates of the kit added by synthesis in front of banks of 32 flops
+       or more, with ``scan_en`` as their test enable (see Scan)
+   * - clock tree
+     - mean arrival at the port registers 308.0 ps at SS on ``clk`` (268.3 ps before) and 125.0 ps on ``pclk`` (64.5 ps), since the gated branches are deeper; port register skew 30.2 ps (33.6 ps); the top balances its registers on these interfaces to the new arrivals (see Clocks)
+   * - power grid
+     - M6 straps at 2.7 um pitch in place of 5.4 um; M7 straps (the supply
+       pins) unchanged
+   * - spares
+     - 57 islands placed again with release 1.4's mix, the base of the next
+       metal-only change (``masks.mk`` names release 1.5)
+

@@ -567,8 +567,12 @@ in the ``clk`` domain and one of 192 in the ``pclk`` domain, so no chain mixes
 clocks. After the clock tree they are cut again in the order of its leaves,
 as the Clocks section explains. The kit's scan flop has only an inverted
 output, so a chain inverts at every flop. No chain ends on the first flop of
-a synchroniser. The clock gates take ``scan_en`` as their test enable, so
-every gated flop is clocked while shifting.
+a synchroniser. Every clock gate takes ``scan_en`` as its test enable, so
+every gated flop is clocked while shifting. The gates that the RTL
+instantiates get it there, and the 178 that synthesis adds (see Clock gates)
+come out of synthesis with the test enable tied low, and the layout's scan
+stage joins each of them to ``scan_en`` before placement. In shift the kit's
+gate then passes every edge of the clock, whatever its enable does.
 
 These flops are on no chain:
 
@@ -613,6 +617,28 @@ Clock gates
      - a new vertex in R2, or a close
    * - the AXI data path
      - a W beat moving
+   * - 178 register banks of 32 bits or more
+     - the bank's own load enable, as synthesis finds it
+
+The first five kinds are written in the RTL, behind ``vtc_clock_gate``.
+Since release 1.5 synthesis also turns every bank of 32 or more flops that
+load on one enable into a bank behind a gate of the kit (``ICGx1``), in
+place of a multiplexer in front of each flop. 178 gates cover 4,860 flops,
+most of them in the packers, the staging bounds and the writer. Smaller banks
+keep their multiplexers. Below 32 bits synthesis splits banks into gates of
+one or two flops on average, and each gate brings its own leaf buffer and
+branch of the tree, about 2 uW of clock power on the workload, which is more
+than such a gate saves (trials p4 to p7 in the release 1.5 record).
+
+No gate stands in front of a synchroniser, whose first stage must see every
+edge, or in front of the vertex and slot port registers, which the tree
+clocks ahead of the mean arrival for their hold. The packers' output
+registers keep a free clock too, because they feed the lanes' chain
+registers directly: behind a gate they sat on other leaves of the tree, and
+hold repair buffered 156 of those links (trial c2). A gate's enable is timed at
+SS against the gate's own clock pin, which the tree reaches ahead of the
+flops behind it. The equivalence checker takes each gate for the enable of
+its flops, from the list that synthesis writes with the netlist.
 
 Floorplan
 =========
@@ -621,9 +647,13 @@ The outline is 5:1 with its long edges south and north. From west to east come
 the shared logic and then lanes 0 to 3 in equal slices. The FIFO macros stand
 at the north-west corner beside the AXI pins, and each lane's four macros stand
 in one row along the north edge of its slice, with their pin edge toward the
-lane's logic. The core area follows from the first synthesis and the starting
-utilisation of 47%, which gives a core of 372.60 x 74.52 um and a die of
-376.92 x 78.84 um (29,716 um2).
+lane's logic. The core area followed from the first synthesis and the starting
+utilisation of 47%, which gave a core of 372.60 x 74.52 um and a die of
+376.92 x 78.84 um (29,716 um2). The chip holds this outline, so the floorplan
+stage keeps its 276 rows and 6,900 sites whatever the netlist's area. With
+the clock gates of release 1.5 the netlist lost the multiplexers of 4,860
+flops, and the utilisation at the floorplan is 44.5%, under the starting
+47%. That miss is listed in ``signoff/pending``.
 
 The slice widths and the pins were set by release 1.2's netlist, and a new
 base keeps them, since the chip's floorplan holds the block's pins and the
@@ -671,6 +701,18 @@ no setup that matters. The worst vertex input path, +72.0 ps there against
 +87.5 ps in release 1.0, runs from ``vtx3_valid`` into the handshake's debt
 counter. The early branches take about 350 clock buffers more than a
 balanced tree, which adds 1.0 mW of clock power (6.5 against 5.5 mW).
+
+Since release 1.5 the registers behind the port registers are found tier by
+tier, and each tier takes its own lead from the settings (``behind_leads``).
+``r0_vertex`` and ``r1_vertex`` both take 15 ps, so that the two sit on the
+same leaves. In release 1.4 ``r1_vertex`` was at the mean arrival, the tree
+put the two on separate leaves up to 16 ps apart at FF, and hold repair
+buffered 269 of their 448 links in each revision. The flow also reads the
+constraints again once the tree has wires. The port budgets count from the
+register nearest the mean arrival, which the constraints pick when they are
+read, and read on a tree without parasitics they picked an ``r0_vertex``
+register 7 ps ahead of the mean at FF, so hold repair padded every vertex
+input for those 7 ps. Sign-off reads them after its parasitics.
 
 Once the tree is built, the 16 scan chains are cut again. A shift path between
 two flops on one leaf of the tree sees no skew, so the flops are taken leaf by

@@ -407,7 +407,9 @@ so it has no bad input of ours.
      - SLVT cells are at most 32% of the cells
      - a small netlist over the limit
    * - ``check-floorplan``, ``check-floorplan-revb``
-     - utilisation, outline, macro rows, pin edges (rev B's slot pins in the
+     - utilisation (a miss listed in ``signoff/pending`` is reported, not
+       failed, and a listed row that no longer misses fails), the base's
+       core, outline, macro rows, pin edges (rev B's slot pins in the
        east third of the north edge), the slot port fence, routing layers
        and scan chains
      - a small layout that breaks the rules, and rev A's layout under rev
@@ -426,8 +428,8 @@ so it has no bad input of ours.
        turned into an OR, which must end not equivalent
    * - ``mask-layers`` (after a metal-only change only)
      - each revision's new GDS differs from the base release's in no base
-       layer (M1, V0 and below). Not run in release 1.4, which is itself the
-       base, and it fails as not run when called there
+       layer (M1, V0 and below). Not run in releases 1.4 and 1.5, each
+       itself a base, and it fails as not run when called there
      - ``mask-layers-fails``: a small pair with one M1 shape moved, and a
        missing file
    * - ``views`` (read-back of each hand-off view)
@@ -461,6 +463,18 @@ so it has no bad input of ours.
      - the routed wire by net class and the scan chains' flop-to-flop
        length are measured, and no class but the spare tie nets is empty
      - ``wire-split-fails``: a placed layout with no routing
+   * - ``drop-maps`` (in ``make release``)
+     - the static drop of each rail is drawn from the sign-off's voltage
+       files, with every pin read
+     - ``drop-maps-fails``: a cut-down run with one voltage that is not a
+       number
+   * - power breakdown (``scripts/power_breakdown.py``, run by hand for the
+       release record)
+     - every class of the sign-off's power is reconciled with its instance
+       power to 0.001 mW, and the synthesized registers are the layout's
+       flops
+     - ``tests/cases/power_breakdown_bad``: an instance table with a cut
+       line
 
 Mutants that no port can see
 ============================
@@ -622,7 +636,8 @@ The sign-off's design check refuses any way of reaching inside the design
 from the bench (``bench/inside``: a ``bind`` by module or by instance, or a
 hierarchical name). So ``design.json`` leaves the file out, and the
 sign-off's own bench runs don't include the assertion. Only ``make bench``
-and ``make bench-poppy`` compile it, and ``make stage-read-rule`` runs both.
+and ``make bench-poppy`` compile it, and ``make stage-read-rule`` runs both,
+as CI does on every landing.
 ``make stage-read-rule-fails`` applies
 ``tests/cases/stage_read_bad/other_bank_busy.patch`` to a copy of the RTL.
 The patch takes the other bank's free term out of admission, so the next

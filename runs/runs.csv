@@ -89,3 +89,32 @@ release-revb-8,9ed2ff215893,SIGNOFF PASS (rev B; release bars); same release run
 drc-seeds-8,9ed2ff215893,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
 signoff-record,9ed2ff215893,SIGNOFF PASS (28 checks; record n/a) with --record on the release layout,61.4,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
 signoff-revb-record,9ed2ff215893,SIGNOFF PASS (rev B; 29 checks; record n/a) with --record on the release layout,40.6,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
+so-cg4,not kept,SIGNOFF FAIL on exceptions and record (the constraints were edited during the run); trial p1: clock gates from 4 bits; power 92.16 mW,35.3,0.0,9.3,0,0,372.60 x 74.52,44.6,not kept,57936,release_1_5.rst
+p2,not kept,routed; p1 with the slot lead at 110 ps; power 93.83 mW (power check only),52.6,0.0,12.1,0,0,372.60 x 74.52,44.6,not kept,not kept,release_1_5.rst
+p3,not kept,routed; a weight on power in synthesis (474 gates); power 93.26 mW (power check only),53.9,0.0,12.1,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
+p4,not kept,routed; gates from 8 bits; power 91.51 mW (power check only),36.0,0.0,not kept,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
+p5,not kept,routed; gates from 16 bits; power 92.81 mW (power check only),26.9,0.0,not kept,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
+p6,not kept,routed; gates from 32 bits; power 90.89 mW (power check only),48.8,0.0,not kept,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
+p7,not kept,routed; gates from 64 bits; power 91.64 mW (power check only),not kept,not kept,not kept,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
+p8,b35f40d95059,routed; p6 with the flow's hold fixes (two tiers); power 90.87 mW (power check only),55.1,0.0,12.1,0,0,372.60 x 74.52,44.3,not kept,not kept,release_1_5.rst
+p9,00c6b20700a5,routed; p8 with enables in the lanes' RTL (proved; not taken); power 90.46 mW (power check only),37.9,0.0,not kept,0,0,372.60 x 74.52,44.4,not kept,not kept,release_1_5.rst
+p10,b35f40d95059,routed; p8 with tier leads of 20 and 10 ps; power 91.07 mW (power check only),50.9,0.0,not kept,0,0,372.60 x 74.52,44.3,not kept,not kept,release_1_5.rst
+p11,b35f40d95059,routed; p8 with a port lead of 45 ps and tiers of 30 and 15 ps; power 91.17 mW (power check only),52.2,0.0,not kept,0,0,372.60 x 74.52,44.3,not kept,not kept,release_1_5.rst
+p12,b35f40d95059,routed; p8 with three tiers; power 92.68 mW (power check only),52.0,0.0,not kept,0,0,372.60 x 74.52,44.3,not kept,not kept,release_1_5.rst
+p13,00c6b20700a5,routed; p9 with three tiers; power 91.60 mW (power check only),36.3,0.0,not kept,0,0,372.60 x 74.52,44.4,not kept,not kept,release_1_5.rst
+p14,00c6b20700a5,routed; p13 with a clock slew aim of 60 ps; power 93.01 mW (power check only),29.2,0.0,not kept,0,0,372.60 x 74.52,44.4,not kept,not kept,release_1_5.rst
+p15,b35f40d95059,routed; p8 with a clock slew aim of 60 ps; power 91.94 mW (power check only),51.7,0.0,not kept,0,0,372.60 x 74.52,44.3,not kept,not kept,release_1_5.rst
+c1,b35f40d95059,routed; p15 with M6 straps at 2.7 um,29.9,0.0,not kept,0,0,372.60 x 74.52,44.3,not kept,not kept,release_1_5.rst
+c2,b35f40d95059,routed; p8 with M6 straps at 2.7 um; power 90.94 mW and drop 1.43% (power and ir checks),39.2,0.0,not kept,0,0,372.60 x 74.52,44.3,not kept,not kept,release_1_5.rst
+signoff-r15,b35f40d95059,SIGNOFF PASS on both revisions with --record on c2 and every own check passing,45.4,0.0,10.1,0,0,372.60 x 74.52,44.3,51.6,57433,release_1_5.rst
+c3,a864c15ffd87,routed; c2 with three tiers and the packers' output registers ungated; power 91.17 mW (power and ir checks),47.1,0.0,not kept,0,0,372.60 x 74.52,44.5,not kept,not kept,release_1_5.rst
+c4,a864c15ffd87,routed; c3 with two tiers; power 91.13 mW (power and ir checks),49.4,0.0,not kept,0,0,372.60 x 74.52,44.5,not kept,not kept,release_1_5.rst
+signoff-r15b,a864c15ffd87,SIGNOFF PASS on both revisions with --record on c3 (own checks stopped by hand when c6 was taken),51.2,0.0,9.5,0,0,372.60 x 74.52,44.5,51.7,57738,release_1_5.rst
+c5,a864c15ffd87,routed; c3 with every vertex input net kept free of hold buffers (hold at FF -28.6 ps in the flow),45.0,0.0,-28.6,0,0,372.60 x 74.52,44.5,not kept,not kept,release_1_5.rst
+c6,a864c15ffd87,routed; c3 with the vertex inputs' shared nets kept free of hold buffers; power 91.17 mW (power and slack checks),50.4,0.0,9.7,0,0,372.60 x 74.52,44.5,not kept,not kept,release_1_5.rst
+signoff-r15c,a864c15ffd87,SIGNOFF PASS on both revisions with --record on c6 and every own check passing (wrote runs/signoff.csv),50.4,0.0,9.7,0,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
+signoff-17,a864c15ffd87,SIGNOFF PASS (29 checks); make release from a clean checkout of 5e659ef (exit 0),50.4,0.0,9.7,0,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
+signoff-revb-14,a864c15ffd87,SIGNOFF PASS (rev B; 30 checks); same release run,37.3,0.0,9.7,0,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
+release-9,a864c15ffd87,SIGNOFF PASS (release bars); same release run,50.4,0.0,9.7,0,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
+release-revb-9,a864c15ffd87,SIGNOFF PASS (rev B; release bars); same release run,37.3,0.0,9.7,0,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
+drc-seeds-9,a864c15ffd87,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
