@@ -107,9 +107,9 @@ set_output_delay {*}$apb_edge -min 0 $scan_apb_output
 
 # Crossings between clk and pclk
 # Core-to-APB paths end in pclk synchronisers or in status that the handshake holds still.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # APB-to-core paths end in clk synchronisers or in the configuration bundle that the handshake holds still.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
@@ -117,6 +117,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and presetn assert at any time and only reach their reset synchronisers.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The reset inputs have no clock, so there is no hold check to make.
 set_false_path -hold -from [get_ports {rst_n presetn}]

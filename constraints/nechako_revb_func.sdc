@@ -1,6 +1,8 @@
 # Nechako-VTC rev B, functional mode: the attribute packer moves beside the tiler
 
 set core_period 909
+# Crossings and asynchronous inputs: one core period
+set crossing_delay 909
 set apb_period 10000
 set scan_enable 0
 

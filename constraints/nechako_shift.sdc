@@ -3,6 +3,8 @@
 set core_period 10000
 set apb_period 10000
 set scan_enable 1
+# Crossings and asynchronous inputs: one core period of the faster grade, which serves both
+set crossing_delay 833
 
 # Every port leaves 40% of the shift period outside the block
 set budget_vertex 0.40

@@ -1,5 +1,5 @@
 # Nechako-VTC rev B, the ECO on rev A's routed layout
-include = ["signoff/nechako_revb.limits.toml", "signoff/nechako.limits.toml", "signoff/nechako_common.toml"]
+include = ["signoff/nechako_revb.limits.toml", "signoff/nechako_common.toml"]
 design = "design.json"
 
 # The RTL and its netlist are rev A's, and the layout is the ECO's. The build folders can be
