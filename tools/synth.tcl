@@ -38,7 +38,7 @@ set ::synthesis_port_lead 45
 # up to 55 ps ahead of the mean arrival, and rev B's pins on the north edge add wire, so synthesis
 # builds that logic for 110 ps in all.
 set ::synthesis_slot_lead 110
-read_sdc -read_dir /opt/signoff constraints/nechako_func.sdc
+read_sdc -read_dir /opt/signoff constraints/nechako_g12_func.sdc
 
 # Sign-off counts port budgets from the mean clock arrival at the registers. A token latency
 # on both clocks makes synthesis count them the same way, rather than handing inputs the
