@@ -5,7 +5,7 @@ REVB_BUILD ?= build/nechako_revb
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(NECHAKO_BUILD)/1_synth.v
-SDC_FUNC ?= constraints/nechako_func.sdc
+SDC_FUNC ?= constraints/nechako_g12_func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 PLACED_NETLIST = $(NECHAKO_BUILD)/placed.v
 
@@ -233,18 +233,33 @@ $(RTL_1_3)/patched:
 POST_LAYOUT_CHECKS += equiv-fold equiv-fold-fails
 
 # Sign-off from a clean checkout: synthesis through rev A's GDS, rev B's ECO on it, the sign-off
-# command for each revision, and the project's own checks of both layouts, which other makefiles
-# add to POST_LAYOUT_CHECKS as targets. Every part runs, and the target fails if any part failed.
+# command for each revision at both speed grades, and the project's own checks of both layouts,
+# which other makefiles add to POST_LAYOUT_CHECKS as targets. The two grades of a revision are
+# signed off side by side, each run with a log of its own. Every part runs, and the target fails
+# if any part failed.
 SIGNOFF_OUT ?= build/signoff-full
 REVB_SIGNOFF_OUT ?= build/signoff-revb
+G12_SIGNOFF_OUT ?= build/signoff-g12
+G12_REVB_SIGNOFF_OUT ?= build/signoff-g12-revb
 SIGNOFF_FLAGS ?=
 POST_LAYOUT_CHECKS ?=
+
+# $(call signoff_pair,CONFIG,OUT,CONFIG,OUT,FLAGS) runs two configurations side by side, each with
+# its log beside its folder, and is true only when both passed.
+define signoff_pair
+mkdir -p $(dir $(2)) $(dir $(4)); \
+signoff run signoff/$(1).toml --out $(2) $(5) > $(2).log 2>&1 & first=$$!; \
+signoff run signoff/$(3).toml --out $(4) $(5) > $(4).log 2>&1 & second=$$!; \
+pair=0; wait $$first || pair=1; wait $$second || pair=1; \
+tail -n 1 $(2).log $(4).log; \
+test $$pair -eq 0
+endef
 
 # The checks are called as plain make, since a recipe that names $(MAKE) runs even under make -n.
 signoff: layout revb
 	@status=0; \
-	signoff run signoff/nechako.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/nechako_revb.toml --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	{ $(call signoff_pair,nechako,$(SIGNOFF_OUT),nechako_g12,$(G12_SIGNOFF_OUT),$(SIGNOFF_FLAGS)); } || status=1; \
+	{ $(call signoff_pair,nechako_revb,$(REVB_SIGNOFF_OUT),nechako_g12_revb,$(G12_REVB_SIGNOFF_OUT),$(SIGNOFF_FLAGS)); } || status=1; \
 	for check in $(POST_LAYOUT_CHECKS); do make --no-print-directory $$check || status=1; done; \
 	exit $$status
 

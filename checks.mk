@@ -114,7 +114,7 @@ check-placed-fails: $(B)/8_repair.odb
 
 # Rev A placement under rev B's constraints and pins
 revb-margin: $(B)/8_repair.odb
-	$(PLACED_CHECK) SDC_REVB=constraints/nechako_revb_func.sdc $(PNR_RUN) flow/revb_margin.tcl \
+	$(PLACED_CHECK) SDC_REVB=constraints/nechako_g12_revb_func.sdc $(PNR_RUN) flow/revb_margin.tcl \
 		> $(B)/revb_margin.log 2>&1 || { tail -20 $(B)/revb_margin.log; exit 1; }
 	@grep -E '^MARGIN|worst slack' $(B)/revb_margin.log
 

@@ -2,7 +2,7 @@
 R := $(REVB_BUILD)
 # The ECO starts from rev A's routed database.
 REVB_START ?= $(B)
-REVB_SDC = constraints/nechako_revb_func.sdc
+REVB_SDC = constraints/nechako_g12_revb_func.sdc
 REVB_OWN = build/own_revb
 REVB_SHIFT_SDC = constraints/nechako_shift.sdc
 REVB_INPUTS = eco/revb.tcl eco/revb_shift.tcl eco/slot_pins.tcl $(REVB_SDC) $(REVB_SHIFT_SDC) \

@@ -80,6 +80,131 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "macro clock gates taken off the tree: [llength $macro_gates]"
 
+# Register clock gates split by location
+# A gate whose registers spread over a lane needs a deep tree of its own, and the tree builder
+# then delays every other register to match it, so the size of the whole tree followed the
+# widest gate. Each gate is copied for every group of registers that one leaf can drive, and
+# each copy stands at the centre of its group, so a gate takes the place of a leaf buffer.
+proc sink_groups {sinks} {
+    global gate_group_sinks gate_group_span
+    set xs [lmap sink $sinks {lindex [centre [$sink getInst]] 0}]
+    set ys [lmap sink $sinks {lindex [centre [$sink getInst]] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $gate_group_sinks && $width + $height <= $gate_group_span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lmap sink $sinks {list [lindex [centre [$sink getInst]] $axis] $sink}]
+    set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+# Nested register clock gates
+# Synthesis gates banks inside modules that the RTL gates as a whole, so such a bank's clock
+# passes two gates, and the tree builder clocked the outer gates up to 264 ps ahead of the last
+# register to make room for both. An inner gate is moved onto the outer gate's clock and takes
+# the AND of both enables. Both latches are open while the clock is low, so the gated clock is
+# the same in every cycle, and in shift each enable is forced by the same scan enable.
+set and_master [[ord::get_db] findMaster $gate_and_cell]
+set merged 0
+set nested 1
+while {$nested} {
+    set nested 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [regexp $macro_gate_pattern [$inst getName]]} {
+            continue
+        }
+        set clock_iterm [$inst findITerm CLK]
+        set outer ""
+        foreach iterm [[$clock_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set outer [$iterm getInst]
+            }
+        }
+        if {$outer eq ""} {
+            continue
+        }
+        set name "[$inst getName]_enable"
+        lassign [centre $inst] x y
+        place_inst -name $name -cell $gate_and_cell -location [list $x $y] -status PLACED
+        set and [$block findInst $name]
+        set enable_iterm [$inst findITerm ENA]
+        [$and findITerm A] connect [[$outer findITerm ENA] getNet]
+        [$and findITerm B] connect [$enable_iterm getNet]
+        set net [odb::dbNet_create $block $name]
+        [$and findITerm Y] connect $net
+        $enable_iterm disconnect
+        $enable_iterm connect $net
+        $clock_iterm disconnect
+        $clock_iterm connect [[$outer findITerm CLK] getNet]
+        incr merged
+        set nested 1
+    }
+}
+puts "nested register clock gates moved onto the outer gate's clock: $merged"
+
+set gate_copy_master [[ord::get_db] findMaster $gate_copy_cell]
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
+        lappend register_gates $inst
+    }
+}
+set gate_copies 0
+foreach gate $register_gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [sink_groups $sinks]
+    set part 0
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+            lassign [centre [$sink getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        if {$part == 0} {
+            $gate swapMaster $gate_copy_master
+            place_inst -name [$gate getName] -location [list $x $y] -status PLACED
+        } else {
+            set name "[$gate getName]_part$part"
+            place_inst -name $name -cell $gate_copy_cell -location [list $x $y] -status PLACED
+            set copy [$block findInst $name]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [clock_net "[$gclk getName]_part$part"]
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $net
+            }
+            incr gate_copies
+        }
+        incr part
+    }
+}
+# Each gate drives its group directly, as a leaf buffer would, and the tree builder balances the
+# gates' clock pins with the other leaves.
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
+        lappend gate_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+set_dont_touch $gate_nets
+puts "register clock gates: [llength $register_gates], copies added: $gate_copies"
+
 # Slices by location
 # The shared slice ends at lane 0's first macro, and each lane slice at the next lane's.
 set slice_edges {}
