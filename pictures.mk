@@ -42,7 +42,8 @@ congestion-images:
 	$(call congestion_image,$(B),congestion,$(SDC_FUNC),Nechako-VTC rev A)
 	$(call congestion_image,$(R),revb_congestion,$(REVB_SDC),Nechako-VTC rev B)
 
-# Static drop of each rail from the sign-off runs of both revisions
+# Static drop of each rail from the 1.2 GHz sign-off runs of both revisions, whose currents are
+# the higher
 # $(call drop_maps,RUN,PREFIX,TITLE)
 define drop_maps
 	python3 scripts/ir_map.py $(1) --out $(PICTURES)/$(2) --title "$(3)"
@@ -53,9 +54,9 @@ endef
 .PHONY: drop-maps drop-maps-fails
 
 drop-maps:
-	$(call require,$(SIGNOFF_OUT)/report.json $(REVB_SIGNOFF_OUT)/report.json)
-	$(call drop_maps,$(SIGNOFF_OUT),reva,Nechako-VTC rev A)
-	$(call drop_maps,$(REVB_SIGNOFF_OUT),revb,Nechako-VTC rev B)
+	$(call require,$(G12_SIGNOFF_OUT)/report.json $(G12_REVB_SIGNOFF_OUT)/report.json)
+	$(call drop_maps,$(G12_SIGNOFF_OUT),reva,Nechako-VTC rev A at 1.2 GHz)
+	$(call drop_maps,$(G12_REVB_SIGNOFF_OUT),revb,Nechako-VTC rev B at 1.2 GHz)
 
 # A run whose voltage file holds a value that is not a number must stop the map.
 drop-maps-fails:

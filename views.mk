@@ -1,6 +1,8 @@
 # Hand-off views of both revisions, included by the top Makefile
 # Each revision gets its database, GDS, netlist, abstract, a timing model and parasitics at every
-# corner, one SDC a mode, and the sign-off command's reports from the last make signoff. Every
+# corner, one SDC a mode, and the sign-off command's reports from the last make signoff. The views
+# are those of the 1.2 GHz grade, whose constraints the layout is built to, and a 1.1 GHz part is
+# the same layout at a longer period. Every
 # view is read back in a fresh session, and a missing report or a failed read-back stops the target.
 VIEWS = build/views
 VIEW_CORNERS = SS TT FF
@@ -173,7 +175,7 @@ excerpts-fails:
 	@echo "the excerpt generator rejected the report without hold_slack_func_FF_ns, as it must"
 
 # Release from a clean checkout: the whole sign-off with the project's own checks, the sign-off
-# command again under its release bars for both revisions, then the views with the reports of
+# command again under its release bars for both revisions at both speed grades, then the views with the reports of
 # those release runs, the hold cell census, the wire split, two more DRC draws on each revision and
 # the pictures of both layouts. Every part runs,
 # and the target fails if any part failed.
@@ -181,10 +183,10 @@ RELEASE_OUT = build/release
 release:
 	@status=0; \
 	make --no-print-directory signoff || status=1; \
-	signoff run signoff/nechako.toml --release --out $(RELEASE_OUT)/nechako || status=1; \
-	signoff run signoff/nechako_revb.toml --release --out $(RELEASE_OUT)/nechako_revb || status=1; \
-	make --no-print-directory views views-check-fails SIGNOFF_OUT=$(RELEASE_OUT)/nechako \
-		REVB_SIGNOFF_OUT=$(RELEASE_OUT)/nechako_revb || status=1; \
+	{ $(call signoff_pair,nechako,$(RELEASE_OUT)/nechako,nechako_g12,$(RELEASE_OUT)/nechako_g12,--release); } || status=1; \
+	{ $(call signoff_pair,nechako_revb,$(RELEASE_OUT)/nechako_revb,nechako_g12_revb,$(RELEASE_OUT)/nechako_g12_revb,--release); } || status=1; \
+	make --no-print-directory views views-check-fails SIGNOFF_OUT=$(RELEASE_OUT)/nechako_g12 \
+		REVB_SIGNOFF_OUT=$(RELEASE_OUT)/nechako_g12_revb || status=1; \
 	make --no-print-directory hold-cells hold-cells-revb hold-cells-fails wire-split wire-split-fails || status=1; \
 	make --no-print-directory drc-seeds || status=1; \
 	make --no-print-directory floorplan-images congestion-images drop-maps drop-maps-fails || status=1; \
