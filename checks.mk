@@ -95,7 +95,7 @@ POST_LAYOUT_CHECKS += scan-flush reset-xcheck slvt-share scan-flush-fails reset-
 # Placed design against its constraints, macros and supplies
 PLACED_CHECK = NECHAKO_BUILD=$(B) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: check-placed check-placed-fails revb-margin ci-function ci-early
+.PHONY: check-placed check-placed-fails revb-margin ci-function ci-early macro-accesses
 
 check-placed: $(B)/8_repair.odb
 	$(PLACED_CHECK) $(PNR_RUN) flow/check_placed.tcl > $(B)/check_placed.log 2>&1 \
@@ -126,3 +126,21 @@ ci-function:
 
 ci-early: $(B)/8_repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def -D build=$(B) --out build/ci/early
+
+# Register file accesses on the sustained workload, each macro's reads and writes beside the
+# transfers that the function needs (indices, new vertices, triangles, FIFO beats). This is a
+# measurement for the run records, and it fails only when the run or its counts are missing.
+ACCESS_BUILD = build/accesses
+ACCESS_COUNTER = tb_checks/vtc_macro_accesses.sv
+
+macro-accesses: $(BENCH_FILES) $(ACCESS_COUNTER) $(BENCH_RTL)
+	@rm -rf $(ACCESS_BUILD) && mkdir -p $(ACCESS_BUILD)
+	@verilator $(VERILATOR_FLAGS) -Mdir $(ACCESS_BUILD) -o $(BENCH_TOP) \
+		$(BENCH_FILES) $(ACCESS_COUNTER) $(BENCH_RTL) > $(ACCESS_BUILD)/build.log 2>&1 \
+		|| { tail -30 $(ACCESS_BUILD)/build.log; exit 1; }
+	@$(ACCESS_BUILD)/$(BENCH_TOP) $(BENCH_ARGS_workload) +verilator+rand+reset+2 +verilator+seed+7 \
+		$(BENCH_PERIOD) > $(ACCESS_BUILD)/workload.log 2>&1 \
+		|| { tail -5 $(ACCESS_BUILD)/workload.log; exit 1; }
+	@test "$$(grep -c '^ACCESSES .* reads ' $(ACCESS_BUILD)/workload.log)" = 17 \
+		|| { echo "the workload run printed no count for some macros"; exit 1; }
+	@grep '^ACCESSES' $(ACCESS_BUILD)/workload.log | sed 's/nechako_tb\.dut\.//; s/\.u_accesses//' | tee $(ACCESS_BUILD)/accesses.txt
