@@ -126,6 +126,7 @@ ci-function:
 
 ci-early: $(B)/8_repair.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def -D build=$(B) --out build/ci/early
+	signoff run signoff/nechako_g12.toml --early $(B)/placed.def -D build=$(B) --out build/ci/early_g12
 
 # Register file accesses on the sustained workload, each macro's reads and writes beside the
 # transfers that the function needs (indices, new vertices, triangles, FIFO beats). This is a

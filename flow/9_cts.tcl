@@ -68,7 +68,7 @@ puts "input ports given a buffer: [llength $port_buffers]"
 
 # Macro clock gates off the tree
 # Each drives one macro clock pin. They join the tree after it is built, from a buffer on their
-# slice's tap, so that the macros are clocked ahead of the registers and meet their 50 ps of
+# side's half trunk, so that the macros are clocked ahead of the registers and meet their 50 ps of
 # input hold without a chain of hold buffers.
 set macro_gates {}
 foreach iterm [$clock_net getITerms] {
@@ -107,7 +107,6 @@ proc sink_groups {sinks} {
 # register to make room for both. An inner gate is moved onto the outer gate's clock and takes
 # the AND of both enables. Both latches are open while the clock is low, so the gated clock is
 # the same in every cycle, and in shift each enable is forced by the same scan enable.
-set and_master [[ord::get_db] findMaster $gate_and_cell]
 set merged 0
 set nested 1
 while {$nested} {
@@ -126,10 +125,12 @@ while {$nested} {
         if {$outer eq ""} {
             continue
         }
+        # The cell and its output net are named apart, since sign-off's netlist reader refuses a
+        # cell and a net of one name.
         set name "[$inst getName]_enable"
         lassign [centre $inst] x y
-        place_inst -name $name -cell $gate_and_cell -location [list $x $y] -status PLACED
-        set and [$block findInst $name]
+        place_inst -name ${name}_and -cell $gate_and_cell -location [list $x $y] -status PLACED
+        set and [$block findInst ${name}_and]
         set enable_iterm [$inst findITerm ENA]
         [$and findITerm A] connect [[$outer findITerm ENA] getNet]
         [$and findITerm B] connect [$enable_iterm getNet]
@@ -613,10 +614,16 @@ while {[llength $nets] > 0} {
 }
 puts "buffers left without loads by the new chains, removed: $removed"
 
-# Macro branches on their taps, after the tree so that they stay ahead of it
-foreach cell $branch_cells net $tap_nets {
-    [$cell findITerm A] connect $net
+# Macro branches on the half trunks, after the tree so that they stay ahead of it
+# With the gates copied to the leaves, the registers are clocked some 45 ps earlier than on
+# release 1.5's tree, and branches on the taps left the macros only 27 ps ahead of them, which
+# cost 278 hold buffers at the macro inputs (trial g3). The half trunks come a tap earlier.
+unset_dont_touch $half_nets
+foreach cell $branch_cells {
+    set side [expr {[lindex [centre $cell] 0] < $root_x ? 0 : 1}]
+    [$cell findITerm A] connect [lindex $half_nets $side]
 }
+set_dont_touch $half_nets
 set_dont_touch [concat $branch_cells $macro_gates]
 set_dont_touch $branch_nets
 detailed_placement
