@@ -146,7 +146,16 @@ while {$nested} {
 }
 puts "nested register clock gates moved onto the outer gate's clock: $merged"
 
-set gate_copy_master [[ord::get_db] findMaster $gate_copy_cell]
+# The smallest gate that drives a group of its size
+proc gate_cell {sinks} {
+    foreach {most cell} $::gate_copy_cells {
+        if {$sinks <= $most} {
+            return $cell
+        }
+    }
+    return $cell
+}
+
 set register_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
@@ -174,12 +183,13 @@ foreach gate $register_gates {
         }
         set x [expr {$sum_x / [llength $group]}]
         set y [expr {$sum_y / [llength $group]}]
+        set cell [gate_cell [llength $group]]
         if {$part == 0} {
-            $gate swapMaster $gate_copy_master
+            $gate swapMaster [[ord::get_db] findMaster $cell]
             place_inst -name [$gate getName] -location [list $x $y] -status PLACED
         } else {
             set name "[$gate getName]_part$part"
-            place_inst -name $name -cell $gate_copy_cell -location [list $x $y] -status PLACED
+            place_inst -name $name -cell $cell -location [list $x $y] -status PLACED
             set copy [$block findInst $name]
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -195,15 +205,18 @@ foreach gate $register_gates {
         incr part
     }
 }
-# Each gate drives its group directly, as a leaf buffer would, and the tree builder balances the
-# gates' clock pins with the other leaves.
-set gate_nets {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
-        lappend gate_nets [[$inst findITerm GCLK] getNet]
+# Where a group is no larger than a leaf, its gate drives it directly, as a leaf buffer would,
+# and the tree builder balances the gates' clock pins with the other leaves. Larger groups get a
+# small tree of their own below the gate.
+if {$gate_group_sinks <= $gate_leaf_sinks} {
+    set gate_nets {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
+            lappend gate_nets [[$inst findITerm GCLK] getNet]
+        }
     }
+    set_dont_touch $gate_nets
 }
-set_dont_touch $gate_nets
 puts "register clock gates: [llength $register_gates], copies added: $gate_copies"
 
 # Slices by location

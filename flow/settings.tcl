@@ -172,10 +172,12 @@ set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set clock_max_skew 30
 set macro_gate_pattern {\.u_(rd|wr)_gate\.u_icg$}
 # Register clock gates are copied for each group of at most this many registers within this
-# half perimeter (um), about what one leaf buffer of the tree drives.
-set gate_group_sinks 16
-set gate_group_span 16.0
-set gate_copy_cell ICGx4_ASAP7_75t_R
+# half perimeter (um), about what one leaf buffer of the tree drives. Each copy is the smallest
+# gate listed for its group's size.
+set gate_group_sinks 32
+set gate_group_span 24.0
+set gate_copy_cells {8 ICGx2_ASAP7_75t_R 16 ICGx3_ASAP7_75t_R 32 ICGx4_ASAP7_75t_R}
+set gate_leaf_sinks 32
 set gate_and_cell AND2x2_ASAP7_75t_R
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # Registers that take an input port through a short path are clocked this far ahead of the
