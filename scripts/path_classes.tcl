@@ -61,6 +61,9 @@ proc depth_of {path} {
             incr cells
         }
     }
+    if {[get_property [get_property $path startpoint] is_port]} {
+        return $cells
+    }
     return [expr {$cells - 1}]
 }
 
