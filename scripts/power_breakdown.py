@@ -416,26 +416,32 @@ def power_by_unit(netlist, instances, groups, macro_loads, clock_pin):
     units.update((name, CLOCK_TREE) for name in groups["clock"])
     units.update((name, PHYSICAL) for name in instances.keys() - netlist.cells.keys())
 
-    sums = collections.defaultdict(lambda: [0] * 7)
+    sums = collections.defaultdict(lambda: [0] * 8)
     for name, unit in units.items():
         cell, internal, switching, leakage, total = instances[name]
         load = macro_loads.get(cell, 0.0)
-        values = (1, internal, switching, leakage, load, total + load, clock_pin.get(name, 0))
+        slvt = 1 if cell.endswith("_SL") and unit != PHYSICAL else 0
+        values = (1, internal, switching, leakage, load, total + load, clock_pin.get(name, 0), slvt)
         sums[unit] = [old + new for old, new in zip(sums[unit], values)]
     sums["total"] = [sum(column) for column in zip(*sums.values())]
-    rows = [[unit, sums[unit][0]] + [mw(value) for value in sums[unit][1:]]
+    def slvt(unit):
+        cells = sums[unit][0] - (sums[PHYSICAL][0] if unit == "total" else 0)
+        return f"{sums[unit][7]} ({100.0 * sums[unit][7] / cells:.1f}%)" if cells and unit != PHYSICAL else "-"
+
+    rows = [[unit, sums[unit][0]] + [mw(value) for value in sums[unit][1:7]] + [slvt(unit)]
             for unit in UNIT_ORDER + [PHYSICAL, "total"]]
 
     section("Power by unit")
-    print(table(["Unit", "Cells", "Internal", "Switching", "Leakage", "Macro load", "Total", "Flop clock pins"],
-                rows))
+    print(table(["Unit", "Cells", "Internal", "Switching", "Leakage", "Macro load", "Total", "Flop clock pins",
+                 "SLVT cells"], rows))
     print("Figures are in mW. Registers, clock gates, macros and tie cells belong to a unit by their instance "
           "name. Every other cell (synthesized logic, hold buffers, rebuffers, restructured logic) goes to the "
           "unit that owns most of the registers, macros, clock gate enables and output ports that its fan-out "
           "reaches before the first register. Cells that reach none of them, such as the scan_out gates, stay "
           "with the spares. Flop clock pins is the part of the flops' internal power spent on the clock pin, "
           "taken per cell type from the flops whose D and Q never toggle (from all its flops where a type has "
-          "fewer than three such) and scaled by each flop's clock activity.\n")
+          "fewer than three such) and scaled by each flop's clock activity. SLVT cells counts the unit's "
+          "cells of the SLVT flavour and their share of the unit's cells, fill, tap and edge cells aside.\n")
     rows = []
     for kind, pattern in REPAIR_KINDS:
         names = [name for name in netlist.cells if re.match(pattern, name)]
