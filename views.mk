@@ -144,13 +144,16 @@ views-check-fails:
 # rule.
 SIGNOFF_RUN ?=
 REVB_SIGNOFF_RUN ?=
+G12_SIGNOFF_RUN ?=
+G12_REVB_SIGNOFF_RUN ?=
 SIGNOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: excerpts excerpts-fails release
 
 excerpts:
-	@test -n "$(SIGNOFF_RUN)" && test -n "$(REVB_SIGNOFF_RUN)" \
-		|| { echo "name the runs: make excerpts SIGNOFF_RUN=... REVB_SIGNOFF_RUN=..."; exit 1; }
+	@test -n "$(SIGNOFF_RUN)" && test -n "$(REVB_SIGNOFF_RUN)" && test -n "$(G12_SIGNOFF_RUN)" \
+		&& test -n "$(G12_REVB_SIGNOFF_RUN)" || { echo "name the runs: make excerpts SIGNOFF_RUN=... \
+		REVB_SIGNOFF_RUN=... G12_SIGNOFF_RUN=... G12_REVB_SIGNOFF_RUN=..."; exit 1; }
 	@mkdir -p $(REVB_OWN)
 	@for def in $(B)/final.def $(R)/final.def; do \
 		grep -q "\"$$def\": \"$$(sha256sum < $$def | cut -d' ' -f1)\"" $(REVB_SIGNOFF_OUT)/report.json \
@@ -162,6 +165,11 @@ excerpts:
 		--report-dir $(SIGNOFF_OUT) --out runs/signoff_rev_a.rst
 	python3 scripts/signoff_excerpts.py --revision "rev B" --run $(REVB_SIGNOFF_RUN) --commit $(SIGNOFF_COMMIT) \
 		--report-dir $(REVB_SIGNOFF_OUT) --eco-count $(REVB_OWN)/eco_count.log --out runs/signoff_rev_b.rst
+	python3 scripts/signoff_excerpts.py --revision "rev A at 1.2 GHz" --run $(G12_SIGNOFF_RUN) \
+		--commit $(SIGNOFF_COMMIT) --report-dir $(G12_SIGNOFF_OUT) --out runs/signoff_g12_rev_a.rst
+	python3 scripts/signoff_excerpts.py --revision "rev B at 1.2 GHz" --run $(G12_REVB_SIGNOFF_RUN) \
+		--commit $(SIGNOFF_COMMIT) --report-dir $(G12_REVB_SIGNOFF_OUT) --eco-count $(REVB_OWN)/eco_count.log \
+		--out runs/signoff_g12_rev_b.rst
 
 # The generator on a cut-down report without one figure; it must fail on that figure.
 excerpts-fails:
