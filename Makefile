@@ -245,11 +245,13 @@ SIGNOFF_FLAGS ?=
 POST_LAYOUT_CHECKS ?=
 
 # $(call signoff_pair,CONFIG,OUT,CONFIG,OUT,FLAGS) runs two configurations side by side, each with
-# its log beside its folder, and is true only when both passed.
+# its log beside its folder, and is true only when both passed. Each run takes half the cores: two
+# runs on all of them took the machine's 47 GB and one was stopped for memory.
+SIGNOFF_CORES ?= 7
 define signoff_pair
 mkdir -p $(dir $(2)) $(dir $(4)); \
-signoff run signoff/$(1).toml --out $(2) $(5) > $(2).log 2>&1 & first=$$!; \
-signoff run signoff/$(3).toml --out $(4) $(5) > $(4).log 2>&1 & second=$$!; \
+signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(2) $(5) > $(2).log 2>&1 & first=$$!; \
+signoff run signoff/$(3).toml -j $(SIGNOFF_CORES) --out $(4) $(5) > $(4).log 2>&1 & second=$$!; \
 pair=0; wait $$first || pair=1; wait $$second || pair=1; \
 tail -n 1 $(2).log $(4).log; \
 test $$pair -eq 0
