@@ -579,3 +579,87 @@ Findings of the release 1.1 review
        kit's wide power via rule.
      - the grid stage's check (it stopped the offset-0.5 grid); the
        sign-off's drc check
+
+Findings of the release 1.5 review and the 1.2 GHz grade
+========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 53
+     - The clock tree's size was left to chance: trials with the same tree
+       settings built 910 to 2,588 buffers, and on release 1.5's netlist at
+       833 ps the builder made 2,583 and clocked the packers' gates 264 ps
+       ahead of the last register.
+     - medium
+     - Synthesis gates banks inside the packers and the staging logic, which
+       the RTL gates as a whole, so their registers passed two gates, and
+       the packers' gates drove up to 575 registers across 200 um. The tree
+       stage moves each inner gate onto its outer gate's clock with the AND
+       of both enables, and copies every register gate for groups of
+       registers by place (at most 128 within 40 um), each copy at its
+       group's centre. The macro branches hang on the half trunks, since the
+       registers now come earlier. On three netlists that differ only in the
+       slot ready logic the tree still varies by more than 10%, which is
+       listed in ``signoff/pending``.
+     - trials m1, s1, o2, o3, g3 to g6, p1 to p3, q100, q120
+       (``runs/release_2_0.rst``, The clock tree)
+   * - 54
+     - The record said that every register file access serves the function,
+       but gave no count, and the register files take 79% of the power.
+     - low
+     - Counters bound into the lanes and the writer give each macro's reads
+       and writes on the workload beside the transfers that the function
+       needs. Each count equals its need, so no access can be gated. Pairing
+       two triangles a write would halve the triangle writes but needs a
+       register and a flush at each close in every lane, and is not done.
+     - ``make macro-accesses`` (``runs/release_2_0.rst``, Register file
+       accesses)
+   * - 55
+     - Shift-path hold buffers doubled from 94 to 192 when the clock gates
+       came in.
+     - low
+     - In release 1.5, 154 of the 192 sat on the 630 chain links that leave
+       or enter a leaf behind a clock gate (98 between the leaves of two
+       gates), 15 on the 124 links between free leaves and 23 on the 12,710
+       links within a leaf. The gated subtrees hung below gates near the
+       root, so their leaves' arrivals differed by the gates' subtrees. With
+       nested gates merged and the gates copied by place, 60 lie on 612
+       such links and 86 in all. The chains already run leaf by leaf, so
+       reordering them gains nothing more.
+     - ``hold-cells`` (``runs/release_2_0.rst``, Hold buffers)
+   * - 56
+     - Rev B's worst path ran from ``slot1_ready`` through an ``AO32x2``
+       that drives 24 enables, with 37.3 ps of slack at 909 ps, which 833
+       ps would take.
+     - low
+     - Synthesis at 833 ps builds the ready logic again. Copying the gate
+       that drives the 24 selects (trial s2) cut that stage from 73.6 to
+       46.4 ps, but the path then met hold by less, hold repair put a
+       38 ps buffer on the skid register's input, and rev B's slot inputs
+       fell from +49.0 to +23.0 ps in the flow. The copy is not taken.
+     - trial s2; sign-off of ``nechako_g12_revb`` (``runs/release_2_0.rst``,
+       The slot ready path)
+   * - 57
+     - At 833 ps, release 1.5's netlist after the tree missed setup by
+       47.4 ps from ``axi_wready`` to the enable of the AXI data's clock
+       gate, two cells deep, since the gate was clocked 280 ps before the
+       registers' mean arrival.
+     - medium
+     - With the gate copies placed among their registers, each copy is
+       clocked near the registers' arrival.
+     - trial m1 (``scripts/path_classes.tcl``); sign-off of ``nechako_g12``
+   * - 58
+     - The constraints bounded the crossings and the reset inputs by 909 ps
+       in every mode, which the 1.2 GHz grade's limit of 833 ps does not
+       allow.
+     - medium
+     - Each functional mode bounds them by its own core period, and scan
+       shift by 833 ps, which serves both grades.
+     - sign-off of all four configurations, exceptions and crossings

@@ -17,18 +17,23 @@ A has the slot stream pins on the east edge. Rev B, for the GPU floorplan
 that puts the attribute packer beside the tiler, has them in the east third
 of the north edge and asks the top for tighter budgets on the vertex and slot
 streams. Rev B is an ECO on rev A's routed database, described at the end of
-this note. Both revisions pass sign-off in the release runs of release 1.5,
-release-9 (rev A) and release-revb-9 (rev B). The figures below come from
-those runs unless another run is named, and release 1.4's (release-8,
-release-revb-8) where a section says so. Release 1.5 keeps release 1.4's
-function, ports and floorplan and takes power out of it (section Release
-1.5). Release 1.4 is a new base with
-release 1.3's function (section Metal-only changes) on release 1.2's
-floorplan, release 1.3 added two register fields in metal alone on release
-1.2's base, release 1.2 added spare cell islands to the base, and release
-1.1 changed only the layout flow, so ports, outline and supply straps are as
-release 1.0 had them, and so are the pins but for some of rev B's slot pins
-(see below).
+this note.
+
+Release 2.0 adds a 1.2 GHz speed grade. One layout of each revision serves
+both grades: it is signed off with ``clk`` at 833 ps and at 909 ps, with
+every port budget the same share of the period. A 1.1 GHz part is the same
+layout clocked slower. Both revisions pass sign-off at both grades in the
+release runs of release 2.0 (section Release 2.0 names them). The figures
+below come from those runs unless another run is named; where a section
+gives one figure, it is the 1.2 GHz grade's, and release 1.5's
+(release-9, release-revb-9) follows where a section says so. Release 1.5
+keeps release 1.4's function, ports and floorplan and takes power out of it
+(section Release 1.5). Release 1.4 is a new base with release 1.3's
+function (section Metal-only changes) on release 1.2's floorplan, release
+1.3 added two register fields in metal alone on release 1.2's base, release
+1.2 added spare cell islands to the base, and release 1.1 changed only the
+layout flow, so ports, outline and supply straps are as release 1.0 had
+them, and so are the pins but for some of rev B's slot pins (see below).
 
 Outline and pins
 ================

@@ -68,7 +68,7 @@ puts "input ports given a buffer: [llength $port_buffers]"
 
 # Macro clock gates off the tree
 # Each drives one macro clock pin. They join the tree after it is built, from a buffer on their
-# side's half trunk, so that the macros are clocked ahead of the registers and meet their 50 ps of
+# slice's tap, so that the macros are clocked ahead of the registers and meet their 50 ps of
 # input hold without a chain of hold buffers.
 set macro_gates {}
 foreach iterm [$clock_net getITerms] {
@@ -79,145 +79,6 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 puts "macro clock gates taken off the tree: [llength $macro_gates]"
-
-# Register clock gates split by location
-# A gate whose registers spread over a lane needs a deep tree of its own, and the tree builder
-# then delays every other register to match it, so the size of the whole tree followed the
-# widest gate. Each gate is copied for every group of registers that one leaf can drive, and
-# each copy stands at the centre of its group, so a gate takes the place of a leaf buffer.
-proc sink_groups {sinks} {
-    global gate_group_sinks gate_group_span
-    set xs [lmap sink $sinks {lindex [centre [$sink getInst]] 0}]
-    set ys [lmap sink $sinks {lindex [centre [$sink getInst]] 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $gate_group_sinks && $width + $height <= $gate_group_span} {
-        return [list $sinks]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed [lmap sink $sinks {list [lindex [centre [$sink getInst]] $axis] $sink}]
-    set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
-}
-
-# Nested register clock gates
-# Synthesis gates banks inside modules that the RTL gates as a whole, so such a bank's clock
-# passes two gates, and the tree builder clocked the outer gates up to 264 ps ahead of the last
-# register to make room for both. An inner gate is moved onto the outer gate's clock and takes
-# the AND of both enables. Both latches are open while the clock is low, so the gated clock is
-# the same in every cycle, and in shift each enable is forced by the same scan enable.
-set merged 0
-set nested 1
-while {$nested} {
-    set nested 0
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]] || [regexp $macro_gate_pattern [$inst getName]]} {
-            continue
-        }
-        set clock_iterm [$inst findITerm CLK]
-        set outer ""
-        foreach iterm [[$clock_iterm getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                set outer [$iterm getInst]
-            }
-        }
-        if {$outer eq ""} {
-            continue
-        }
-        # The cell and its output net are named apart, since sign-off's netlist reader refuses a
-        # cell and a net of one name.
-        set name "[$inst getName]_enable"
-        lassign [centre $inst] x y
-        place_inst -name ${name}_and -cell $gate_and_cell -location [list $x $y] -status PLACED
-        set and [$block findInst ${name}_and]
-        set enable_iterm [$inst findITerm ENA]
-        [$and findITerm A] connect [[$outer findITerm ENA] getNet]
-        [$and findITerm B] connect [$enable_iterm getNet]
-        set net [odb::dbNet_create $block $name]
-        [$and findITerm Y] connect $net
-        $enable_iterm disconnect
-        $enable_iterm connect $net
-        $clock_iterm disconnect
-        $clock_iterm connect [[$outer findITerm CLK] getNet]
-        incr merged
-        set nested 1
-    }
-}
-puts "nested register clock gates moved onto the outer gate's clock: $merged"
-
-# The smallest gate that drives a group of its size
-proc gate_cell {sinks} {
-    foreach {most cell} $::gate_copy_cells {
-        if {$sinks <= $most} {
-            return $cell
-        }
-    }
-    return $cell
-}
-
-set register_gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
-        lappend register_gates $inst
-    }
-}
-set gate_copies 0
-foreach gate $register_gates {
-    set gclk [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gclk getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-        }
-    }
-    set groups [sink_groups $sinks]
-    set part 0
-    foreach group $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach sink $group {
-            lassign [centre [$sink getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        set cell [gate_cell [llength $group]]
-        if {$part == 0} {
-            $gate swapMaster [[ord::get_db] findMaster $cell]
-            place_inst -name [$gate getName] -location [list $x $y] -status PLACED
-        } else {
-            set name "[$gate getName]_part$part"
-            place_inst -name $name -cell $cell -location [list $x $y] -status PLACED
-            set copy [$block findInst $name]
-            foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [clock_net "[$gclk getName]_part$part"]
-            [$copy findITerm GCLK] connect $net
-            foreach sink $group {
-                $sink disconnect
-                $sink connect $net
-            }
-            incr gate_copies
-        }
-        incr part
-    }
-}
-# Where a group is no larger than a leaf, its gate drives it directly, as a leaf buffer would,
-# and the tree builder balances the gates' clock pins with the other leaves. Larger groups get a
-# small tree of their own below the gate.
-if {$gate_group_sinks <= $gate_leaf_sinks} {
-    set gate_nets {}
-    foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
-            lappend gate_nets [[$inst findITerm GCLK] getNet]
-        }
-    }
-    set_dont_touch $gate_nets
-}
-puts "register clock gates: [llength $register_gates], copies added: $gate_copies"
 
 # Slices by location
 # The shared slice ends at lane 0's first macro, and each lane slice at the next lane's.
@@ -627,16 +488,10 @@ while {[llength $nets] > 0} {
 }
 puts "buffers left without loads by the new chains, removed: $removed"
 
-# Macro branches on the half trunks, after the tree so that they stay ahead of it
-# With the gates copied to the leaves, the registers are clocked some 45 ps earlier than on
-# release 1.5's tree, and branches on the taps left the macros only 27 ps ahead of them, which
-# cost 278 hold buffers at the macro inputs (trial g3). The half trunks come a tap earlier.
-unset_dont_touch $half_nets
-foreach cell $branch_cells {
-    set side [expr {[lindex [centre $cell] 0] < $root_x ? 0 : 1}]
-    [$cell findITerm A] connect [lindex $half_nets $side]
+# Macro branches on their taps, after the tree so that they stay ahead of it
+foreach cell $branch_cells net $tap_nets {
+    [$cell findITerm A] connect $net
 }
-set_dont_touch $half_nets
 set_dont_touch [concat $branch_cells $macro_gates]
 set_dont_touch $branch_nets
 detailed_placement

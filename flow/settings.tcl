@@ -171,17 +171,6 @@ set macro_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set macro_gate_pattern {\.u_(rd|wr)_gate\.u_icg$}
-# Register clock gates are copied for each group of at most this many registers within this
-# half perimeter (um). Each copy is the smallest gate listed for its group's size. A group of up
-# to gate_leaf_sinks registers is driven by its gate as a leaf, and a larger one gets a small tree
-# below its gate, which stops with the gate. Gates only at the leaves cost 3 mW of clock power
-# on the workload, since the whole tree above them runs in every cycle (trial p1: 94.35 mW at
-# 1.1 GHz, 99.37 mW at 1.2 GHz; trial p3 with groups of 128: 97.96 mW at 1.2 GHz).
-set gate_group_sinks 128
-set gate_group_span 40.0
-set gate_copy_cells {8 ICGx2_ASAP7_75t_R 16 ICGx3_ASAP7_75t_R 32 ICGx4_ASAP7_75t_R}
-set gate_leaf_sinks 32
-set gate_and_cell AND2x2_ASAP7_75t_R
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # Registers that take an input port through a short path are clocked this far ahead of the
 # mean arrival (ps, slow corner). Ahead of the tree their hold from the ports reads about -10 ps at
