@@ -594,21 +594,23 @@ Findings of the release 1.5 review and the 1.2 GHz grade
      - covered by
    * - 53
      - The clock tree's size was left to chance: trials with the same tree
-       settings built 910 to 2,588 buffers, and on release 1.5's netlist at
-       833 ps the builder made 2,583 and clocked the packers' gates 264 ps
-       ahead of the last register.
+       settings built 910 to 2,588 buffers. At 833 ps, release 1.5's flow
+       built 1,033 and 1,023 buffers on two netlists that differ only in
+       the slot ready logic and 3,021 on a third, whose mean arrival came
+       66 ps later.
      - medium
-     - Synthesis gates banks inside the packers and the staging logic, which
-       the RTL gates as a whole, so their registers passed two gates, and
-       the packers' gates drove up to 575 registers across 200 um. The tree
-       stage moves each inner gate onto its outer gate's clock with the AND
-       of both enables, and copies every register gate for groups of
-       registers by place (at most 128 within 40 um), each copy at its
-       group's centre. The macro branches hang on the half trunks, since the
-       registers now come earlier. On three netlists that differ only in the
-       slot ready logic the tree still varies by more than 10%, which is
-       listed in ``signoff/pending``.
-     - trials m1, s1, o2, o3, g3 to g6, p1 to p3, q100, q120
+     - Traced: synthesis gates banks inside the modules that the RTL gates
+       as a whole, so 134 banks pass two gates, and the packers' gates
+       drive 575 registers over up to 200 um. The tree builder clocks a
+       gate ahead of its registers by the depth of the tree below it (up to
+       264 ps) and delays the rest of the tree to match. Merging the nested
+       gates and copying each gate for groups of its registers by place cut
+       the mean arrival's spread over the three netlists to 17 ps, but the
+       buffer count still moved by more than 10%, gates at the leaves cost
+       the power target, and the project's proof of rev B against the RTL
+       (``equiv-revb``) could not prove either change. The release keeps
+       release 1.5's tree stage. Listed in ``signoff/pending``.
+     - trials m1, s1, o2, o3, g3 to g6, p1 to p3, q100, q120, mo, nm, ctl
        (``runs/release_2_0.rst``, The clock tree)
    * - 54
      - The record said that every register file access serves the function,
@@ -625,36 +627,41 @@ Findings of the release 1.5 review and the 1.2 GHz grade
      - Shift-path hold buffers doubled from 94 to 192 when the clock gates
        came in.
      - low
-     - In release 1.5, 154 of the 192 sat on the 630 chain links that leave
-       or enter a leaf behind a clock gate (98 between the leaves of two
-       gates), 15 on the 124 links between free leaves and 23 on the 12,710
-       links within a leaf. The gated subtrees hung below gates near the
-       root, so their leaves' arrivals differed by the gates' subtrees. With
-       nested gates merged and the gates copied by place, 60 lie on 612
-       such links and 86 in all. The chains already run leaf by leaf, so
-       reordering them gains nothing more.
-     - ``hold-cells`` (``runs/release_2_0.rst``, Hold buffers)
+     - In release 1.5, 149 of the hold cells on the chains sat on the 630
+       links that leave or enter a leaf behind a clock gate (95 between the
+       leaves of two gates), 15 on the 124 links between free leaves and 23
+       on the 12,710 links within a leaf. The gated branches hang below
+       gates near the root, so their leaves' arrivals differ by those
+       branches. The chains already run leaf by leaf. With the gates merged
+       and copied (trial p3) 59 lay on such links, but that tree is not
+       taken (finding 53), so the cause stands.
+     - ``scripts/scan_link_holds.tcl``; ``hold-cells``
+       (``runs/release_2_0.rst``, Hold buffers)
    * - 56
      - Rev B's worst path ran from ``slot1_ready`` through an ``AO32x2``
        that drives 24 enables, with 37.3 ps of slack at 909 ps, which 833
        ps would take.
      - low
-     - Synthesis at 833 ps builds the ready logic again. Copying the gate
-       that drives the 24 selects (trial s2) cut that stage from 73.6 to
-       46.4 ps, but the path then met hold by less, hold repair put a
-       38 ps buffer on the skid register's input, and rev B's slot inputs
-       fell from +49.0 to +23.0 ps in the flow. The copy is not taken.
+     - Synthesis at 833 ps builds the ready logic again, and the select now
+       passes an ``OA21x2`` and an ``INVx1`` that drive 17 and 8 pins.
+       Copying the gates that drive more than 8 pins (trial s2) cut the
+       select's stage from 73.6 to 46.4 ps, but the path then met hold by
+       less, since the skid registers are clocked about 37 ps ahead of the
+       mean and the port's minimum delay is 0, and hold repair put a 38 ps
+       buffer on the register's input; rev B's slot inputs fell from +49.0
+       to +23.0 ps in the flow, so the copies are not taken.
      - trial s2; sign-off of ``nechako_g12_revb`` (``runs/release_2_0.rst``,
        The slot ready path)
    * - 57
      - At 833 ps, release 1.5's netlist after the tree missed setup by
        47.4 ps from ``axi_wready`` to the enable of the AXI data's clock
-       gate, two cells deep, since the gate was clocked 280 ps before the
+       gate, three cells deep, since the gate was clocked 280 ps before the
        registers' mean arrival.
      - medium
-     - With the gate copies placed among their registers, each copy is
-       clocked near the registers' arrival.
-     - trial m1 (``scripts/path_classes.tcl``); sign-off of ``nechako_g12``
+     - Synthesis builds for 833 ps, and the path is two cells deep with
+       +31.7 ps after the tree (trial s1, the release's layout).
+     - trial m1 and the release's tree stage (``scripts/path_classes.tcl``);
+       sign-off of ``nechako_g12``
    * - 58
      - The constraints bounded the crossings and the reset inputs by 909 ps
        in every mode, which the 1.2 GHz grade's limit of 833 ps does not
