@@ -90,8 +90,8 @@ drc-seeds-8,9ed2ff215893,DRC seeds 5 and 6 on both revisions all PASS; same rele
 signoff-record,9ed2ff215893,SIGNOFF PASS (28 checks; record n/a) with --record on the release layout,61.4,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
 signoff-revb-record,9ed2ff215893,SIGNOFF PASS (rev B; 29 checks; record n/a) with --record on the release layout,40.6,0.0,10.0,0,0,372.60 x 74.52,46.8,54.0,64165,release_1_4.rst
 so-cg4,not kept,SIGNOFF FAIL on exceptions and record (the constraints were edited during the run); trial p1: clock gates from 4 bits; power 92.16 mW,35.3,0.0,9.3,0,0,372.60 x 74.52,44.6,not kept,57936,release_1_5.rst
-p2,not kept,routed; p1 with the slot lead at 110 ps; power 93.83 mW (power check only),52.6,0.0,12.1,0,0,372.60 x 74.52,44.6,not kept,not kept,release_1_5.rst
-p3,not kept,routed; a weight on power in synthesis (474 gates); power 93.26 mW (power check only),53.9,0.0,12.1,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
+p2,not kept,routed; p1 with the slot lead at 110 ps; power 93.83 mW (power check only),52.6,0.0,12.1,not read,0,372.60 x 74.52,44.6,not kept,not kept,release_1_5.rst
+p3,not kept,routed; a weight on power in synthesis (474 gates); power 93.26 mW (power check only),53.9,0.0,12.1,not read,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
 p4,not kept,routed; gates from 8 bits; power 91.51 mW (power check only),36.0,0.0,not kept,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
 p5,not kept,routed; gates from 16 bits; power 92.81 mW (power check only),26.9,0.0,not kept,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
 p6,not kept,routed; gates from 32 bits; power 90.89 mW (power check only),48.8,0.0,not kept,0,0,372.60 x 74.52,not kept,not kept,not kept,release_1_5.rst
@@ -118,3 +118,14 @@ signoff-revb-14,a864c15ffd87,SIGNOFF PASS (rev B; 30 checks); same release run,3
 release-9,a864c15ffd87,SIGNOFF PASS (release bars); same release run,50.4,0.0,9.7,0,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
 release-revb-9,a864c15ffd87,SIGNOFF PASS (rev B; release bars); same release run,37.3,0.0,9.7,0,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
 drc-seeds-9,a864c15ffd87,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.5,51.7,57724,release_1_5.rst
+m1,a864c15ffd87,9_cts at 833 ps (release 1.5's netlist and flow),-47.4,-50.2,0.5,not run,not run,372.60 x 74.52,44.5,53,55420,release_2_0.rst
+s1,6a49f75bcc86,final GDS at 833 ps (synthesis at 833 ps; release 1.5's tree stage); slack clocks electrical PASS at 833 ps,32.4 (tree stage),0.0,12.1 (flow FF),not read,not run,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+g3,6a49f75bcc86,final GDS (nested gates merged; gates copied for 16 registers); 1534 hold cells,34.2 (flow),0.0,12.1 (flow),not read,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+g6,6a49f75bcc86,final GDS (g3 with macro branches on the half trunks); rev B at 833 ps every check PASS but the record (no row yet); 100.76 mW; rev A's run stopped for memory,39.2 (flow),0.0,12.1 (flow),not read,0 (rev B),372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+p2,6a49f75bcc86,final GDS (gates copied for 24 registers); 99.94 mW at 1.2 GHz,22.6 (flow),0.0,12.1 (flow),not read,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+p1,6a49f75bcc86,final GDS (gates copied for 32 registers); --record runs of 0f1c6d4 PASS at both grades; 99.37 and 94.35 mW,28.7,0.0,8.7,not read,0,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+p3,6a49f75bcc86,final GDS (groups of 128 with subtrees); --record runs of b44778e PASS on all four; equiv-revb INCONCLUSIVE,29.0,0.0,9.0,not read,0,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+s2,6a49f75bcc86,final GDS (slot ready gates copied to 8 pins); rev B slot +23.0 ps in the flow; not taken,14.9 (flow),0.0,12.1 (flow),not read,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+mo,6a49f75bcc86,9_cts (nested gates merged alone); equiv on the tree stage's netlist INCONCLUSIVE,not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+nm,6a49f75bcc86,9_cts (gates copied alone); equiv on the tree stage's netlist undecided after 660 s,not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+ctl,6a49f75bcc86,9_cts (release 1.5's tree stage); equiv on the tree stage's netlist EQUIVALENT,not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
