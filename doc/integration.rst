@@ -181,25 +181,25 @@ than it.
      - scan shift, both revisions
    * - vertex streams
      - ``clk``
-     - 40% (363.6 ps)
-     - 50% (454.5 ps)
+     - 40% (333.2 ps at 1.2 GHz, 363.6 ps at 1.1 GHz)
+     - 50% (416.5 ps, 454.5 ps)
      - 50%
      - 40% (4 ns)
    * - slot streams
      - ``clk``
-     - 45% (409.05 ps)
-     - 55% (499.95 ps)
+     - 45% (374.85 ps, 409.05 ps)
+     - 55% (458.15 ps, 499.95 ps)
      - 55%
      - 40% (4 ns)
    * - descriptor
      - ``clk``
-     - 45% (409.05 ps)
+     - 45% (374.85 ps, 409.05 ps)
      - 45%
      - 45%
      - 40% (4 ns)
    * - AXI
      - ``clk``
-     - 50% (454.5 ps)
+     - 50% (416.5 ps, 454.5 ps)
      - 50%
      - 50%
      - 40% (4 ns)
@@ -211,7 +211,7 @@ than it.
      - 40% (4 ns)
    * - scan chains 0 to 14
      - ``clk``
-     - 40% (363.6 ps)
+     - 40% (333.2 ps, 363.6 ps)
      - 40%
      - 40%
      - 40% (4 ns)
@@ -231,40 +231,43 @@ where it is a constant and is not timed. In scan shift both clocks run at
 10 ns and all ports have 40% of the period outside.
 
 Inside the block, inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and
-outputs as loading 5 fF. The table gives the margins left inside.
+outputs as loading 5 fF. The table gives the margins left inside at each
+grade, with release 1.5's (release-9, release-revb-9) in parentheses.
 
 .. list-table::
    :header-rows: 1
 
    * - worst slack
-     - rev A (release-9)
-     - rev B (release-revb-9)
+     - rev A, 1.2 GHz / 1.1 GHz
+     - rev B, 1.2 GHz / 1.1 GHz
    * - setup, functional, SS
-     - +50.4 ps (release 1.4: +61.4 ps)
-     - +37.3 ps (+40.6 ps)
+     - +30.4 / +64.6 ps (+50.4 ps)
+     - +19.0 / +53.2 ps (+37.3 ps)
    * - setup of the vertex inputs, SS
-     - +91.9 ps (+90.9 ps)
-     - +91.0 ps (+88.2 ps)
+     - +46.9 / +84.9 ps (+91.9 ps)
+     - +46.9 / +84.9 ps (+91.0 ps)
    * - setup of the slot inputs, SS
-     - +50.4 ps (+61.4 ps)
-     - +37.3 ps (+40.6 ps)
+     - +30.4 / +64.6 ps (+50.4 ps)
+     - +19.0 / +53.2 ps (+37.3 ps)
+   * - setup of the AXI inputs, SS
+     - +41.6 / +79.6 ps
+     - +41.6 / +79.6 ps
    * - hold, FF, both modes
-     - +9.7 ps (+10.0 ps)
-     - +9.7 ps (+10.0 ps)
+     - +10.4 ps (+9.7 ps)
+     - +10.8 ps (+9.7 ps)
    * - setup, scan shift, SS
-     - +264.3 ps (+246.4 ps)
-     - +264.3 ps (+246.4 ps)
+     - +240.5 ps (+264.3 ps)
+     - +240.5 ps (+264.3 ps)
 
 In both revisions the worst setup path runs from a slot ready input into
-the slot port's skid buffer (``slot1_ready`` into
-``g_lane[1].u_slot_out.skid0`` in both), so the slot inputs are where the
-margin is thinnest. The vertex inputs' worst path runs from ``vtx2_valid`` to
-lane 2's slot debt counter. In release 1.3 it ended at the ready flop,
-through the spare ``AND2x2`` of the ``TRI64`` wait (+56.9 ps), and release
-1.4 synthesises the wait into the ready logic. The worst hold path at FF runs
-between two lanes' packer registers, and the worst at the ports from
-``vtx1_index[27]`` into its port register (+10.7 ps). The sign-off excerpts
-(section Port budgets) give every port class.
+the slot port register (``slot2_ready`` into
+``g_lane[2].u_slot_out.port_data[7]`` in rev A, ``slot0_ready`` into
+``g_lane[0].u_slot_out.port_data[1]`` in rev B), so the slot inputs are
+where the margin is thinnest. The vertex inputs' worst path runs from
+``vtx0_last``. The worst hold path at FF runs from ``vtx0_z[20]`` into its
+port register in rev A (+10.4 ps) and between two of lane 0's packer
+registers in rev B (+10.8 ps). The sign-off excerpts (section Port budgets)
+give every port class.
 
 Clocks
 ======
@@ -281,42 +284,39 @@ Clocks
      - port register skew, SS
    * - ``clk``
      - south, M5, x 185.484
-     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz) or 909 ps (1.1 GHz)
      - 10 ns
-     - 308.0, 227.1, 182.1 ps (release 1.4: 268.3, 197.8, 159.1 ps)
-     - 30.2 ps (33.6 ps)
+     - 303.0, 223.2, 178.9 ps (release 1.5: 308.0, 227.1, 182.1 ps)
+     - 40.8 ps (30.2 ps)
    * - ``pclk``
      - west, M4, y 15.372
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 125.0, 88.9, 69.2 ps (64.5, 46.5, 36.7 ps)
-     - 1.6 ps (0.6 ps)
+     - 120.0, 85.1, 65.9 ps (125.0, 88.9, 69.2 ps)
+     - 1.2 ps (1.6 ps)
 
 The arrival is the mean insertion delay from the clock pin to the clock pins
-of the port registers (1228 on ``clk`` and 110 on ``pclk`` in functional
-mode), on the block's extracted wires, in release-9. It is the same in both
-modes, and rev B's figures in release-revb-9 agree, since the ECO left the
-clock tree alone. Release 1.5's trees are deeper than release 1.4's, since
-the tree builder balances every register against those behind the clock
-gates that synthesis added, so the arrivals grew by 39.7 ps on ``clk`` and
-60.5 ps on ``pclk`` at SS. The top must balance its registers on these
-interfaces to the new arrivals. The top should balance its registers on these interfaces
-to the same arrival. Where its registers see the edge earlier or later, the
-difference comes out of, or adds to, the shares above. The skew column is
-the furthest port register from that mean. It is larger than in release 1.0
-(8.7 ps) on purpose: the 576 vertex input registers are clocked ahead of the
-mean to meet hold from their ports with fewer buffers, and the furthest,
-``g_lane[0].u_lane.u_input.in_w[8]``, lies 30.2 ps before it at SS (20.0 ps
-at FF for ``in_index[17]``), inside the 45.45 ps (5% of the period) that
-sign-off allows. Across all registers the skew is 46.2 ps at SS (release
-1.4: 47.5 ps), and the slowest clock pin slew is 33.1 ps at TT.
+of the port registers (1227 on ``clk`` and 110 on ``pclk`` in functional
+mode), on the block's extracted wires, in the release runs.
+It is the same at both grades, since they share the layout, the same in both
+modes, and rev B's figures agree, since the ECO left the clock tree alone.
+The top balances its registers on these interfaces to the same arrival.
+Where its registers see the edge earlier or later, the difference comes out
+of, or adds to, the shares above. The skew column is the furthest port
+register from that mean: the 576 vertex input registers are clocked ahead
+of the mean to meet hold from their ports with fewer buffers, and the
+furthest, ``g_lane[0].u_lane.u_input.in_z[15]``, lies 40.8 ps before it at
+SS (24.0 ps at FF), inside the 5% of the period that sign-off allows
+(41.65 ps at 833 ps, 45.45 ps at 909 ps). Across all registers the skew is 52.3 ps at SS,
+and the slowest clock pin slew is 34.2 ps.
 
 Uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
 modes, with 5% OCV on cells and wires and 10% on the register files.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. ``clk`` and
 ``pclk`` are asynchronous, and all paths between them inside the block end
-in a synchroniser or in data that a handshake holds still, bounded at 909 ps.
-The top need not relate the two clocks.
+in a synchroniser or in data that a handshake holds still, bounded at one
+core period (833 ps at 1.2 GHz, 909 ps at 1.1 GHz, and 833 ps in scan
+shift). The top need not relate the two clocks.
 
 Resets
 ======
@@ -415,51 +415,60 @@ The straps stand in pairs, ``VSS`` to the west of ``VDD`` with 0.128 um
 between them.
 
 The static IR drop inside the block was computed with ideal supplies on all
-18 straps of each net, at 0.7 V, for the 91.2 mW that the sustained
-workload draws at TT. It is 1.43% (10.0 mV) on ``VDD`` and 1.13% (7.9 mV) on
-``VSS`` in release-9, worst at the clock buffer of lane 1's register files
+18 straps of each net, at 0.7 V, for the power that the sustained workload
+draws at TT: 95.75 mW at 1.2 GHz and 91.04 mW at 1.1 GHz. At 1.2 GHz it is
+1.56% (10.9 mV) on ``VDD`` and 1.22% (8.56 mV) on ``VSS``, and at 1.1 GHz
+1.44% and 1.13%, worst at the clock buffer of lane 1's register files
 (``clk_macro_branch_lane1``, x 188.352, y 74.79) in the top row, which the
-M1 and M2 rails feed, and the same in release-revb-9.
-Both figures are estimates, because they rest on the register files' power
-(see below). The specification allows 2% per rail, and the chip's drop down
-to the straps adds to the block's. The top must therefore feed every strap
-and keep its drop at the straps within what remains, which is 0.57%
-(4.0 mV) on ``VDD`` and 0.87% (6.1 mV) on ``VSS`` by this estimate. Release 1.4 left the chip 0.27% on ``VDD`` and 0.26% on
-``VSS`` (1.73% and 1.74% inside the block). The maps of both rails are
+M1 and M2 rails feed, and the same in rev B. Both figures are estimates,
+because they rest on the register files' power (see below). The
+specification allows 2% per rail, and the chip's drop down to the straps
+adds to the block's. The top must therefore feed every strap and keep its
+drop at the straps within what remains, which is 0.44% (3.1 mV) on ``VDD``
+and 0.78% (5.5 mV) on ``VSS`` for a 1.2 GHz part by this estimate (0.57%
+and 0.87% in release 1.5 at 1.1 GHz). The maps of both rails at 1.2 GHz are
 ``runs/reva_VDD_drop.png`` and ``runs/reva_VSS_drop.png`` (``make
 drop-maps``).
 
-The power of the sustained workload at TT, by class, in release-9 against
-release 1.4 (release-8):
+The power of the sustained workload at TT, by class, in the release runs
+against release 1.5 (release-9):
 
 .. list-table::
    :header-rows: 1
 
    * - class (mW)
-     - release 1.4
-     - release 1.5
+     - release 2.0, 1.2 GHz
+     - release 2.0, 1.1 GHz
+     - release 1.5, 1.1 GHz
    * - total
-     - 94.31
+     - 95.75
+     - 91.04
      - 91.17
    * - register files (estimated load + Liberty)
+     - 74.99 (32.80 + 42.19)
      - 71.95 (32.80 + 39.15)
      - 71.94 (32.80 + 39.14)
    * - flops
-     - 12.41
+     - 10.79
+     - 9.92
      - 9.95
    * - clock tree and gates
-     - 6.02
+     - 6.07
+     - 5.57
      - 5.68
    * - other logic
-     - 3.94
+     - 3.90
+     - 3.60
      - 3.59
    * - of the total: leakage
+     - 2.35
      - 2.35
      - 2.34
 
 The power and its breakdown by unit come from the sign-off's instance power
-(``runs/power_1_5.rst``, written by ``scripts/power_breakdown.py``). Like the
-drop, they are estimates, since the register files' figures are.
+(``runs/power_2_0_g12.rst`` and ``runs/power_2_0.rst``, written by
+``scripts/power_breakdown.py``). Like the drop, they are estimates, since
+the register files' figures are.
 
 Register files
 ==============
@@ -539,9 +548,11 @@ Hand-off views
 Each revision is handed off as a set of views that ``make views`` builds from
 its routed database, into ``build/views/nechako/`` for rev A and
 ``build/views/nechako_revb/`` for rev B. Each file is named ``nechako_vtc``
-with the corner or mode appended. The views of release 1.4 are built from
-commit 0c3dbd6, which ``commit.txt`` in each folder repeats, with the RTL
-folded at commit 7280546 (run views-8).
+with the corner or mode appended. The views of release 2.0 are those of the
+1.2 GHz grade: the functional SDC has ``clk`` at 833 ps and the reports are
+those of the 1.2 GHz release runs, and a 1.1 GHz part uses the same views at
+the longer period. ``commit.txt`` in each folder gives the commit that built
+them.
 
 .. list-table::
    :header-rows: 1
@@ -890,3 +901,44 @@ block. The changes that the chip sees:
      - 57 islands placed again with release 1.4's mix, the base of the next
        metal-only change (``masks.mk`` names release 1.5)
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a full mask set, a new base, with release 1.5's function at
+the ports, cycle for cycle, and a second speed grade. One layout of each
+revision is signed off at 1.2 GHz (``nechako_g12``, ``nechako_g12_revb``)
+and at 1.1 GHz (``nechako``, ``nechako_revb``). The changes that the chip
+sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - change
+   * - function, ports, registers
+     - none; ``rtl/``, the ports and the register map are release 1.5's
+   * - clock
+     - ``clk`` at 833 ps or 909 ps; every port budget the same share of the
+       period (see Port budgets), crossings and asynchronous inputs bounded
+       by one core period
+   * - outline, pins, macro places
+     - none
+   * - masks
+     - every layer is new (a full mask set); the block is synthesised for
+       833 ps and laid out again, and ``masks.mk`` names release 2.0 as the
+       base of the next metal-only change
+   * - power
+     - 95.75 mW at 1.2 GHz and 91.04 mW at 1.1 GHz on the sign-off workload
+       at TT (91.17 mW in release 1.5)
+   * - static drop
+     - 1.56% on ``VDD`` and 1.22% on ``VSS`` inside the block at 1.2 GHz,
+       which leaves the chip 0.44% and 0.78%
+   * - clock tree
+     - mean arrival at the port registers 303.0 ps at SS on ``clk`` (308.0
+       ps) and 120.0 ps on ``pclk`` (125.0 ps); port register skew 40.8 ps
+       (30.2 ps) against the 41.65 ps that 833 ps allows (see Clocks)
+   * - hand-off views
+     - built from the 1.2 GHz sign-off runs and the 1.2 GHz constraints; a
+       1.1 GHz part uses the same views at the longer period

@@ -12,7 +12,8 @@ AXI4, tells the tiler where each block is, and tells the attribute packer which
 slot each corner was given.
 
 The block is one flat level, ``nechako``, with top module ``nechako_vtc``, in
-ASAP7 at 1.1 GHz with the kit's two-port register-file macros. The ports and
+ASAP7 with the kit's two-port register-file macros. One layout serves two
+speed grades, 1.2 GHz and 1.1 GHz. The ports and
 registers are listed in the Nechako-VTC interface document. This document
 describes how the block works inside and how it is laid out.
 
@@ -535,7 +536,7 @@ Modes and scan
      - ``pclk``
    * - ``func``
      - 0
-     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz) or 909 ps (1.1 GHz)
      - 10 ns, asynchronous to ``clk``
    * - ``shift``
      - 1
@@ -545,6 +546,12 @@ Modes and scan
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock in both modes.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 on cells and nets and 10% on the macros, whose only timing view is typical.
+Each grade has its own functional constraints (``constraints/nechako_g12_func.sdc``
+at 833 ps and ``constraints/nechako_func.sdc`` at 909 ps, and the same pair
+for rev B), with every port budget the same share of the period and the
+crossings bounded by one core period. Synthesis and the layout use the
+1.2 GHz constraints, so the 1.1 GHz grade is the same layout at a longer
+period, with 76 ps more inside every register-to-register path.
 
 Every port is registered at the edge of the block, and the time left inside
 is the period minus the share that the specification gives outside it. The

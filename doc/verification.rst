@@ -28,7 +28,7 @@ no DPI, no file output and no hierarchical reference into the design.
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
 streams, ``+tri64=1`` for the workload with the triangle limit) and takes the
-core clock period from ``+period_ns``, 0.909 ns in every run here. ``pclk`` starts 3.7 ns late and runs at 10.02 ns. At exactly
+core clock period from ``+period_ns``, 0.909 ns in every run here (the function does not depend on it, and the sign-off of the 1.2 GHz grade runs the same bench at 0.833 ns). ``pclk`` starts 3.7 ns late and runs at 10.02 ns. At exactly
 10 ns it would be within 0.1% of eleven ``clk`` periods, and a crossing would
 see almost the same phase all through a run. At 10.02 ns its edges sweep the
 whole ``clk`` period every 45 ``pclk`` cycles. ``make bench`` builds the
@@ -475,6 +475,30 @@ so it has no bad input of ours.
        flops
      - ``tests/cases/power_breakdown_bad``: an instance table with a cut
        line
+
+The release records also rest on four measurements, which report figures
+and judge nothing, so they have no bad input. ``macro-accesses`` fails when
+its run or one of its 17 counts is missing, and the scripts stop on a
+database that they cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - what it gives
+   * - ``make macro-accesses``
+     - each register file's reads and writes on the workload, from counters
+       bound into the lanes and the writer
+       (``tb_checks/vtc_macro_accesses.sv``), beside the indices, new
+       vertices, triangles and AXI beats that the function needs
+   * - ``scripts/path_classes.tcl``
+     - a stage's setup endpoints by class, with the worst path of each and
+       its depth in cells
+   * - ``scripts/tree_arrivals.tcl``
+     - the clock arrival at the registers after the tree stage, at both
+       corners
+   * - ``scripts/scan_link_holds.tcl``
+     - the hold cells on the scan links, by leaf, free or gated
 
 Mutants that no port can see
 ============================
