@@ -9,7 +9,53 @@ cycle, so ``rtl/`` and the bench are unchanged, and so are the outline, the
 pins and the macro places. Every port budget keeps its share of the period,
 and the crossings and asynchronous inputs are bounded by one core period.
 
-@RELEASE_RUN@
+It was made from a clean checkout of commit bfd3e3f, with an empty build
+folder and an empty home folder, by ``make release``, started at 21:25. Its
+``make signoff`` synthesised the RTL, laid out rev A from scratch, ran rev
+B's ECO on it, ran the sign-off command on all four configurations, two at
+a time (runs signoff-18, signoff-g12-1, signoff-revb-15,
+signoff-g12-revb-1), and every own post-layout check, and all passed. The
+release bars then passed for rev A at both grades (runs release-10 and
+release-g12-1). At about 22:30 the machine's disk filled with this
+session's trial folders: rev B's two release runs stopped with a traceback,
+the views stopped on a key file that could not be written, the DRC draws
+could not make their folder, and the target ended without exit code 0 (its
+last line could not be written). The trial folders were deleted, and the
+parts that had not run were run again by the same commands in the same
+checkout and build folder: rev B's release runs (release-revb-10,
+release-g12-revb-1, side by side, 24 min), ``hold-cells``,
+``hold-cells-revb``, ``hold-cells-fails``, ``wire-split``,
+``wire-split-fails``, ``floorplan-images``, ``congestion-images``,
+``drop-maps``, ``drop-maps-fails`` and ``drc-seeds`` (24 min), and ``views``
+with ``views-check-fails`` from the 1.2 GHz release runs (run views-10). A
+complete ``make release`` that exits 0 from one clean checkout is still
+owed. The eight verdicts were::
+
+    SIGNOFF PASS nechako: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_g12_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS nechako_g12_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The routed DEFs (sha256 301f0002bf9b for rev A and b54d4f1666be for rev B)
+are byte-identical to those of the --record runs that wrote
+``runs/signoff.csv``, and the record check held every main figure to them.
+Every own post-layout check passed and was seen to fail on its bad input,
+and the four DRC draws passed:
+
+.. code-block:: text
+
+   nechako seed 5:      PASS  drc  3 of 3 items passed, 344 s
+   nechako_revb seed 5: PASS  drc  3 of 3 items passed, 313 s
+   nechako seed 6:      PASS  drc  3 of 3 items passed, 347 s
+   nechako_revb seed 6: PASS  drc  3 of 3 items passed, 319 s
+
+The excerpts of the four runs of ``make signoff`` are in
+``runs/signoff_rev_a.rst``, ``runs/signoff_rev_b.rst``,
+``runs/signoff_g12_rev_a.rst`` and ``runs/signoff_g12_rev_b.rst``.
 
 Measurement and plan
 --------------------
@@ -373,8 +419,8 @@ Figures
 -------
 
 Every figure below comes from the --record runs on the layouts of
-commit da7a9e2, which the release run rebuilt byte for byte (see the top of
-this record), and release 1.5's from its release runs (release-9,
+commit da7a9e2, which the release run rebuilt byte for byte and whose
+figures its record check matched (see the top of this record), and release 1.5's from its release runs (release-9,
 release-revb-9). Slacks are at SS for setup and at FF for hold unless named.
 
 .. list-table::

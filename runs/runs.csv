@@ -129,3 +129,13 @@ s2,6a49f75bcc86,final GDS (slot ready gates copied to 8 pins); rev B slot +23.0 
 mo,6a49f75bcc86,9_cts (nested gates merged alone); equiv on the tree stage's netlist INCONCLUSIVE,not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
 nm,6a49f75bcc86,9_cts (gates copied alone); equiv on the tree stage's netlist undecided after 660 s,not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
 ctl,6a49f75bcc86,9_cts (release 1.5's tree stage); equiv on the tree stage's netlist EQUIVALENT,not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+record-20,6a49f75bcc86,SIGNOFF PASS on all four configurations with --record (layouts of da7a9e2; runs/signoff.csv),30.4 (1.2 GHz) / 64.6 (1.1 GHz),0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-18,6a49f75bcc86,SIGNOFF PASS (29 checks; 1.1 GHz); make signoff of make release from a clean checkout of bfd3e3f,64.6,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-g12-1,6a49f75bcc86,SIGNOFF PASS (29 checks; 1.2 GHz); same release run,30.4,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-revb-15,6a49f75bcc86,SIGNOFF PASS (rev B; 30 checks; 1.1 GHz); same release run,53.2,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-g12-revb-1,6a49f75bcc86,SIGNOFF PASS (rev B; 30 checks; 1.2 GHz); same release run,19.0,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-10,6a49f75bcc86,SIGNOFF PASS (release bars; 1.1 GHz); same release run,64.6,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-g12-1,6a49f75bcc86,SIGNOFF PASS (release bars; 1.2 GHz); same release run,30.4,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-revb-10,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.1 GHz); run again in the release checkout after the disk filled,53.2,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-g12-revb-1,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.2 GHz); run again in the release checkout after the disk filled,19.0,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+drc-seeds-10,6a49f75bcc86,DRC seeds 5 and 6 on both revisions all PASS; run again in the release checkout after the disk filled,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
