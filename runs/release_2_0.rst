@@ -27,7 +27,9 @@ release-g12-revb-1, side by side, 24 min), ``hold-cells``,
 ``hold-cells-revb``, ``hold-cells-fails``, ``wire-split``,
 ``wire-split-fails``, ``floorplan-images``, ``congestion-images``,
 ``drop-maps``, ``drop-maps-fails`` and ``drc-seeds`` (24 min), and ``views``
-with ``views-check-fails`` from the 1.2 GHz release runs (run views-10). A
+with ``views-check-fails`` from the 1.2 GHz release runs (run views-10,
+whose ``commit.txt`` reads bfd3e3f with ``-dirty``, since the sign-off
+excerpts had been written into that checkout; no view reads them). A
 complete ``make release`` that exits 0 from one clean checkout is still
 owed. The eight verdicts were::
 
