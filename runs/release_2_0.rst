@@ -9,29 +9,20 @@ cycle, so ``rtl/`` and the bench are unchanged, and so are the outline, the
 pins and the macro places. Every port budget keeps its share of the period,
 and the crossings and asynchronous inputs are bounded by one core period.
 
-It was made from a clean checkout of commit bfd3e3f, with an empty build
-folder and an empty home folder, by ``make release``, started at 21:25. Its
-``make signoff`` synthesised the RTL, laid out rev A from scratch, ran rev
-B's ECO on it, ran the sign-off command on all four configurations, two at
-a time (runs signoff-18, signoff-g12-1, signoff-revb-15,
-signoff-g12-revb-1), and every own post-layout check, and all passed. The
-release bars then passed for rev A at both grades (runs release-10 and
-release-g12-1). At about 22:30 the machine's disk filled with this
-session's trial folders: rev B's two release runs stopped with a traceback,
-the views stopped on a key file that could not be written, the DRC draws
-could not make their folder, and the target ended without exit code 0 (its
-last line could not be written). The trial folders were deleted, and the
-parts that had not run were run again by the same commands in the same
-checkout and build folder: rev B's release runs (release-revb-10,
-release-g12-revb-1, side by side, 24 min), ``hold-cells``,
-``hold-cells-revb``, ``hold-cells-fails``, ``wire-split``,
-``wire-split-fails``, ``floorplan-images``, ``congestion-images``,
-``drop-maps``, ``drop-maps-fails`` and ``drc-seeds`` (24 min), and ``views``
-with ``views-check-fails`` from the 1.2 GHz release runs (run views-10,
-whose ``commit.txt`` reads bfd3e3f with ``-dirty``, since the sign-off
-excerpts had been written into that checkout; no view reads them). A
-complete ``make release`` that exits 0 from one clean checkout is still
-owed. The eight verdicts were::
+It was made from a clean checkout of commit f031ee3, with an empty build
+folder and an empty home folder, by ``make release``, started at 23:25 on
+the 25th and ended with exit code 0 after 89 min (5,340 s). Its ``make
+signoff`` synthesised the RTL, laid out rev A from scratch, ran rev B's ECO
+on it, ran the sign-off command on all four configurations, two at a time
+at seven threads each (runs signoff-19, signoff-g12-2, signoff-revb-16,
+signoff-g12-revb-2), and every own post-layout check, and all passed. The
+release bars then passed for both revisions at both grades (runs
+release-11, release-g12-2, release-revb-11, release-g12-revb-2), the views
+were built from the 1.2 GHz release runs and read back with every bad view
+rejected (run views-11, ``commit.txt`` f031ee3bdda2 on both revisions), and
+the hold census, the wire split, two more DRC draws on each revision (run
+drc-seeds-11), the pictures and the drop maps followed. The eight verdicts
+were::
 
     SIGNOFF PASS nechako: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS nechako_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -50,10 +41,23 @@ and the four DRC draws passed:
 
 .. code-block:: text
 
-   nechako seed 5:      PASS  drc  3 of 3 items passed, 344 s
-   nechako_revb seed 5: PASS  drc  3 of 3 items passed, 313 s
-   nechako seed 6:      PASS  drc  3 of 3 items passed, 347 s
-   nechako_revb seed 6: PASS  drc  3 of 3 items passed, 319 s
+   nechako seed 5:      PASS  drc  3 of 3 items passed, 219 s
+   nechako_revb seed 5: PASS  drc  3 of 3 items passed, 229 s
+   nechako seed 6:      PASS  drc  3 of 3 items passed, 237 s
+   nechako_revb seed 6: PASS  drc  3 of 3 items passed, 216 s
+
+Commits after bfd3e3f and up to f031ee3 changed records, documents and
+pictures only. An earlier ``make release`` from a clean checkout of
+bfd3e3f, started at 21:25, passed the same ``make signoff`` (runs
+signoff-18, signoff-g12-1, signoff-revb-15, signoff-g12-revb-1) and rev A's
+release bars (release-10, release-g12-1). At about 22:30 the machine's disk
+filled with trial folders: rev B's two release runs stopped with a
+traceback, the views and DRC draws could not write, and the target ended
+without exit code 0. The parts that had not run then passed when run again
+in the same checkout (release-revb-10, release-g12-revb-1, drc-seeds-10,
+views-10), but that did not make one complete run, so the run above was
+made from a new checkout with the trial folders deleted and the free disk
+checked first (66 GB).
 
 The excerpts of the four runs of ``make signoff`` are in
 ``runs/signoff_rev_a.rst``, ``runs/signoff_rev_b.rst``,

@@ -139,3 +139,12 @@ release-g12-1,6a49f75bcc86,SIGNOFF PASS (release bars; 1.2 GHz); same release ru
 release-revb-10,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.1 GHz); run again in the release checkout after the disk filled,53.2,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
 release-g12-revb-1,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.2 GHz); run again in the release checkout after the disk filled,19.0,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
 drc-seeds-10,6a49f75bcc86,DRC seeds 5 and 6 on both revisions all PASS; run again in the release checkout after the disk filled,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-19,6a49f75bcc86,SIGNOFF PASS (29 checks; 1.1 GHz); make signoff of make release from a clean checkout of f031ee3 (exit code 0),64.6,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-g12-2,6a49f75bcc86,SIGNOFF PASS (29 checks; 1.2 GHz); same release run,30.4,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-revb-16,6a49f75bcc86,SIGNOFF PASS (rev B; 30 checks; 1.1 GHz); same release run,53.2,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+signoff-g12-revb-2,6a49f75bcc86,SIGNOFF PASS (rev B; 30 checks; 1.2 GHz); same release run,19.0,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-11,6a49f75bcc86,SIGNOFF PASS (release bars; 1.1 GHz); same release run,64.6,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-g12-2,6a49f75bcc86,SIGNOFF PASS (release bars; 1.2 GHz); same release run,30.4,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-revb-11,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.1 GHz); same release run,53.2,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+release-g12-revb-2,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.2 GHz); same release run,19.0,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+drc-seeds-11,6a49f75bcc86,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
