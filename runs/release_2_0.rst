@@ -173,7 +173,13 @@ had no answer after 660 s with the copies alone (trial nm), and proved
 release 1.5's tree in under a minute (trial ctl). The sign-off's own equiv
 and rtl checks had passed, but a check that fails stays in, so the
 release keeps release 1.5's tree stage (commit da7a9e2) and finding 1
-stays open in ``signoff/pending``:
+stays open in ``signoff/pending``. After the release run, p3's tree stage
+was built again on the release's placed netlist (trial p3-eq, the same
+1,336 buffers), and the proof's job was tried in six variants: another hint
+stage from the placed netlist, other modes, a named reset and paired
+registers. None ended EQUIVALENT, and 10,667 registers behind merged or
+copied gates stayed without a partner (``tools/README.rst``). The trials
+of the tree were:
 
 .. list-table::
    :header-rows: 1

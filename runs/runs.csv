@@ -148,3 +148,4 @@ release-g12-2,6a49f75bcc86,SIGNOFF PASS (release bars; 1.2 GHz); same release ru
 release-revb-11,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.1 GHz); same release run,53.2,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
 release-g12-revb-2,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.2 GHz); same release run,19.0,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
 drc-seeds-11,6a49f75bcc86,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
+p3-eq,6a49f75bcc86,9_cts (trial p3's tree stage built again on the release's placed netlist; 1336 tree buffers); equiv of the tree stage's netlist INCONCLUSIVE or without verdict in six job variants (tools/README.rst),not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
