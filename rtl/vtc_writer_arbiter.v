@@ -19,7 +19,7 @@ module vtc_writer_arbiter (
     output wire        push,
     output reg  [1:0]  push_lane,
     output reg  [6:0]  push_words,
-    output reg  [39:0] pointer,
+    output wire [39:0] pointer,
     output reg         region_full,
     output wire        busy
 );
@@ -133,13 +133,19 @@ module vtc_writer_arbiter (
     end
 
     // write pointer
+    // It carries bit 40, so a block that ends at 2^40 leaves no room rather
+    // than wrapping to address 0.
+    reg [40:0] write_pointer;
+
+    assign pointer = write_pointer[39:0];
+
     always @(posedge clk) begin
         if (rst) begin
-            pointer <= 40'd0;
+            write_pointer <= 41'd0;
         end else if (load) begin
-            pointer <= cfg_base;
+            write_pointer <= {1'b0, cfg_base};
         end else if (push) begin
-            pointer <= pointer + {29'd0, push_words, 4'b0000};
+            write_pointer <= write_pointer + {30'd0, push_words, 4'b0000};
         end
     end
 
@@ -163,7 +169,7 @@ module vtc_writer_arbiter (
             room <= 42'd0;
         end else begin
             region_end <= {1'b0, region_base} + {9'd0, region_size};
-            room <= {1'b0, region_end} - {2'b00, pointer};
+            room <= {1'b0, region_end} - {1'b0, write_pointer};
         end
     end
 

@@ -231,7 +231,21 @@ module nechako_tb;
         core_resets++;
     end
 
-    always @(posedge rst_n) core_high_edges = 0;
+    // A reset input that rises in the time step of a clock edge may be seen at
+    // that edge or at the next, in whatever order the simulator runs the two
+    // events, so that edge counts as neither and either release is taken.
+    realtime core_clock_time = -1.0;
+    realtime core_rise_time = -1.0;
+    bit      core_rise_on_edge = 1'b0;
+    realtime apb_clock_time = -1.0;
+    realtime apb_rise_time = -1.0;
+    bit      apb_rise_on_edge = 1'b0;
+
+    always @(posedge rst_n) begin
+        core_high_edges = 0;
+        core_rise_time = $realtime;
+        core_rise_on_edge = core_clock_time == $realtime;
+    end
 
     always @(negedge presetn) begin
         apb_low_edges = 0;
@@ -239,23 +253,31 @@ module nechako_tb;
         sb.apb_reset();
     end
 
-    always @(posedge presetn) apb_high_edges = 0;
+    always @(posedge presetn) begin
+        apb_high_edges = 0;
+        apb_rise_time = $realtime;
+        apb_rise_on_edge = apb_clock_time == $realtime;
+    end
 
     always @(posedge clk) begin
+        core_clock_time = $realtime;
         if (!rst_n) core_low_edges++;
+        else if ($realtime == core_rise_time) core_rise_on_edge = 1'b1;
         else core_high_edges++;
     end
 
     always @(posedge pclk) begin
+        apb_clock_time = $realtime;
         if (!presetn) apb_low_edges++;
+        else if ($realtime == apb_rise_time) apb_rise_on_edge = 1'b1;
         else apb_high_edges++;
     end
 
     // Transfers count from the fifth edge after the reset input rises; the
     // outputs still hold their reset values before that.
-    wire core_live = rst_n && core_high_edges >= 5;
-    wire core_quiet = (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 4);
-    wire apb_quiet = (!presetn && apb_low_edges >= 4) || (presetn && apb_high_edges <= 4);
+    wire core_live = rst_n && core_high_edges >= 5 - int'(core_rise_on_edge);
+    wire core_quiet = (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 4 - int'(core_rise_on_edge));
+    wire apb_quiet = (!presetn && apb_low_edges >= 4) || (presetn && apb_high_edges <= 4 - int'(apb_rise_on_edge));
 
     // ------------------------------------------------------------------
     // clk side, once a cycle at the falling edge: take the transfers of the
@@ -708,20 +730,35 @@ module nechako_tb;
         bit     all_started;
         real    rate;
         int     limit;
+        int     width;
+        int     drain_mesh;
+        int     drain_longest;
 
         if (!$value$plusargs("tri64=%d", limit)) limit = 0;
+        // The bench may neither set the design's parameters nor look inside
+        // it, so a build at another packer width states it with +pack_width.
+        if (!$value$plusargs("pack_width=%d", width)) width = 64;
         power_on(50.0);
         configure(40'h00_8000_0000, 32'h0100_0000, limit != 0 ? 32'd5 : 32'd1);
         irq_sources_quiet();
         sb.set_readies(100, 100, 100, 100, 0, 0);
 
-        // Drain figure: cycles from the handshake edge of the corner that
+        // Drain figures: cycles from the handshake edge of the corner that
         // closes a full block to the edge of the block's last W beat, with
         // lane 0 alone and every AXI ready and the descriptor ready high.
-        // With TRI64 the same stream makes two blocks, and no figure.
+        // The mesh block has 48 words, and the longest block, at full widths,
+        // 76. With TRI64 the mesh stream makes two blocks, and no figure.
         sb.drain_measure_lane = limit != 0 ? -1 : 0;
         sb.push_full_block(0, 32'h0001_0000);
         wait_drained(3000);
+        drain_mesh = sb.drain_cycles;
+        drain_longest = -1;
+        if (limit == 0) begin
+            sb.drain_cycles = -1;
+            sb.push_longest_block(0, 32'h0002_0000);
+            wait_drained(3000);
+            drain_longest = sb.drain_cycles;
+        end
         sb.drain_measure_lane = -1;
 
         // Sustained mesh traffic. The geometry pipes are not in step, so each
@@ -755,8 +792,14 @@ module nechako_tb;
         rate = real'(end_total - start_total) / real'(end_cycle - start_cycle);
         if (limit == 0) begin
             $display("FIGURE indices_per_cycle %0.3f", rate);
-            $display("FIGURE drain_cycles %0d", sb.drain_cycles);
-            if (sb.drain_cycles < 0) sb.fail("drain figure not measured");
+            $display("FIGURE drain_cycles %0d", drain_mesh);
+            $display("FIGURE drain_cycles_longest %0d", drain_longest);
+            if (drain_mesh < 0 || drain_longest < 0) sb.fail("drain figure not measured");
+            // About 64 cycles at 128 bits, inversely to the packer width: the
+            // 76-word block gets 100 cycles to its last beat at 128.
+            else if (drain_longest > 100 * 128 / width)
+                sb.fail($sformatf("the 76-word block took %0d cycles to drain at a packer width of %0d, limit %0d",
+                                  drain_longest, width, 100 * 128 / width));
         end else begin
             $display("FIGURE indices_per_cycle_tri64 %0.3f", rate);
             if (sb.limit_blocks == 0) sb.fail("no block closed at the triangle limit");
@@ -1055,6 +1098,33 @@ module nechako_tb;
         wait_drained(20000);
         check_quiescent();
         limit_against_full_region();
+        region_at_address_top();
+    endtask
+
+    // A region that ends at 2^40 holds exactly three one-triangle blocks of
+    // three words. The fourth block waits for room, since a block never
+    // passes BASE + SIZE, and goes only to the BASE of the next enable rise.
+    task automatic region_at_address_top();
+        bit [31:0] value;
+        longint    blocks_before;
+        apb_write(CTRL, 32'd0);
+        wait_cycles(100);
+        configure(40'hff_ffff_ff70, 32'h0000_0090);
+        wait_cycles(30);
+        blocks_before = sb.blocks_total;
+        for (int t = 0; t < 4; t++)
+            sb.push_triangle(0, 32'h0c00_0000 + 3 * t, 32'h0c00_0001 + 3 * t, 32'h0c00_0002 + 3 * t, 1, 3);
+        wait_stopped(300, 20000);
+        if (sb.blocks_total - blocks_before != 3)
+            sb.fail($sformatf("%0d blocks described in a region of three blocks at the top of the address space", sb.blocks_total - blocks_before));
+        apb_read(STATUS, value);
+        if (!value[STATUS_REGION_FULL]) sb.fail($sformatf("STATUS %h with a block waiting at the top of the address space", value));
+        apb_write(CTRL, 32'd0);
+        wait_cycles(100);
+        configure(40'h0a_0000_0000, 32'h0001_0000);
+        wait_drained(20000);
+        if (sb.blocks_total - blocks_before != 4) sb.fail("the waiting block was not written after the enable rose at a new BASE");
+        check_quiescent();
     endtask
 
     // The triangle limit against a staging bank that stays busy. With no

@@ -93,7 +93,8 @@ package vtc_bench_pkg;
         bit [31:0]   size_reg = '0;
         bit [31:0]   core_size = '0;
         bit          pointer_known = 0;
-        bit [39:0]   expect_pointer = '0;
+        // one bit wider than an address, so a region that ends at 2^40 stays full
+        bit [40:0]   expect_pointer = '0;
         bit [39:0]   region_base = '0;
         bit          enable_rule = 0;
         bit          draining [4];
