@@ -25,6 +25,18 @@ BENCH_ARGS_enable_drop = +test=enable_drop
 BENCH_ARGS_random_seed2 = +test=random +seed=2
 BENCH_ARGS_workload_tri64 = +test=workload +tri64=1
 
+# The design at a packer width of 128, from a copy of the top whose default width is changed,
+# since the bench may not set the design's parameters. The bench reads the width from +pack_width.
+WIDE_RUNS = workload region
+WIDE_ARGS = +pack_width=128
+WIDE_RTL_DIR = $(SIM_BUILD)/rtl_128
+WIDE_RTL = $(WIDE_RTL_DIR)/nechako_vtc.v $(filter-out rtl/nechako_vtc.v,$(BENCH_RTL))
+
+$(WIDE_RTL_DIR)/nechako_vtc.v: rtl/nechako_vtc.v
+	@mkdir -p $(WIDE_RTL_DIR)
+	sed 's/^\(    parameter PACK_WIDTH = \)64$$/\1128/' $< > $@
+	@grep -q '^    parameter PACK_WIDTH = 128$$' $@ || { echo "the top's PACK_WIDTH default was not found"; rm -f $@; exit 1; }
+
 # Verilator, from a random start state in every flop and memory
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
 	--x-initial unique --x-assign unique --top-module $(BENCH_TOP)
@@ -45,7 +57,25 @@ $(SIM_BUILD)/verilator/run_%.log: $(VERILATOR_BIN) FORCE
 	printf '%-14s %-60s %6d ms\n' $* "$$(grep -E '^(BENCH|FIGURE)' $@ | tr '\n' ' ')" $$(( (end - start) / 1000000 )); \
 	test $$status = 0 && test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|Error' $@; exit 1; }
 
-bench: $(addprefix $(SIM_BUILD)/verilator/run_,$(addsuffix .log,$(BENCH_RUNS)))
+# The same at a packer width of 128
+VERILATOR_WIDE_BIN = $(SIM_BUILD)/verilator_128/$(BENCH_TOP)
+
+$(VERILATOR_WIDE_BIN): $(BENCH_FILES) $(BENCH_CHECKS) $(WIDE_RTL)
+	@mkdir -p $(SIM_BUILD)/verilator_128
+	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_BUILD)/verilator_128 -o $(BENCH_TOP) \
+		$(BENCH_FILES) $(BENCH_CHECKS) $(WIDE_RTL) > $(SIM_BUILD)/verilator_128/build.log 2>&1 \
+		|| { tail -30 $(SIM_BUILD)/verilator_128/build.log; exit 1; }
+
+$(SIM_BUILD)/verilator_128/run_%.log: $(VERILATOR_WIDE_BIN) FORCE
+	@start=$$(date +%s%N); \
+	$(VERILATOR_WIDE_BIN) $(BENCH_ARGS_$*) $(WIDE_ARGS) +verilator+rand+reset+2 +verilator+seed+7 $(BENCH_PERIOD) > $@ 2>&1; \
+	status=$$?; end=$$(date +%s%N); \
+	last=$$(grep -vE '^- ' $@ | tail -n 1); \
+	printf '%-14s %-60s %6d ms\n' $*_128 "$$(grep -E '^(BENCH|FIGURE)' $@ | tr '\n' ' ')" $$(( (end - start) / 1000000 )); \
+	test $$status = 0 && test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|Error' $@; exit 1; }
+
+bench: $(addprefix $(SIM_BUILD)/verilator/run_,$(addsuffix .log,$(BENCH_RUNS))) \
+	$(addprefix $(SIM_BUILD)/verilator_128/run_,$(addsuffix .log,$(WIDE_RUNS)))
 
 # Poppy, four-state, with the design from a random two-state start
 POPPY_SEED ?= 3
@@ -61,7 +91,18 @@ $(SIM_BUILD)/poppy/run_%.log: $(BENCH_FILES) $(BENCH_CHECKS) $(BENCH_RTL) FORCE
 	printf '%-14s %-60s %6d ms\n' $* "$$(grep -E '^(BENCH|FIGURE)' $@ | tr '\n' ' ')" $$(( (end - start) / 1000000 )); \
 	test $$status = 0 && test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|rror' $@; exit 1; }
 
-bench-poppy: $(addprefix $(SIM_BUILD)/poppy/run_,$(addsuffix .log,$(BENCH_RUNS)))
+$(SIM_BUILD)/poppy_128/run_%.log: $(BENCH_FILES) $(BENCH_CHECKS) $(WIDE_RTL) FORCE
+	@mkdir -p $(SIM_BUILD)/poppy_128
+	@start=$$(date +%s%N); \
+	poppy sim $(POPPY_FLAGS) --cache $(SIM_BUILD)/poppy_128/cache $(BENCH_FILES) $(BENCH_CHECKS) $(WIDE_RTL) \
+		$(BENCH_ARGS_$*) $(WIDE_ARGS) $(BENCH_PERIOD) > $@ 2>&1; \
+	status=$$?; end=$$(date +%s%N); \
+	last=$$(grep -E '^(BENCH|ERROR)' $@ | tail -n 1); \
+	printf '%-14s %-60s %6d ms\n' $*_128 "$$(grep -E '^(BENCH|FIGURE)' $@ | tr '\n' ' ')" $$(( (end - start) / 1000000 )); \
+	test $$status = 0 && test "$$last" = "BENCH PASS" || { grep -m 12 -E 'ERROR|rror' $@; exit 1; }
+
+bench-poppy: $(addprefix $(SIM_BUILD)/poppy/run_,$(addsuffix .log,$(BENCH_RUNS))) \
+	$(addprefix $(SIM_BUILD)/poppy_128/run_,$(addsuffix .log,$(WIDE_RUNS)))
 
 .PHONY: bench bench-poppy FORCE
 FORCE:
