@@ -149,7 +149,9 @@ Second review of the plan
      - Words carry their FIFO entry, and lanes share the chain word by word
        under per-block reservations, so a narrow packer halves only its own
        lane's drain rate.
-     - ``workload`` at the built width of 128; 64 is not simulated
+     - ``workload`` at the built ``PACK_WIDTH`` of 64, and ``workload`` and
+       ``region`` also on a build at 128 (``+pack_width=128``), in ``make
+       bench`` and ``make bench-poppy``
 
 Review of the specification
 ===========================

@@ -366,7 +366,9 @@ with it. After the reset each geometry pipe starts on a whole triangle, and
 ``vtxN_ready`` stays low until the configuration has crossed from the APB
 side, within 20 ``pclk`` cycles when ``CTRL.ENABLE`` is 1. An APB reset alone
 leaves the core running. The core takes an enable of 0, lets each lane
-finish its draw in progress, and keeps its pointer and region.
+finish its draw in progress, and keeps its pointer and region. A block that
+is waiting for room waits for the next enable rise and takes the pointer
+loaded from ``BASE``.
 
 The reset inputs reach only their synchronisers, over paths bounded at
 909 ps inside the block (recovery slack +882.7 ps at SS), so the top need not

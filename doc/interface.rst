@@ -23,7 +23,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 909 ps
+     - core clock, 833 ps (1.2 GHz grade) or 909 ps (1.1 GHz grade)
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous assertion, at least 40 ns
@@ -204,7 +204,8 @@ normal non-secure data access.
 
 Bursts never cross a 4 KB boundary and never hold more than 16 beats. The
 master may send a burst's address before, with or after its data beats, and
-keeps at most 4 blocks in flight.
+keeps at most 4 blocks in flight, each from its grant until its descriptor is
+taken.
 
 APB
 ===
@@ -242,12 +243,16 @@ APB3 in the ``pclk`` domain, 32-bit data, byte addresses. There is no
 Reads of ``CTRL``, ``BASE_LO``, ``BASE_HI``, ``SIZE`` and ``IRQ_ENABLE``
 complete in the first access cycle. A write to ``IRQ_ENABLE`` always
 completes in the first access cycle. A write to one of the other four
-completes in the first access cycle unless an earlier write is still
-crossing to the core; it then waits, at most 12 ``pclk`` cycles. A read of a
+completes in the first access cycle unless an earlier bundle is still
+crossing to the core (an earlier write, or the bundle sent again after
+``rst_n``). It then waits, at most 12 ``pclk`` cycles. A read of a
 register held in the core (marked core below) waits for any write still
 crossing and then for the core's answer,
 and completes within 24 ``pclk`` cycles, or at once with the reset value and
 ``STATUS.CORE_RESET`` set while the ``pclk`` side sees the core in reset.
+The ``pclk`` side sees the core out of reset at most 6 ``clk`` and 5
+``pclk`` cycles after ``rst_n`` rises and at most 10 ``pclk`` cycles after
+``presetn`` rises, whichever ends later.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -270,8 +275,9 @@ and completes within 24 ``pclk`` cycles, or at once with the reset value and
      - RO, core
      - 0
      - bit 0 ``CORE_RESET``; bit 1 ``REGION_FULL``; bit 2 ``AXI_ERROR``
-       (sticky); bit 3 ``IDLE``, every lane's pipeline, slot queue and
-       packer, the FIFO and the writer empty. ``REGION_FULL`` is a level:
+       (sticky); bit 3 ``IDLE``, no lane holds an open block, and every
+       lane's pipeline, slot queue and packer, the FIFO and the writer are
+       empty. ``REGION_FULL`` is a level:
        1 while a block waits for room in the region
    * - 0x08
      - ``BASE_LO``
@@ -282,12 +288,14 @@ and completes within 24 ``pclk`` cycles, or at once with the reset value and
      - ``BASE_HI``
      - RW
      - 0
-     - bits 7:0 are bits 39:32 of the region base
+     - bits 7:0 are bits 39:32 of the region base. ``BASE + SIZE`` must
+       not exceed 2^40
    * - 0x10
      - ``SIZE``
      - RW
      - 0
-     - region size in bytes, bits 31:4; bits 3:0 read 0
+     - region size in bytes, bits 31:4; bits 3:0 read 0. ``BASE + SIZE``
+       must not exceed 2^40
    * - 0x14
      - ``POINTER_LO``
      - RO, core
@@ -321,9 +329,10 @@ and completes within 24 ``pclk`` cycles, or at once with the reset value and
      - bit 0 ``REGION_FULL``, bit 1 ``AXI_ERROR``: each lets its
        ``STATUS`` bit raise ``apb_irq``; bits 31:2 read 0
 
-Other offsets read 0 and ignore writes. While ``STATUS.CORE_RESET`` reads 1,
-every core register reads its reset value. ``STATUS.IDLE`` reads 0 in that
-case.
+Other offsets read 0 and ignore writes. Bits that no field names read 0,
+and writes to read-only registers are ignored. While ``STATUS.CORE_RESET``
+reads 1, every core register reads its reset value. ``STATUS.IDLE`` reads 0
+in that case.
 
 Interrupt enables and the triangle limit
 ========================================
@@ -362,9 +371,10 @@ at 64.
 The time for a change to arrive follows from the crossing. The bundle leaves
 at the ``pclk`` edge after the edge that completes the ``CTRL`` write, the
 request passes a two-flop synchroniser, the core takes the value at the next
-``clk`` edge, and the lanes one edge later.
+``clk`` edge, and the lanes one edge later. ``ENABLE`` is the exception,
+because the lanes use the core's copy of it without registering it again.
 
-.. list-table:: Crossing of the new fields, from the edge that completes the write
+.. list-table:: Crossing of ``CTRL`` and ``IRQ_ENABLE``, from the edge that completes the write
    :header-rows: 1
    :widths: 30 35 35
 
@@ -374,6 +384,9 @@ request passes a two-flop synchroniser, the core takes the value at the next
    * - ``IRQ_ENABLE`` applied to ``apb_irq``
      - 1 ``pclk`` cycle
      - 1 ``pclk`` cycle
+   * - ``ENABLE`` in the lanes' admission
+     - 1 ``pclk`` and 2 ``clk`` cycles
+     - 1 ``pclk`` and 4 ``clk`` cycles
    * - ``TRI64`` in the lanes' admission
      - 1 ``pclk`` and 3 ``clk`` cycles
      - 1 ``pclk`` and 5 ``clk`` cycles
@@ -386,26 +399,30 @@ request passes a two-flop synchroniser, the core takes the value at the next
    * - ``TRI64`` to 0 in the lanes after ``presetn`` falls
      - 2 ``pclk`` and 3 ``clk`` cycles
      - 4 ``pclk`` and 5 ``clk`` cycles
+   * - ``ENABLE`` to 0 in the lanes after ``presetn`` falls
+     - 2 ``pclk`` and 2 ``clk`` cycles
+     - 4 ``pclk`` and 4 ``clk`` cycles
 
 The latest figures include one extra cycle for each synchroniser whose first
 flop resolves late. A ``CTRL`` write that changes ``TRI64`` waits like any
 configuration write while an earlier one is still crossing, and a ``CTRL``
 write while the core is in reset reaches it with the bundle after the reset.
 
-At the port the crossing shows as follows. All four lanes take a change into
-their admission at one ``clk`` edge, edge L below, within the admission row
-of the table. ``vtxN_ready`` after edge L + 1 is the first that follows the
-new value. The close rule takes a fall at edge L too, and a rise at edge
-L + 3, once the core's copy has been 1 for four cycles. After ``presetn``
-falls, both take the fall at one edge within the last row. A third corner
-accepted at edge A is judged by the value that the close rule holds after
-edge A + 2. So it is judged by the old value if it is accepted up to one
-``pclk`` cycle after the completing edge (before the fall of ``presetn``),
-and by the new value if edge A + 3 comes later than the latest figure of its
-row. For a corner in between, either outcome is correct on its own, but the
-offsets from edge L are exact. A lane whose ready shows edge L (see Admission
-under the limit) therefore fixes the outcome of every third corner of every
-lane.
+At the port the crossing shows as follows. All four lanes take a change of
+``TRI64`` into their admission at one ``clk`` edge, edge L below, within its
+admission row of the table. ``vtxN_ready`` after edge L + 1 is the first
+that follows the new value. A change of ``ENABLE`` in the same bundle
+reaches the lanes' admission at edge L - 1. The close rule takes a fall at
+edge L too, and a rise at edge L + 3, once the core's copy has been 1 for
+four cycles. After ``presetn`` falls, both take the fall of ``TRI64`` at one
+edge within its row. A third corner accepted at edge A is judged by the
+value that the close rule holds after edge A + 2. So it is judged by the old
+value if it is accepted up to one ``pclk`` cycle after the completing edge
+(before the fall of ``presetn``), and by the new value if edge A + 3 comes
+later than the latest figure of its row. For a corner in between, either
+outcome is correct on its own, but the offsets from edge L are exact. A lane
+whose ready shows edge L (see Admission under the limit) therefore fixes the
+outcome of every third corner of every lane.
 
 For example, with ``pclk`` at 10 ns and ``clk`` at 909 ps, a rise reaches the
 close rule by 10 + 8 x 0.909 = 17.27 ns after the completing edge. A third
@@ -505,7 +522,9 @@ Where requests meet
        for every block after the reset
    * - ``presetn`` alone
      - the enable becomes 0 in the core; the core finishes its draws in
-       progress and keeps its pointer and region; ``BASE`` and ``SIZE`` read 0
+       progress and keeps its pointer and region. A block that is waiting
+       for room waits for the next enable rise and takes the pointer loaded
+       from ``BASE``. ``BASE`` and ``SIZE`` read 0
        until software writes them again. ``TRI64`` reads 0 and becomes 0 in
        the core with the enable, so the draws finish without the limit.
        ``IRQ_ENABLE`` reads 0x3

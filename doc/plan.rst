@@ -373,7 +373,11 @@ lane that is requesting and grants it, at most one grant a cycle, once:
 * the block fits in the parameter-buffer region (see below).
 
 A request that does not fit yet is waited for, never skipped, so a lane with
-long blocks can't be starved by lanes with short ones.
+long blocks can't be starved by lanes with short ones. The scan starts after
+the last lane granted in every cycle. A lane that starts requesting later but
+comes earlier in the order is therefore granted before a request that waits,
+and each lane that comes before the waiting one in the order can pass it
+once.
 
 The AXI master drains the FIFO in entry order, so the oldest block's words are
 needed first. While the master waits for an entry that is not yet valid, the
@@ -403,6 +407,7 @@ Parameter-buffer region
 -----------------------
 
 The region is given by ``BASE`` and ``SIZE`` in bytes, both multiples of 16.
+``BASE + SIZE`` must not exceed 2^40.
 When the core sees the enable rise, it loads the write pointer and its region
 base from ``BASE`` and its region size from ``SIZE``. While the enable is 1, a
 new ``SIZE`` moves the end of the region at once. A new ``BASE``, and a new
@@ -513,7 +518,8 @@ other domain's synchroniser see the reset before it ends.
        transfer completes during the reset
      - the core takes an enable of 0, lets every lane finish its draw in
        progress and goes idle; the pointer, the region and the blocks in
-       flight are kept
+       flight are kept. A block that is waiting for room waits for the next
+       enable rise and takes the pointer loaded from ``BASE``
    * - both
      - as above
      - as above
