@@ -190,7 +190,8 @@ the requirements and the specification worked cases through those parts.
        lane with 76-word blocks behind lanes with 40-word ones.
      - medium
      - The arbiter stops at the first requesting lane and waits until its
-       block fits.
+       block fits. Each lane earlier in the order can pass the waiting
+       request at most once, so none is starved.
      - ``random``, with a small region and long blocks on one lane
    * - 18
      - East-first chain priority starves the oldest block while the AXI

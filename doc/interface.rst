@@ -246,7 +246,7 @@ completes in the first access cycle. A write to one of the other four
 completes in the first access cycle unless an earlier bundle is still
 crossing to the core (an earlier write, or the bundle sent again after
 ``rst_n``). It then waits, at most 12 ``pclk`` cycles. A read of a
-register held in the core (marked core below) waits for any write still
+register held in the core (marked core below) waits for any bundle still
 crossing and then for the core's answer,
 and completes within 24 ``pclk`` cycles, or at once with the reset value and
 ``STATUS.CORE_RESET`` set while the ``pclk`` side sees the core in reset.
@@ -405,7 +405,7 @@ because the lanes use the core's copy of it without registering it again.
 
 The latest figures include one extra cycle for each synchroniser whose first
 flop resolves late. A ``CTRL`` write that changes ``TRI64`` waits like any
-configuration write while an earlier one is still crossing, and a ``CTRL``
+configuration write while an earlier bundle is still crossing, and a ``CTRL``
 write while the core is in reset reaches it with the bundle after the reset.
 
 At the port the crossing shows as follows. All four lanes take a change of
