@@ -6,6 +6,7 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(NECHAKO_BUILD)/1_synth.v
 SDC_FUNC ?= constraints/nechako_g12_func.sdc
+SDC_SHIFT ?= constraints/nechako_shift.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 PLACED_NETLIST = $(NECHAKO_BUILD)/placed.v
 
@@ -22,7 +23,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-export NECHAKO_BUILD NETLIST SDC_FUNC THREADS FLOW_HOME
+export NECHAKO_BUILD NETLIST SDC_FUNC SDC_SHIFT THREADS FLOW_HOME
 
 B := $(NECHAKO_BUILD)
 FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/pnr.mk
@@ -140,7 +141,7 @@ clean-layout:
 # Clock tree, routing, fill and GDS
 # These stages always run on eight threads, as the runs recorded in runs/ did.
 LAYOUT_THREADS = 8
-ROUTE_STAGES = 9_cts 10_grt 11_drt 12_eco 13_fill
+ROUTE_STAGES = 9_cts 10_grt 11_drt 12_eco 12_shift 13_fill
 ROUTE_COMMON = flow/corners.tcl $(PNR_HOOKS) $(FLOW_COMMON)
 $(foreach stage,$(ROUTE_STAGES),$(B)/$(stage).odb): override THREADS = $(LAYOUT_THREADS)
 
@@ -166,7 +167,10 @@ $(B)/11_drt.key: $(B)/10_grt.key flow/11_drt.tcl $(ROUTE_COMMON) FORCE
 $(B)/12_eco.key: $(B)/11_drt.key flow/12_eco.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
-$(B)/13_fill.key: $(B)/12_eco.key flow/13_fill.tcl $(ROUTE_COMMON) FORCE
+$(B)/12_shift.key: $(B)/12_eco.key flow/12_shift.tcl $(ROUTE_COMMON) FORCE
+	$(write_key)
+
+$(B)/13_fill.key: $(B)/12_shift.key flow/13_fill.tcl $(ROUTE_COMMON) FORCE
 	$(write_key)
 
 $(B)/9_cts.odb: $(B)/9_cts.key | $(B)/8_repair.odb
@@ -181,7 +185,10 @@ $(B)/11_drt.odb: $(B)/11_drt.key | $(B)/10_grt.odb
 $(B)/12_eco.odb: $(B)/12_eco.key | $(B)/11_drt.odb
 	$(call run_stage,12_eco)
 
-$(B)/13_fill.odb: $(B)/13_fill.key | $(B)/12_eco.odb
+$(B)/12_shift.odb: $(B)/12_shift.key | $(B)/12_eco.odb
+	$(call run_stage,12_shift)
+
+$(B)/13_fill.odb: $(B)/13_fill.key | $(B)/12_shift.odb
 	$(call run_stage,13_fill)
 
 $(B)/final.odb $(B)/final.def $(B)/final.v: $(B)/13_fill.odb

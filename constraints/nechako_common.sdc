@@ -10,9 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode select
-# The layout flow may set ::scan_enable_free to 1 so that shift paths also get hold repair.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    # Holds the scan multiplexers and the clock gates' test enable in this mode's position.
+# In functional mode scan_en holds the scan multiplexers and the clock gates' test enable at 0.
+# In scan shift it switches between shift and capture cycles, so it is timed there as an input.
+# A script that classifies hold cells sets ::scan_enable_free to time the shift paths in
+# functional mode as well.
+set scan_enable_switches [expr {$scan_enable eq "switching" || ([info exists ::scan_enable_free] && $::scan_enable_free)}]
+if {!$scan_enable_switches} {
     set_case_analysis $scan_enable [get_ports scan_en]
 }
 
@@ -104,6 +107,13 @@ set_output_delay {*}$core_edge -max [expr {$budget_scan * $core_period}] $scan_c
 set_output_delay {*}$core_edge -min 0 $scan_core_outputs
 set_output_delay {*}$apb_edge -max [expr {$budget_scan * $apb_period}] $scan_apb_output
 set_output_delay {*}$apb_edge -min 0 $scan_apb_output
+if {$scan_enable_switches} {
+    # scan_en reaches the flops of each domain from that domain's own shift clock, so its delay
+    # against the other clock starts no path.
+    set_false_path -from [get_clocks pclk] -through $scan_enable_port -to [get_clocks clk]
+    # The same for the core clock's delay at the pclk flops.
+    set_false_path -from [get_clocks clk] -through $scan_enable_port -to [get_clocks pclk]
+}
 
 # Crossings between clk and pclk
 # Core-to-APB paths end in pclk synchronisers or in status that the handshake holds still.

@@ -2,7 +2,8 @@
 
 set core_period 10000
 set apb_period 10000
-set scan_enable 1
+# scan_en switches between shift and capture cycles
+set scan_enable switching
 # Crossings and asynchronous inputs: one core period of the faster grade, which serves both
 set crossing_delay 833
 

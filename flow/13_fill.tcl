@@ -1,7 +1,7 @@
 # Filler cells in every gap of the rows, and the final database, netlist and timing
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $build_dir/12_eco.odb
+load_corners $build_dir/12_shift.odb
 set ::clock_tree_built 1
 load_constraints
 
