@@ -14,8 +14,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # In scan shift it switches between shift and capture cycles, so it is timed there as an input.
 # A script that classifies hold cells sets ::scan_enable_free to time the shift paths in
 # functional mode as well.
-set scan_enable_switches [expr {$scan_enable eq "switching" || ([info exists ::scan_enable_free] && $::scan_enable_free)}]
-if {!$scan_enable_switches} {
+set shift_mode [expr {$scan_enable eq "switching"}]
+if {!$shift_mode && !([info exists ::scan_enable_free] && $::scan_enable_free)} {
     set_case_analysis $scan_enable [get_ports scan_en]
 }
 
@@ -96,34 +96,36 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set scan_apb_input [get_ports {scan_in[15]}]
 set scan_apb_output [get_ports {scan_out[15]}]
+# The enable reaches the scan flops of both domains. Both clocks are the tester's shift clock
+# while it switches, so it is timed against clk alone.
 set scan_enable_port [get_ports scan_en]
 set_input_delay {*}$core_edge -max [expr {$budget_scan * $core_period}] [concat $scan_core_inputs $scan_enable_port]
 set_input_delay {*}$core_edge -min 0 [concat $scan_core_inputs $scan_enable_port]
-set_input_delay {*}$apb_edge -max [expr {$budget_scan * $apb_period}] -add_delay $scan_enable_port
-set_input_delay {*}$apb_edge -min 0 -add_delay $scan_enable_port
 set_input_delay {*}$apb_edge -max [expr {$budget_scan * $apb_period}] $scan_apb_input
 set_input_delay {*}$apb_edge -min 0 $scan_apb_input
 set_output_delay {*}$core_edge -max [expr {$budget_scan * $core_period}] $scan_core_outputs
 set_output_delay {*}$core_edge -min 0 $scan_core_outputs
 set_output_delay {*}$apb_edge -max [expr {$budget_scan * $apb_period}] $scan_apb_output
 set_output_delay {*}$apb_edge -min 0 $scan_apb_output
-if {$scan_enable_switches} {
-    # scan_en reaches the flops of each domain from that domain's own shift clock, so its delay
-    # against the other clock starts no path.
-    set_false_path -from [get_clocks pclk] -through $scan_enable_port -to [get_clocks clk]
-    # The same for the core clock's delay at the pclk flops.
-    set_false_path -from [get_clocks clk] -through $scan_enable_port -to [get_clocks pclk]
-}
 
 # Crossings between clk and pclk
-# Core-to-APB paths end in pclk synchronisers or in status that the handshake holds still.
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# APB-to-core paths end in clk synchronisers or in the configuration bundle that the handshake holds still.
-set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The clocks are asynchronous, so a hold check between them has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# The clocks are asynchronous, so a hold check between them has no meaning.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# In scan shift the tester drives both clocks from its one shift clock, in phase, so the paths
+# between them are timed there as synchronous ones.
+if {$shift_mode} {
+    # Capture pulses clk and pclk in cycles of their own, so no pclk edge launches data that a clk
+    # edge takes in the same cycle. The other direction carries scan_en to the pclk flops and
+    # keeps its hold check.
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+} else {
+    # Core-to-APB paths end in pclk synchronisers or in status that the handshake holds still.
+    set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+    # APB-to-core paths end in clk synchronisers or in the configuration bundle that the handshake holds still.
+    set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    # The clocks are asynchronous, so a hold check between them has no meaning.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    # The clocks are asynchronous, so a hold check between them has no meaning.
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
 
 # Asynchronous resets
 # rst_n and presetn assert at any time and only reach their reset synchronisers.
