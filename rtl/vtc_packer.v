@@ -240,10 +240,7 @@ module vtc_packer #(
         end
     end
 
-    // Output arbitration. Triangle words go first, since their funnel is
-    // bound by its reads and never makes more than 36 bits a cycle. The vertex
-    // funnel keeps a spare word to ride out those cycles, and the header
-    // fills the cycles left over.
+    // Output arbitration
     wire         vertex_word_valid;
     wire [127:0] vertex_word_data;
     wire [5:0]   vertex_word_index;
@@ -253,9 +250,26 @@ module vtc_packer #(
     reg          header_left;
     reg          header_second;
 
-    wire pick_triangle = triangle_word_valid;
-    wire pick_vertex = ~triangle_word_valid & vertex_word_valid;
-    wire pick_header = ~triangle_word_valid & ~vertex_word_valid & header_left;
+    wire         pick_header;
+    wire         pick_vertex;
+    wire         pick_triangle;
+
+    // The AXI master writes the FIFO in entry order. A whole-record funnel
+    // fills nearly every output cycle of the vertex section, so the header
+    // goes first and the triangle words wait in their queue. A split funnel
+    // leaves cycles free. There the triangle words go first, since their
+    // funnel stops while a word waits, and the header fills the gaps.
+    generate
+        if (SPLIT == 0) begin : g_header_first
+            assign pick_header = header_left;
+            assign pick_vertex = ~header_left & vertex_word_valid;
+            assign pick_triangle = ~header_left & ~vertex_word_valid & triangle_word_valid;
+        end else begin : g_triangle_first
+            assign pick_triangle = triangle_word_valid;
+            assign pick_vertex = ~triangle_word_valid & vertex_word_valid;
+            assign pick_header = ~triangle_word_valid & ~vertex_word_valid & header_left;
+        end
+    endgenerate
 
     // Header words
     wire [127:0] header_first = {
@@ -504,9 +518,15 @@ module vtc_packer #(
         end
     end
 
+    // Behind a whole-record funnel the triangle words wait out the vertex
+    // section in a queue, so their reads keep their full rate. A split
+    // funnel leaves them enough cycles, and at those widths the funnel keeps
+    // its one word register and no queue is built.
+    localparam TRIANGLE_DEPTH = (SPLIT == 0) ? 9 : 1;
+
     vtc_packer_funnel #(
         .CHUNK (36),
-        .DEPTH (1)
+        .DEPTH (TRIANGLE_DEPTH)
     ) u_triangle_funnel (
         .clk        (gated_clk),
         .rst        (clear),

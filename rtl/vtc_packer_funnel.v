@@ -66,7 +66,7 @@ module vtc_packer_funnel #(
                 end
             end
 
-        end else begin : g_double
+        end else if (DEPTH == 2) begin : g_double
 
             // Word register with one spare entry behind it, so that a word
             // held back for a cycle does not stop the funnel
@@ -106,6 +106,64 @@ module vtc_packer_funnel #(
                 if (push && (head_from_spare || !head_load)) begin
                     spare_data <= merged;
                     spare_index <= count;
+                end
+            end
+
+        end else begin : g_queue
+
+            // Ring of DEPTH - 1 words, rounded up to a power of two so that
+            // the pointers wrap freely, ahead of the word register. Every
+            // word goes through the ring, so its write enables do not hang on
+            // word_take, and the funnel stops only when the ring is full.
+            // Words leave in order, so the head's index is the count taken.
+            localparam POINTER = $clog2(DEPTH - 1);
+
+            reg [127:0]       ring_data [0:(1<<POINTER)-1];
+            reg [POINTER-1:0] ring_write;
+            reg [POINTER-1:0] ring_read;
+            reg [POINTER:0]   ring_count;
+
+            wire ring_empty = (ring_count == {(POINTER+1){1'b0}});
+            wire ring_full = ring_count[POINTER];
+            wire head_load = word_take | ~word_valid;
+            wire head_from_ring = head_load & ~ring_empty;
+
+            assign advance = ~ring_full;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    word_valid <= 1'b0;
+                    word_index <= 6'd0;
+                    ring_write <= {POINTER{1'b0}};
+                    ring_read <= {POINTER{1'b0}};
+                    ring_count <= {(POINTER+1){1'b0}};
+                end else begin
+                    if (head_load) begin
+                        word_valid <= ~ring_empty;
+                    end
+                    if (word_take) begin
+                        word_index <= word_index + 6'd1;
+                    end
+                    if (push) begin
+                        ring_write <= ring_write + 1'b1;
+                    end
+                    if (head_from_ring) begin
+                        ring_read <= ring_read + 1'b1;
+                    end
+                    if (push && !head_from_ring) begin
+                        ring_count <= ring_count + 1'b1;
+                    end else if (head_from_ring && !push) begin
+                        ring_count <= ring_count - 1'b1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (head_from_ring) begin
+                    word_data <= ring_data[ring_read];
+                end
+                if (push) begin
+                    ring_data[ring_write] <= merged;
                 end
             end
 
