@@ -52,11 +52,15 @@ module vtc_packer #(
     input  wire         out_ready
 );
 
-    // A vertex record is at most 24 + 24 + 32 + 32 bits. Below that width
-    // the funnel takes a wide record in two chunks.
+    // A vertex record is at most 24 + 24 + 32 + 32 bits. Up to 80 bits the
+    // funnel takes a wider record in two chunks, one a cycle. From 81 to 111
+    // bits that would drain a block no faster than at 80, so there the funnel
+    // is as wide as a record. Packing records across chunks instead would
+    // take a second shifter of that width.
     localparam RECORD = 112;
-    localparam SPLIT = (PACK_WIDTH < RECORD) ? 1 : 0;
-    localparam [7:0] PACK_BITS = PACK_WIDTH[7:0];
+    localparam SPLIT = (PACK_WIDTH <= 80) ? 1 : 0;
+    localparam CHUNK = (SPLIT == 0 && PACK_WIDTH < RECORD) ? RECORD : PACK_WIDTH;
+    localparam [7:0] CHUNK_BITS = CHUNK[7:0];
     localparam [1:0] LANE_ID = LANE;
 
     function [5:0] bit_length;
@@ -138,7 +142,7 @@ module vtc_packer #(
     wire [6:0] offset_z_next = {2'd0, width_x} + {2'd0, width_y};
     wire [6:0] offset_w_next = offset_z_next + {1'b0, width_z};
     wire [6:0] record_next = offset_w_next + {1'b0, width_w};
-    wire       split_next = (SPLIT == 1) && (record_next > PACK_BITS[6:0]);
+    wire       split_next = (SPLIT == 1) && (record_next > CHUNK_BITS[6:0]);
 
     reg [6:0] record_bits;
     reg [4:0] offset_y;
@@ -155,8 +159,8 @@ module vtc_packer #(
             offset_z <= offset_z_next[5:0];
             offset_w <= offset_w_next;
             split <= split_next;
-            chunk_first <= split_next ? PACK_BITS[6:0] : record_next;
-            chunk_second <= record_next - PACK_BITS[6:0];
+            chunk_first <= split_next ? CHUNK_BITS[6:0] : record_next;
+            chunk_second <= record_next - CHUNK_BITS[6:0];
         end
     end
 
@@ -433,12 +437,12 @@ module vtc_packer #(
         end
     end
 
-    wire [2*PACK_WIDTH-1:0] record_padded = {{(2*PACK_WIDTH-RECORD){1'b0}}, vertex_record};
-    wire [PACK_WIDTH-1:0]   vertex_chunk = vertex_second ? record_padded[2*PACK_WIDTH-1:PACK_WIDTH] : record_padded[PACK_WIDTH-1:0];
-    wire [6:0]              vertex_chunk_length = vertex_second ? chunk_second : chunk_first;
+    wire [2*CHUNK-1:0] record_padded = {{(2*CHUNK-RECORD){1'b0}}, vertex_record};
+    wire [CHUNK-1:0]   vertex_chunk = vertex_second ? record_padded[2*CHUNK-1:CHUNK] : record_padded[CHUNK-1:0];
+    wire [6:0]         vertex_chunk_length = vertex_second ? chunk_second : chunk_first;
 
     vtc_packer_funnel #(
-        .CHUNK (PACK_WIDTH),
+        .CHUNK (CHUNK),
         .DEPTH (2)
     ) u_vertex_funnel (
         .clk        (gated_clk),
