@@ -52,11 +52,15 @@ module vtc_packer #(
     input  wire         out_ready
 );
 
-    // A vertex record is at most 24 + 24 + 32 + 32 bits. Below that width
-    // the funnel takes a wide record in two chunks.
+    // A vertex record is at most 24 + 24 + 32 + 32 bits. Up to 80 bits the
+    // funnel takes a wider record in two chunks, one a cycle. From 81 to 111
+    // bits that would drain a block no faster than at 80, so there the funnel
+    // is as wide as a record. Packing records across chunks instead would
+    // take a second shifter of that width.
     localparam RECORD = 112;
-    localparam SPLIT = (PACK_WIDTH < RECORD) ? 1 : 0;
-    localparam [7:0] PACK_BITS = PACK_WIDTH[7:0];
+    localparam SPLIT = (PACK_WIDTH <= 80) ? 1 : 0;
+    localparam CHUNK = (SPLIT == 0 && PACK_WIDTH < RECORD) ? RECORD : PACK_WIDTH;
+    localparam [7:0] CHUNK_BITS = CHUNK[7:0];
     localparam [1:0] LANE_ID = LANE;
 
     function [5:0] bit_length;
@@ -138,7 +142,7 @@ module vtc_packer #(
     wire [6:0] offset_z_next = {2'd0, width_x} + {2'd0, width_y};
     wire [6:0] offset_w_next = offset_z_next + {1'b0, width_z};
     wire [6:0] record_next = offset_w_next + {1'b0, width_w};
-    wire       split_next = (SPLIT == 1) && (record_next > PACK_BITS[6:0]);
+    wire       split_next = (SPLIT == 1) && (record_next > CHUNK_BITS[6:0]);
 
     reg [6:0] record_bits;
     reg [4:0] offset_y;
@@ -155,8 +159,8 @@ module vtc_packer #(
             offset_z <= offset_z_next[5:0];
             offset_w <= offset_w_next;
             split <= split_next;
-            chunk_first <= split_next ? PACK_BITS[6:0] : record_next;
-            chunk_second <= record_next - PACK_BITS[6:0];
+            chunk_first <= split_next ? CHUNK_BITS[6:0] : record_next;
+            chunk_second <= record_next - CHUNK_BITS[6:0];
         end
     end
 
@@ -240,10 +244,7 @@ module vtc_packer #(
         end
     end
 
-    // Output arbitration. Triangle words go first, since their funnel is
-    // bound by its reads and never makes more than 36 bits a cycle. The vertex
-    // funnel keeps a spare word to ride out those cycles, and the header
-    // fills the cycles left over.
+    // Output arbitration
     wire         vertex_word_valid;
     wire [127:0] vertex_word_data;
     wire [5:0]   vertex_word_index;
@@ -253,9 +254,26 @@ module vtc_packer #(
     reg          header_left;
     reg          header_second;
 
-    wire pick_triangle = triangle_word_valid;
-    wire pick_vertex = ~triangle_word_valid & vertex_word_valid;
-    wire pick_header = ~triangle_word_valid & ~vertex_word_valid & header_left;
+    wire         pick_header;
+    wire         pick_vertex;
+    wire         pick_triangle;
+
+    // The AXI master writes the FIFO in entry order. A whole-record funnel
+    // fills nearly every output cycle of the vertex section, so the header
+    // goes first and the triangle words wait in their queue. A split funnel
+    // leaves cycles free. There the triangle words go first, since their
+    // funnel stops while a word waits, and the header fills the gaps.
+    generate
+        if (SPLIT == 0) begin : g_header_first
+            assign pick_header = header_left;
+            assign pick_vertex = ~header_left & vertex_word_valid;
+            assign pick_triangle = ~header_left & ~vertex_word_valid & triangle_word_valid;
+        end else begin : g_triangle_first
+            assign pick_triangle = triangle_word_valid;
+            assign pick_vertex = ~triangle_word_valid & vertex_word_valid;
+            assign pick_header = ~triangle_word_valid & ~vertex_word_valid & header_left;
+        end
+    endgenerate
 
     // Header words
     wire [127:0] header_first = {
@@ -419,12 +437,12 @@ module vtc_packer #(
         end
     end
 
-    wire [2*PACK_WIDTH-1:0] record_padded = {{(2*PACK_WIDTH-RECORD){1'b0}}, vertex_record};
-    wire [PACK_WIDTH-1:0]   vertex_chunk = vertex_second ? record_padded[2*PACK_WIDTH-1:PACK_WIDTH] : record_padded[PACK_WIDTH-1:0];
-    wire [6:0]              vertex_chunk_length = vertex_second ? chunk_second : chunk_first;
+    wire [2*CHUNK-1:0] record_padded = {{(2*CHUNK-RECORD){1'b0}}, vertex_record};
+    wire [CHUNK-1:0]   vertex_chunk = vertex_second ? record_padded[2*CHUNK-1:CHUNK] : record_padded[CHUNK-1:0];
+    wire [6:0]         vertex_chunk_length = vertex_second ? chunk_second : chunk_first;
 
     vtc_packer_funnel #(
-        .CHUNK (PACK_WIDTH),
+        .CHUNK (CHUNK),
         .DEPTH (2)
     ) u_vertex_funnel (
         .clk        (gated_clk),
@@ -504,9 +522,15 @@ module vtc_packer #(
         end
     end
 
+    // Behind a whole-record funnel the triangle words wait out the vertex
+    // section in a queue, so their reads keep their full rate. A split
+    // funnel leaves them enough cycles, and at those widths the funnel keeps
+    // its one word register and no queue is built.
+    localparam TRIANGLE_DEPTH = (SPLIT == 0) ? 9 : 1;
+
     vtc_packer_funnel #(
         .CHUNK (36),
-        .DEPTH (1)
+        .DEPTH (TRIANGLE_DEPTH)
     ) u_triangle_funnel (
         .clk        (gated_clk),
         .rst        (clear),
