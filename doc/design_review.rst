@@ -36,9 +36,13 @@ First review of the plan
        triangles a cycle takes 129 cycles for 76 words.
      - high
      - The packer reads vertices and triangles at once through two funnels,
-       and each word carries its FIFO entry, so a block drains in about as
-       many cycles as it has words.
-     - ``workload``: ``FIGURE indices_per_cycle`` and ``FIGURE drain_cycles``
+       and each word carries its FIFO entry. From 81 bits up the header
+       goes first and the triangle words wait in a queue, so a block drains
+       in about as many cycles as it has words after its grant. At 64 a
+       record over 64 bits takes two cycles.
+     - ``workload`` at 64 and on the build at 128 (``+pack_width=128``):
+       ``FIGURE indices_per_cycle``, ``FIGURE drain_cycles`` and ``FIGURE
+       drain_cycles_longest``
    * - 3
      - An accepted corner waits for a staging bank past the 7-cycle slot
        limit: a corner accepted into the input register waits over 60 cycles
@@ -149,9 +153,9 @@ Second review of the plan
      - Words carry their FIFO entry, and lanes share the chain word by word
        under per-block reservations, so a narrow packer halves only its own
        lane's drain rate.
-     - ``workload`` at the built ``PACK_WIDTH`` of 64, and ``workload`` and
-       ``region`` also on a build at 128 (``+pack_width=128``), in ``make
-       bench`` and ``make bench-poppy``
+     - ``workload`` (``FIGURE indices_per_cycle``) at the built
+       ``PACK_WIDTH`` of 64 and on a build at 128 (``+pack_width=128``), in
+       ``make bench`` and ``make bench-poppy``
 
 Review of the specification
 ===========================
@@ -673,3 +677,53 @@ Findings of the release 1.5 review and the 1.2 GHz grade
      - Each functional mode bounds them by its own core period, and scan
        shift by 833 ps, which serves both grades.
      - sign-off of all four configurations, exceptions and crossings
+
+Findings of release 2.1
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 59
+     - A region that ends exactly at 2^40 (``BASE`` = 0xFF_FFFF_FF70,
+       ``SIZE`` = 0x90) took three blocks of three words, and the write
+       pointer then wrapped to 0: the fourth block was granted and written
+       at address 0, below the region, with ``REGION_FULL`` at 0.
+     - high
+     - The reservation arbiter keeps the pointer in 41 bits, so the room
+       is 0 once a block ends at 2^40. ``POINTER_LO`` and ``POINTER_HI``
+       show bits 39:0. The burst splitter's next page is used only inside a
+       block, which never passes the region's end, so it needs no carry.
+     - ``region``, last phase, at 64 and 128
+   * - 60
+     - At a packer width of 128 the 76-word block of 112-bit records
+       drained in 167 cycles, against 160 at 64: the header could go only
+       in a cycle in which neither funnel had a word, and the AXI master
+       writes nothing of a block before its header.
+     - medium
+     - From 81 bits up the header goes first, then the vertex words, and
+       the triangle words wait in an eight-word queue, so their reads keep
+       their rate (99 cycles at 128). From 81 to 111 bits the vertex funnel
+       is as wide as a record, since a split record takes two cycles at any
+       width. Up to 80 bits the packer is unchanged (160 cycles at 64).
+     - ``workload`` at 64 and 128, ``FIGURE drain_cycles_longest`` (limit
+       100 x 128 / W)
+   * - 61
+     - ``scan_en`` was held constant by case analysis in both modes, so its
+       paths to the 13,512 scan flops, the 231 clock gates and the 16
+       ``scan_out`` gates were never timed, at any corner.
+     - medium
+     - Scan shift times ``scan_en`` as an input with 40% of the 10 ns period
+       outside, against ``clk``, with ``clk`` and ``pclk`` as the tester's
+       one shift clock. A routed stage repairs hold under the shift
+       constraints. Hold from ``pclk`` to ``clk`` is not checked in shift,
+       because capture pulses the two clocks in cycles of their own (timed,
+       103 such paths missed by up to 135 ps).
+     - sign-off of all four configurations, timing in shift
+       (``runs/release_2_1.rst``)

@@ -343,15 +343,34 @@ for a reservation of that many FIFO entries. It then reads ``u_stage_xy``,
 ``u_stage_zw`` and ``u_tri`` at once. One funnel packs the header and vertex
 section, one vertex per cycle; the other packs the triangle section, two
 triangles per cycle. Every word leaves with its FIFO entry, the reservation's
-base plus the word's offset modulo 128, so the order in which words leave is
-free. The bank is free again when the last word has entered the output chain.
+base plus the word's offset modulo 128, so the order in which words leave
+does not change what is written. The bank is free again when the last word has entered the output chain.
 
-``PACK_WIDTH`` is the funnel width in bits per cycle, accepted from 64 to 128.
-At 64 a vertex record of more than 64 bits takes two cycles. The packed format
-does not depend on it. The block is built at 64, the value that brings the
+``PACK_WIDTH`` sets the vertex funnel's width in bits per cycle, accepted
+from 64 to 128. The packed format does not depend on it. Up to 80 bits a
+vertex record wider than the funnel goes in two chunks, one a cycle. From
+81 to 111 bits that would drain a block no faster than at 80, so the funnel
+there is as wide as a record (112 bits).
+
+The AXI master writes the FIFO in entry order, so the order in which the
+packer sends its words decides when the block's writes can start. A funnel
+that takes a whole record a cycle fills nearly every output cycle of the
+vertex section. From 81 bits up, the header therefore goes first, then the
+vertex words, and the triangle words take the cycles left over. They wait in
+an eight-word queue behind the triangle funnel, so the triangle reads keep
+their rate of two triangles a cycle through the vertex section. A split
+funnel leaves cycles free, so up to 80 bits the triangle words go first,
+without a queue, and the header fills the gaps.
+
+The drain time counts from the handshake edge of the corner that closes a
+full block to the block's last W beat, with lane 0 alone and every ready
+high. The requirements give about 64 cycles at 128 bits, inversely to the
+width. The longest block (76 words, every record 112 bits) is held to 100
+cycles at 128 bits and 100 x 128 / ``PACK_WIDTH`` cycles at other widths. The block is built at 64, the value that brings the
 cell count nearest the planned 50,000: synthesis gave 54,952 cells at 64
-against 56,184 at 128, and the sustained workload keeps 3.977 indices per
-cycle at both widths, since its vertex records are under 64 bits.
+against 56,184 at 128 before the triangle queue, which adds 1,028 flops a
+lane at 128. The sustained workload keeps 3.977 indices per cycle at 64
+and 3.981 at 128, since its vertex records are under 64 bits.
 
 Output chain and writer
 =======================
@@ -545,9 +564,21 @@ Modes and scan
      - 833 ps (1.2 GHz) or 909 ps (1.1 GHz)
      - 10 ns, asynchronous to ``clk``
    * - ``shift``
-     - 1
+     - switches between shift (1) and capture (0) cycles
      - 10 ns
      - 10 ns
+
+In functional mode ``scan_en`` is held at 0 and is not timed. In scan shift
+the tester drives ``clk`` and ``pclk`` from one 10 ns shift clock, in phase,
+so paths between the two domains are timed as synchronous ones there.
+``scan_en`` switches between shift and capture cycles and is an input like
+the others, with 40% of the period outside the block, timed against ``clk``.
+Its paths reach the SE pins of the 13,512 scan flops in both domains, the
+test enable of the 231 clock gates and the 16 ``scan_out`` gates. Capture
+pulses ``clk`` and ``pclk`` in cycles of their own, so hold is not checked
+from ``pclk`` to ``clk`` in shift. The routed layout is timed under the
+shift constraints before fill, and hold is repaired there where a shift path
+misses.
 
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock in both modes.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV

@@ -27,13 +27,17 @@ no DPI, no file output and no hierarchical reference into the design.
        in the make targets of the bench (see Mutants that no port can see)
 
 Each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
-streams, ``+tri64=1`` for the workload with the triangle limit) and takes the
+streams, ``+tri64=1`` for the workload with the triangle limit,
+``+pack_width=W`` for a design built at a packer width W other than 64) and takes the
 core clock period from ``+period_ns``, 0.909 ns in every run here (the function does not depend on it, and the sign-off of the 1.2 GHz grade runs the same bench at 0.833 ns). ``pclk`` starts 3.7 ns late and runs at 10.02 ns. At exactly
 10 ns it would be within 0.1% of eleven ``clk`` periods, and a crossing would
 see almost the same phase all through a run. At 10.02 ns its edges sweep the
 whole ``clk`` period every 45 ``pclk`` cycles. ``make bench`` builds the
-bench and runs every run; ``tools/`` holds the simulator commands and the
-four-state runs. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and
+bench and runs every run on the design as built, at a packer width of 64.
+It also builds the design at 128, from a copy of the top with the other
+default, and runs ``workload`` and ``region`` there with ``+pack_width=128``,
+since the bench may neither set the design's parameters nor look inside it.
+``tools/`` holds the simulator commands and the four-state runs. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and
 an ``$error``. A watchdog of 100 us of simulated time ends a run that hangs.
 
 Reference model
@@ -179,7 +183,10 @@ Checks in every run
    * - resets
      - from the fourth edge after a reset input falls until the fourth edge
        after it rises, every valid and ready output of that domain is 0
-       (``apb_pready`` for ``presetn``); outside reset none is unknown
+       (``apb_pready`` for ``presetn``); outside reset none is unknown. A
+       rise in the time step of a clock edge may be taken at that edge or
+       the next, as the simulator orders the two events, so that edge counts
+       as the first after the rise
    * - APB
      - reads of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``SIZE`` complete in
        the first access cycle and match the software view, writes complete
@@ -220,11 +227,14 @@ Runs
      - what it does and checks
      - review rows
    * - ``workload``
-     - Lane 0 alone builds one full block (64 vertices, 128 triangles) for
-       the drain figure. Then all four lanes send long mesh draws with every
+     - Lane 0 alone builds two full blocks (64 vertices, 128 triangles) for
+       the drain figures: a mesh block, then the longest block, whose two
+       extreme vertices make every record 112 bits. Then all four lanes send long mesh draws with every
        ready high. The lanes start with short draws of different lengths and
        then run meshes of different widths, since geometry pipes are not in
-       step. Prints both figures below and fails under 3.96 indices per cycle.
+       step. Prints the figures below, fails under 3.96 indices per cycle,
+       and fails if the longest block takes more than 100 x 128 / W cycles
+       to drain at a packer width of W.
      - 2, 14, 18, 23, 27
    * - ``workload_tri64``
      - ``workload`` with ``+tri64=1``: the configuration ends with ``CTRL`` =
@@ -296,6 +306,11 @@ Runs
        that the admission hold under ``TRI64`` exists for, and the phase in
        which ``vtxN_ready`` is checked exactly. The run ends with the two
        probes of the crossing described under Admission under the limit.
+       After them a region of 0x90 bytes ends exactly at 2^40 (``BASE`` =
+       0xFF_FFFF_FF70): lane 0 sends four one-triangle draws of three words
+       each, and only three blocks may be described. ``STATUS.REGION_FULL``
+       must read 1 with the fourth waiting, and the fourth must be written
+       once the enable rises again at a new ``BASE``.
      - 11, 15, 22, 26
    * - ``axi_error``
      - Every third burst is answered with SLVERR or DECERR in turn, with
@@ -376,6 +391,13 @@ at which the corner that closes a full block (64 vertices, 128 triangles) is
 accepted to the rising edge at which the block's last W beat is accepted. Lane
 0 is alone and AXI, descriptor and slot readies are all high. The mesh deltas
 of this block give widths of 15, 12, 15 and 14 bits, 48 words in all.
+
+``FIGURE drain_cycles_longest`` is the same count for the longest block. Two
+of its vertices carry the extremes of every component (X and Y 0x800000 and
+0x7FFFFF, Z and W 0 and 0xFFFFFFFF), so every record is 112 bits and the
+block is 76 words. The requirements give about 64 cycles at 128 bits,
+inversely to the packer width, and the bench allows 100 cycles at 128 and
+200 at 64.
 
 Checks of the layouts
 =====================
