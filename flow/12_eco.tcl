@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 
 unset_dont_use $hold_cells
 set_dont_touch [port_input_nets]
-repair_routed 0 $routed_hold_margin
+repair_routed $routed_setup_margin $routed_hold_margin
 unset_dont_touch [port_input_nets]
 set_dont_use $hold_cells
 

@@ -36,8 +36,10 @@ proc clock_net {name} {
     return $net
 }
 
-# A buffer at every input port that reaches more than buffers and register inputs
-# Repairs would take these buffers out again, so they are kept by dont_touch.
+# A buffer at every input port that reaches more than buffers and register data inputs
+# Repairs would take these buffers out again, so they are kept by dont_touch. scan_en switches in
+# scan shift and gets one in any case: the slew repair below rebuilds its tree and can hang flops
+# on the port's own net.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -50,11 +52,11 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
         continue
     }
-    set logic 0
+    set logic [expr {[$bterm getName] eq "scan_en"}]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         set pin [[$iterm getMTerm] getName]
-        if {![string match BUF* [$master getName]] && !([$master isSequential] && $pin in {D SI SE})} {
+        if {![string match BUF* [$master getName]] && !([$master isSequential] && $pin in {D SI})} {
             set logic 1
         }
     }

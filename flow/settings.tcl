@@ -208,6 +208,9 @@ set tree_hold_margin 0
 # worse than the router's extraction on release 1.0's layout (ports, and 4.8 ps elsewhere), and
 # the 5.2 ps that release 1.0 kept at the fast corner is kept on top.
 set routed_hold_margin 12
+# Setup is repaired on the routed layout to 15 ps, so that rev B's ECO, which repairs to 10 ps,
+# finds nothing to do on paths that the pin move leaves alone and adds no cell to the base layers.
+set routed_setup_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
