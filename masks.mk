@@ -3,8 +3,8 @@
 # metal-only change is laid out in METAL_BUILD and METAL_REVB_BUILD on the base that rtl/ rebuilds,
 # and each revision's new GDS is compared with the base's. The check fails if a base layer (M1, V0
 # and everything below them) differs, and a file left unnamed fails it too.
-RELEASE = 2.0
-BASE_RELEASE = 2.0
+RELEASE = 2.1
+BASE_RELEASE = 2.1
 METAL_BUILD ?= build/nechako_metal
 METAL_REVB_BUILD ?= build/nechako_metal_revb
 BASE_GDS_A ?= $(B)/final.gds

@@ -716,7 +716,7 @@ Findings of release 2.1
        100 x 128 / W)
    * - 61
      - ``scan_en`` was held constant by case analysis in both modes, so its
-       paths to the 13,512 scan flops, the 231 clock gates and the 16
+       paths to the 13,512 scan flops of release 2.0, the 231 clock gates and the 16
        ``scan_out`` gates were never timed, at any corner.
      - medium
      - Scan shift times ``scan_en`` as an input with 40% of the 10 ns period

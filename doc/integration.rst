@@ -19,14 +19,16 @@ of the north edge and asks the top for tighter budgets on the vertex and slot
 streams. Rev B is an ECO on rev A's routed database, described at the end of
 this note.
 
-Release 2.0 adds a 1.2 GHz speed grade. One layout of each revision serves
-both grades: it is signed off with ``clk`` at 833 ps and at 909 ps, with
-every port budget the same share of the period. A 1.1 GHz part is the same
-layout clocked slower. Both revisions pass sign-off at both grades in the
-release runs of release 2.0 (section Release 2.0 names them). The figures
-below come from those runs unless another run is named; where a section
-gives one figure, it is the 1.2 GHz grade's, and release 1.5's
-(release-9, release-revb-9) follows where a section says so. Release 1.5
+Release 2.1 mends three faults of release 2.0 (section Release 2.1). One
+layout of each revision serves both speed grades: it is signed off with
+``clk`` at 833 ps and at 909 ps, with every port budget the same share of
+the period. A 1.1 GHz part is the same layout clocked slower. Both
+revisions pass sign-off at both grades in the --record runs of release 2.1
+(rec-a, rec-g12, rec-revb, rec-g12-revb), whose layouts the release run
+rebuilds. The figures below come from those runs unless another run is
+named; where a section gives one figure, it is the 1.2 GHz grade's, and
+release 2.0's or release 1.5's (release-9, release-revb-9) follows where a
+section says so. Release 2.0 added the 1.2 GHz grade. Release 1.5
 keeps release 1.4's function, ports and floorplan and takes power out of it
 (section Release 1.5). Release 1.4 is a new base with release 1.3's
 function (section Metal-only changes) on release 1.2's floorplan, release
@@ -228,11 +230,15 @@ rev B's 50% and 55%, because rev B could add no pipeline stage and rev A's
 layout had to hold rev B's budgets already. The top can therefore use up to
 50% and 55% in either revision. ``scan_en`` is held at 0 in functional mode,
 where it is a constant and is not timed. In scan shift both clocks run at
-10 ns and all ports have 40% of the period outside.
+10 ns from one shift clock and all ports have 40% of the period outside,
+``scan_en`` included: it switches between shift and capture cycles and is
+timed against ``clk`` with 4 ns outside the block both ways, which the
+block meets with +1,152.1 ps of setup (SS, to ``scan_out[10]``) and
++54.5 ps of hold (FF).
 
 Inside the block, inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and
 outputs as loading 5 fF. The table gives the margins left inside at each
-grade, with release 1.5's (release-9, release-revb-9) in parentheses.
+grade, with release 2.0's in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -241,32 +247,31 @@ grade, with release 1.5's (release-9, release-revb-9) in parentheses.
      - rev A, 1.2 GHz / 1.1 GHz
      - rev B, 1.2 GHz / 1.1 GHz
    * - setup, functional, SS
-     - +30.4 / +64.6 ps (+50.4 ps)
-     - +19.0 / +53.2 ps (+37.3 ps)
+     - +11.2 / +49.2 ps (+30.4 / +64.6 ps)
+     - +11.7 / +49.7 ps (+19.0 / +53.2 ps)
    * - setup of the vertex inputs, SS
-     - +46.9 / +84.9 ps (+91.9 ps)
-     - +46.9 / +84.9 ps (+91.0 ps)
+     - +52.2 / +90.2 ps (+46.9 / +84.9 ps)
+     - +52.7 / +90.7 ps (+46.9 / +84.9 ps)
    * - setup of the slot inputs, SS
-     - +30.4 / +64.6 ps (+50.4 ps)
-     - +19.0 / +53.2 ps (+37.3 ps)
+     - +55.3 / +89.5 ps (+30.4 / +64.6 ps)
+     - +45.1 / +79.3 ps (+19.0 / +53.2 ps)
    * - setup of the AXI inputs, SS
-     - +41.6 / +79.6 ps
-     - +41.6 / +79.6 ps
+     - +11.2 / +49.2 ps (+41.6 / +79.6 ps)
+     - +11.7 / +49.7 ps (+41.6 / +79.6 ps)
    * - hold, FF, both modes
-     - +10.4 ps (+9.7 ps)
-     - +10.8 ps (+9.7 ps)
+     - +10.4 ps (+10.4 ps)
+     - +10.4 ps (+10.8 ps)
    * - setup, scan shift, SS
-     - +240.5 ps (+264.3 ps)
-     - +240.5 ps (+264.3 ps)
+     - +804.5 ps (+240.5 ps)
+     - +804.5 ps (+240.5 ps)
 
-In both revisions the worst setup path runs from a slot ready input into
-the slot port register (``slot2_ready`` into
-``g_lane[2].u_slot_out.port_data[7]`` in rev A, ``slot0_ready`` into
-``g_lane[0].u_slot_out.port_data[1]`` in rev B), so the slot inputs are
-where the margin is thinnest. The vertex inputs' worst path runs from
-``vtx0_last``. The worst hold path at FF runs from ``vtx0_z[20]`` into its
-port register in rev A (+10.4 ps) and between two of lane 0's packer
-registers in rev B (+10.8 ps). The sign-off excerpts (section Port budgets)
+In both revisions the worst setup path runs from ``axi_wready`` into the
+writer's count of free FIFO entries (``u_writer.u_arbiter.free[7]``), so
+the AXI inputs are where the margin is thinnest. The slot inputs' worst
+path runs from ``slot0_ready`` and the vertex inputs' from ``vtx3_valid``.
+The worst hold path at FF runs between two of lane 3's packer registers in
+both revisions (+10.4 ps). In scan shift the worst setup path is the
+bound of 833 ps from ``rst_n`` to its synchroniser. The sign-off excerpts (section Port budgets)
 give every port class.
 
 Clocks
@@ -286,14 +291,14 @@ Clocks
      - south, M5, x 185.484
      - 833 ps (1.2 GHz) or 909 ps (1.1 GHz)
      - 10 ns
-     - 303.0, 223.2, 178.9 ps (release 1.5: 308.0, 227.1, 182.1 ps)
-     - 40.8 ps (30.2 ps)
+     - 310.2, 228.2, 182.7 ps (release 2.0: 303.0, 223.2, 178.9 ps)
+     - 33.4 ps (40.8 ps)
    * - ``pclk``
      - west, M4, y 15.372
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 120.0, 85.1, 65.9 ps (125.0, 88.9, 69.2 ps)
-     - 1.2 ps (1.6 ps)
+     - 121.6, 86.5, 67.2 ps (120.0, 85.1, 65.9 ps)
+     - 1.6 ps (1.2 ps)
 
 The arrival is the mean insertion delay from the clock pin to the clock pins
 of the port registers (1227 on ``clk`` and 110 on ``pclk`` in functional
@@ -426,49 +431,58 @@ M1 and M2 rails feed, and the same in rev B. Both figures are estimates,
 because they rest on the register files' power (see below). The
 specification allows 2% per rail, and the chip's drop down to the straps
 adds to the block's. The top must therefore feed every strap and keep its
-drop at the straps within what remains, which is 0.44% (3.1 mV) on ``VDD``
-and 0.78% (5.5 mV) on ``VSS`` for a 1.2 GHz part by this estimate (0.57%
-and 0.87% in release 1.5 at 1.1 GHz). The maps of both rails at 1.2 GHz are
+drop at the straps within what remains, which is 0.47% (3.3 mV) on ``VDD``
+and 0.79% (5.5 mV) on ``VSS`` for a 1.2 GHz part by this estimate (0.44%
+and 0.78% in release 2.0). The maps of both rails at 1.2 GHz are
 ``runs/reva_VDD_drop.png`` and ``runs/reva_VSS_drop.png`` (``make
 drop-maps``).
 
-The power of the sustained workload at TT, by class, in the release runs
-against release 1.5 (release-9):
+The power of the sustained workload at TT, by class, in the record runs
+against release 2.0's release runs:
 
 .. list-table::
    :header-rows: 1
 
    * - class (mW)
+     - release 2.1, 1.2 GHz
+     - release 2.1, 1.1 GHz
      - release 2.0, 1.2 GHz
      - release 2.0, 1.1 GHz
-     - release 1.5, 1.1 GHz
    * - total
+     - 96.46
+     - 91.66
      - 95.75
      - 91.04
-     - 91.17
    * - register files (estimated load + Liberty)
+     - 73.13 (32.80 + 40.33)
+     - 70.21 (32.80 + 37.41)
      - 74.99 (32.80 + 42.19)
      - 71.95 (32.80 + 39.15)
-     - 71.94 (32.80 + 39.14)
    * - flops
+     - 10.74
+     - 9.87
      - 10.79
      - 9.92
-     - 9.95
    * - clock tree and gates
+     - 8.87
+     - 8.14
      - 6.07
      - 5.57
-     - 5.68
    * - other logic
+     - 3.72
+     - 3.44
      - 3.90
      - 3.60
-     - 3.59
    * - of the total: leakage
      - 2.35
      - 2.35
-     - 2.34
+     - 2.35
+     - 2.35
 
+The clock tree of this layout has 1,920 buffers on ``clk``, against 1,033
+in release 2.0 (see the pending row on the tree's size in the README).
 The power and its breakdown by unit come from the sign-off's instance power
-(``runs/power_2_0_g12.rst`` and ``runs/power_2_0.rst``, written by
+(``runs/power_2_1_g12.rst`` and ``runs/power_2_1.rst``, written by
 ``scripts/power_breakdown.py``). Like the drop, they are estimates, since
 the register files' figures are.
 
@@ -489,8 +503,8 @@ Liberty view, and no layout. This has three consequences for the chip:
   with only their LEF pins.
 * Power. Their power is what their Liberty view and the specification's
   estimated loads (2.0 mW per 128x64 macro, 1.2 mW per 64x64 macro) give.
-  Of the block's 91.2 mW, 71.9 mW is counted in the register files
-  (release-9), which makes the power and the IR drop estimates.
+  Of the block's 96.5 mW at 1.2 GHz, 73.1 mW is counted in the register
+  files (rec-g12), which makes the power and the IR drop estimates.
 
 Scan
 ====
@@ -513,6 +527,13 @@ opens every gate and every flop shifts on every clock edge. A pattern tool
 must therefore treat every gate as transparent in shift. In capture
 (``scan_en`` at 0) each gate follows its enable, as in functional mode.
 
+The block is timed for scan with ``clk`` and ``pclk`` driven from one 10 ns
+shift clock, in phase, and ``scan_en`` timed against it like any other
+input (see Port budgets). Capture must pulse ``clk`` and ``pclk`` in cycles
+of their own, because hold from ``pclk`` flops to ``clk`` flops is not
+timed in shift: with both clocks pulsed together, 103 such paths missed
+hold by up to 135 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -520,20 +541,24 @@ must therefore treat every gate as transparent in shift. In capture
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 14
+   * - 0 to 13
      - ``clk``
      - 888
      - true
+   * - 14
+     - ``clk``
+     - 889
+     - inverted
    * - 15
      - ``pclk``
      - 192
      - true
 
-That makes 13,512 scan flops, 13,320 on ``clk`` and 192 on ``pclk``, and no
+That makes 13,513 scan flops, 13,321 on ``clk`` and 192 on ``pclk``, and no
 chain mixes clocks. Since release 1.4 every functional flop but the reset
 synchronisers' is on a chain, the 19 that release 1.3 built from spare flops
 included. The 228 spare flops of the islands are on no chain. The lengths
-are those of the stitching stage's report in the build of release-9, and
+are those of the stitching stage's report in the build of the release run, and
 ``scan-flush`` counted them again in the routed netlist of both revisions by
 shifting a pattern through every chain, which came out true on all sixteen.
 The chain paths carry hold buffers, and setup repair may leave an inverter
@@ -550,7 +575,7 @@ Hand-off views
 Each revision is handed off as a set of views that ``make views`` builds from
 its routed database, into ``build/views/nechako/`` for rev A and
 ``build/views/nechako_revb/`` for rev B. Each file is named ``nechako_vtc``
-with the corner or mode appended. The views of release 2.0 are those of the
+with the corner or mode appended. The views of releases 2.0 and 2.1 are those of the
 1.2 GHz grade: the functional SDC has ``clk`` at 833 ps and the reports are
 those of the 1.2 GHz release runs, and a 1.1 GHz part uses the same views at
 the longer period. ``commit.txt`` in each folder gives the commit that built
@@ -944,3 +969,46 @@ sees:
    * - hand-off views
      - built from the 1.2 GHz sign-off runs and the 1.2 GHz constraints; a
        1.1 GHz part uses the same views at the longer period
+
+Release 2.1
+-----------
+
+Release 2.1 is a full mask set, a new base, that mends three faults of
+release 2.0. The changes that the chip sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - change
+   * - function
+     - a region that ends exactly at 2^40 now fills up with
+       ``STATUS.REGION_FULL`` set, where the write pointer used to wrap and
+       the next block was written at address 0; nothing else changes at the
+       ports or in the register map
+   * - scan
+     - ``scan_en`` is timed in scan shift with 40% of the 10 ns period
+       outside, against one shift clock for ``clk`` and ``pclk``; capture
+       must pulse ``clk`` and ``pclk`` in cycles of their own (see Scan);
+       chain 14 has 889 flops and gives its pattern out inverted
+   * - clock
+     - none; ``clk`` at 833 ps or 909 ps as in release 2.0
+   * - outline, pins, macro places
+     - none
+   * - masks
+     - every layer is new (a full mask set); ``masks.mk`` names release 2.1
+       as the base of the next metal-only change
+   * - power
+     - 96.46 mW at 1.2 GHz and 91.66 mW at 1.1 GHz on the sign-off workload
+       at TT (95.75 mW and 91.04 mW in release 2.0)
+   * - static drop
+     - 1.53% on ``VDD`` and 1.21% on ``VSS`` inside the block at 1.2 GHz,
+       which leaves the chip 0.47% and 0.79%
+   * - clock tree
+     - mean arrival at the port registers 310.2 ps at SS on ``clk`` (303.0
+       ps) and 121.6 ps on ``pclk`` (120.0 ps); port register skew 33.4 ps
+       (40.8 ps) against the 41.65 ps that 833 ps allows (see Clocks)
+   * - hand-off views
+     - built from the 1.2 GHz sign-off runs and the 1.2 GHz constraints, as
+       in release 2.0

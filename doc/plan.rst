@@ -573,7 +573,7 @@ the tester drives ``clk`` and ``pclk`` from one 10 ns shift clock, in phase,
 so paths between the two domains are timed as synchronous ones there.
 ``scan_en`` switches between shift and capture cycles and is an input like
 the others, with 40% of the period outside the block, timed against ``clk``.
-Its paths reach the SE pins of the 13,512 scan flops in both domains, the
+Its paths reach the SE pins of the 13,513 scan flops in both domains, the
 test enable of the 231 clock gates and the 16 ``scan_out`` gates. Capture
 pulses ``clk`` and ``pclk`` in cycles of their own, so hold is not checked
 from ``pclk`` to ``clk`` in shift. The routed layout is timed under the
@@ -605,8 +605,8 @@ worst vertex input path ends at the lane's slot debt counter (``debt``), not at 
 flop.
 
 Every flop except the eight of the two reset synchronisers is replaced by the
-kit's scan flop after the floorplan, 13,512 in all. Sixteen chains are
-stitched by location after the first global placement, fifteen of 888 flops
+kit's scan flop after the floorplan, 13,513 in all. Sixteen chains are
+stitched by location after the first global placement, fifteen of 888 or 889 flops
 in the ``clk`` domain and one of 192 in the ``pclk`` domain, so no chain mixes
 clocks. After the clock tree they are cut again in the order of its leaves,
 as the Clocks section explains. The kit's scan flop has only an inverted

@@ -149,3 +149,10 @@ release-revb-11,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.1 GHz); same r
 release-g12-revb-2,6a49f75bcc86,SIGNOFF PASS (rev B; release bars; 1.2 GHz); same release run,19.0,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
 drc-seeds-11,6a49f75bcc86,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.6,51.9,58422,release_2_0.rst
 p3-eq,6a49f75bcc86,9_cts (trial p3's tree stage built again on the release's placed netlist; 1336 tree buffers); equiv of the tree stage's netlist INCONCLUSIVE or without verdict in six job variants (tools/README.rst),not timed,not timed,not timed,not run,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_0.rst
+sf1,330e1e6dd8c6,SIGNOFF FAIL nechako_g12 on constrained (false paths through scan_en left its paths between the clocks without a bound) and record; every other check PASS (layout of 40c0e0c),37.8,0.0,10.8,1 track at global route,0,372.60 x 74.52,44.6,not counted,not counted,release_2_1.rst
+su1,330e1e6dd8c6,sign-off of nechako_g12 with --only constrained/sdc/exceptions/crossings/slack: constrained PASS; slack FAIL on hold in shift from pclk to clk (84 ends at SS; -135.0 ps) with the clocks synchronous in shift (layout of 40c0e0c),37.8,0.0,-135.0,1 track at global route,0,372.60 x 74.52,44.6,not counted,not counted,release_2_1.rst
+su1-repair,330e1e6dd8c6,13_fill (12_shift repaired the 103 shift hold ends with 233 hold buffers; functional setup then missed at u_regs.u_core.base[18]),-39.9,-111.6,19.8,1 track at global route,not run,372.60 x 74.52,44.6,not counted,not counted,release_2_1.rst
+rec-a,330e1e6dd8c6,SIGNOFF PASS nechako with --record (layout of da27d8f; runs/signoff.csv),49.2,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+rec-g12,330e1e6dd8c6,SIGNOFF PASS nechako_g12 with --record (layout of da27d8f; runs/signoff.csv),11.2,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+rec-revb,330e1e6dd8c6,SIGNOFF PASS nechako_revb with --record (rev B ECO on da27d8f's rev A; runs/signoff.csv),49.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+rec-g12-revb,330e1e6dd8c6,SIGNOFF PASS nechako_g12_revb with --record (rev B ECO on da27d8f's rev A; runs/signoff.csv),11.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
