@@ -237,7 +237,9 @@ $(RTL_1_3)/patched:
 	cd $(RTL_1_3) && patch -p1 -s --no-backup-if-mismatch < eco/release_1_3.patch
 	touch $@
 
-POST_LAYOUT_CHECKS += equiv-fold equiv-fold-fails
+# Release 2.1 gives the write pointer a 41st bit, so rtl/ no longer holds release 1.3's function
+# and the proof ends without a verdict. It stays for the releases from 1.4 to 2.0 (run it at
+# commit f031ee3) and is no longer part of make signoff.
 
 # Sign-off from a clean checkout: synthesis through rev A's GDS, rev B's ECO on it, the sign-off
 # command for each revision at both speed grades, and the project's own checks of both layouts,

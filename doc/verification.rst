@@ -235,7 +235,7 @@ Runs
        step. Prints the figures below, fails under 3.96 indices per cycle,
        and fails if the longest block takes more than 100 x 128 / W cycles
        to drain at a packer width of W.
-     - 2, 14, 18, 23, 27
+     - 2, 14, 18, 23, 27, 60
    * - ``workload_tri64``
      - ``workload`` with ``+tri64=1``: the configuration ends with ``CTRL`` =
        0x5, so every block holds at most 64 triangles. The full block makes
@@ -311,7 +311,7 @@ Runs
        each, and only three blocks may be described. ``STATUS.REGION_FULL``
        must read 1 with the fourth waiting, and the fourth must be written
        once the enable rises again at a new ``BASE``.
-     - 11, 15, 22, 26
+     - 11, 15, 22, 26, 59
    * - ``axi_error``
      - Every third burst is answered with SLVERR or DECERR in turn, with
        ``IRQ_ENABLE`` at 0x1, so ``apb_irq`` must stay low. Then
@@ -443,9 +443,10 @@ so it has no bad input of ours.
    * - ``equiv-revb``
      - rev B's routed netlist is equal to the RTL, with ``scan_en`` at 0
      -
-   * - ``equiv-fold``
+   * - ``equiv-fold`` (releases 1.4 to 2.0)
      - ``rtl/`` is equal to release 1.3's patched RTL, taken from its release
-       commit: the synthesis of each is proved against the other's RTL
+       commit: the synthesis of each is proved against the other's RTL. Not
+       run since release 2.1, whose write pointer changes the function
      - ``equiv-fold-fails``: a copy of ``rtl/`` with the close term's AND
        turned into an OR, which must end not equivalent
    * - ``mask-layers`` (after a metal-only change only)
