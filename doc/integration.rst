@@ -24,8 +24,9 @@ layout of each revision serves both speed grades: it is signed off with
 ``clk`` at 833 ps and at 909 ps, with every port budget the same share of
 the period. A 1.1 GHz part is the same layout clocked slower. Both
 revisions pass sign-off at both grades in the --record runs of release 2.1
-(rec-a, rec-g12, rec-revb, rec-g12-revb), whose layouts the release run
-rebuilds. The figures below come from those runs unless another run is
+(rec-a, rec-g12, rec-revb, rec-g12-revb), and the release run of commit
+b64332e rebuilt the same layouts byte for byte and passed again (signoff-20,
+signoff-g12-3, signoff-revb-17, signoff-g12-revb-3). The figures below come from those runs unless another run is
 named; where a section gives one figure, it is the 1.2 GHz grade's, and
 release 2.0's or release 1.5's (release-9, release-revb-9) follows where a
 section says so. Release 2.0 added the 1.2 GHz grade. Release 1.5

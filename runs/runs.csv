@@ -156,3 +156,12 @@ rec-a,330e1e6dd8c6,SIGNOFF PASS nechako with --record (layout of da27d8f; runs/s
 rec-g12,330e1e6dd8c6,SIGNOFF PASS nechako_g12 with --record (layout of da27d8f; runs/signoff.csv),11.2,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
 rec-revb,330e1e6dd8c6,SIGNOFF PASS nechako_revb with --record (rev B ECO on da27d8f's rev A; runs/signoff.csv),49.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
 rec-g12-revb,330e1e6dd8c6,SIGNOFF PASS nechako_g12_revb with --record (rev B ECO on da27d8f's rev A; runs/signoff.csv),11.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+signoff-20,330e1e6dd8c6,SIGNOFF PASS (29 checks; 1.1 GHz); make signoff of make release from a clean checkout of b64332e (exit code 0; DEFs byte-identical to rec-a and rec-revb),49.2,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+signoff-g12-3,330e1e6dd8c6,SIGNOFF PASS (29 checks; 1.2 GHz); same release run,11.2,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+signoff-revb-17,330e1e6dd8c6,SIGNOFF PASS (rev B; 30 checks; 1.1 GHz); same release run,49.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+signoff-g12-revb-3,330e1e6dd8c6,SIGNOFF PASS (rev B; 30 checks; 1.2 GHz); same release run,11.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+release-12,330e1e6dd8c6,SIGNOFF PASS (release bars; 1.1 GHz); same release run,49.2,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+release-g12-3,330e1e6dd8c6,SIGNOFF PASS (release bars; 1.2 GHz); same release run,11.2,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+release-revb-12,330e1e6dd8c6,SIGNOFF PASS (rev B; release bars; 1.1 GHz); same release run,49.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+release-g12-revb-3,330e1e6dd8c6,SIGNOFF PASS (rev B; release bars; 1.2 GHz); same release run,11.7,0.0,10.4,1 track at global route,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
+drc-seeds-12,330e1e6dd8c6,DRC seeds 5 and 6 on both revisions all PASS; same release run,not timed,not timed,not timed,not run,0,372.60 x 74.52,44.6,52.2,58493,release_2_1.rst
